@@ -1,0 +1,305 @@
+===============================
+Burlap-PIMC interface specification
+===============================
+
+This is what is seen at the ports and registers of ``pimc_top`` and ``pimc_branch``. The arithmetic, pipelines, clocks and resets behind it are given in the Burlap-PIMC design plan.
+
+Top-level ports
+===============
+
+``<b>`` is the branch, 0 to 3. Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output loaded with 10 fF.
+
+.. list-table:: Sample ports (timed against ``clk_div4``)
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Edge
+     - Budget
+     - Function
+   * - ``tx_iq_<b>[31:0]``
+     - in
+     - west
+     - input 1.6 ns
+     - transmit IQ, I in 31:16, Q in 15:0
+   * - ``tx_valid_<b>``
+     - in
+     - west
+     - input 1.6 ns
+     - ``tx_iq_<b>`` holds a sample this period
+   * - ``env_<b>[11:0]``
+     - in
+     - west
+     - input 1.78 ns
+     - supply sample, unsigned
+   * - ``env_valid_<b>``
+     - in
+     - west
+     - input 1.78 ns
+     - ``env_<b>`` holds a sample this period
+   * - ``rx_in_<b>[31:0]``
+     - in
+     - east
+     - input 1.42 ns
+     - received IQ
+   * - ``rx_in_valid_<b>``
+     - in
+     - east
+     - input 1.42 ns
+     - ``rx_in_<b>`` holds a sample this period
+   * - ``rx_out_<b>[31:0]``
+     - out
+     - east
+     - output 1.42 ns
+     - cancelled receive IQ
+   * - ``rx_out_valid_<b>``
+     - out
+     - east
+     - output 1.42 ns
+     - ``rx_out_<b>`` holds a sample this period
+
+Each input is sampled at the ``clk_div4`` rising edge that starts a sample period, and each output changes at that edge. The sources find that edge from ``sample_phase``.
+
+.. list-table:: Clock, reset and sync ports (timed against ``clk_core``)
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Edge
+     - Budget
+     - Function
+   * - ``clk_core``
+     - in
+     - south
+     -
+     - 1.125 GHz core clock from the PLL
+   * - ``rst_core_n``
+     - in
+     - south
+     - asynchronous
+     - core reset, active low
+   * - ``sync``
+     - in
+     - south
+     - input 0.30 ns
+     - aligns the five dividers on its rising edge
+   * - ``sample_phase``
+     - out
+     - south
+     - output 0.30 ns
+     - high in the core cycle that ends at each ``clk_div4`` rising edge
+
+.. list-table:: AHB-Lite ports (timed against ``hclk``, north edge, 2.0 ns in and out)
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Function
+   * - ``hclk``, ``hresetn``
+     - in
+     - bus clock (250 MHz) and synchronous reset, active low
+   * - ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hwdata[31:0]``, ``hready``
+     - in
+     - AHB-Lite slave inputs
+   * - ``hburst[2:0]``, ``hprot[3:0]``, ``hmastlock``
+     - in
+     - accepted and not used: every access is treated as a single transfer
+   * - ``hreadyout``, ``hresp``, ``hrdata[31:0]``
+     - out
+     - AHB-Lite slave outputs
+
+.. list-table:: Test ports (timed against ``scan_clk`` in shift, south edge, 4.0 ns in and out)
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Function
+   * - ``scan_clk``
+     - in
+     - 100 MHz shift clock, replaces ``clk_core`` everywhere while ``test_mode`` is high
+   * - ``test_mode``
+     - in
+     - bypasses the dividers and the reset synchronizer, holds the SRAMs disabled
+   * - ``scan_en``
+     - in
+     - scan shift enable, and test enable of every clock gate
+   * - ``scan_in[19:0]``, ``scan_out[19:0]``
+     - in, out
+     - chains 0 to 15 are the partitions' (four each, branch ``b`` on ``4b`` to ``4b + 3``), 16 to 19 the top's own
+
+``test_mode`` and ``scan_en`` are low in functional operation.
+
+Partition ports
+===============
+
+Every port of ``pimc_branch`` is timed against its ``clk_core`` pin. The data ports are phase-enabled: the launching register loads on the first core edge after a ``clk_div4`` edge (phase 1) and holds for one sample period, and the capturing register loads on the next core edge (phase 2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Edge
+     - Function
+   * - ``clk_core``
+     - in
+     - west (middle)
+     - core clock, or ``scan_clk`` in test mode
+   * - ``rst_n``
+     - in
+     - west
+     - core reset from the top's distribution pipeline, synchronous, active low
+   * - ``sync_in``
+     - in
+     - west
+     - ``align`` pulse from the top's pipeline, one core cycle
+   * - ``test_mode``, ``scan_en``
+     - in
+     - west
+     - as at the top
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - in, out
+     - west
+     - four scan chains
+   * - ``hist_valid``, ``hist_x[31:0]``, ``hist_e[11:0]``
+     - in
+     - west
+     - history output: ``hist_valid(n)``, ``xh(n)``, ``eh(n)``, one sample a period
+   * - ``cfg_sel``, ``cfg_write``, ``cfg_addr[7:0]``, ``cfg_wdata[31:0]``
+     - in
+     - west
+     - configuration bus request, held for one sample period
+   * - ``cfg_rdata[31:0]``, ``cfg_rvalid``
+     - out
+     - west
+     - read data, one sample period after the read request
+   * - ``rx_in_valid``, ``rx_in[31:0]``
+     - in
+     - east
+     - received sample
+   * - ``rx_out_valid``, ``rx_out[31:0]``
+     - out
+     - east
+     - cancelled sample
+
+A configuration request is one period with ``cfg_sel`` high. A write takes effect in the partition's registers at the next ``clk_div4`` edge. A read returns ``cfg_rvalid`` high, with the data, during exactly the next period. ``pimc_cfg`` issues one request at a time to one partition and waits for ``cfg_rvalid`` on reads.
+
+The partition's port budgets follow from the top's. Each boundary path has one core period from a phase-1 launch to a phase-2 capture. The top's boundary registers sit next to each partition's pins. A budget of 40% of the core period (356 ps) is given to the path outside the partition on both inputs and outputs, against the mean clock arrival at the partition's boundary registers, so 60% is left inside the partition, where the capturing register sits next to the pin.
+
+Register map
+============
+
+Byte addresses on ``haddr[11:0]``; every register is 32 bits and word-aligned. ``haddr[11:8]`` selects the region: 0 global, 1 to 4 branch 0 to 3. Bits not listed read as zero and ignore writes.
+
+.. list-table:: Global registers (``hclk`` side, cleared by ``hresetn``)
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x50494D43
+     - identification
+   * - 0x004
+     - ``PARAM``
+     - RO
+     - TAPS, 4
+     - 3:0 ``TAPS``, 7:4 number of branches
+   * - 0x008
+     - ``STATUS``
+     - RO
+     -
+     - 0: the core logic is in reset (synchronized to ``hclk``)
+   * - 0x00C
+     - ``SCRATCH``
+     - RW
+     - 0
+     - 31:0 free for software
+
+.. list-table:: Branch registers at 0x100 * (b + 1) + offset (core side, cleared by the core reset)
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Bits
+     - Held in
+   * - 0x00
+     - ``BCTRL``
+     - RW
+     - 0x400
+     - 0 ``ADAPT_EN`` (1 adapts, 0 freezes the taps); 11:8 ``MU_SHIFT``
+     - partition
+   * - 0x04
+     - ``DELAY_IQ``
+     - RW
+     - 0
+     - 8:0 transmit IQ delay in periods, 0 to 511
+     - top, ``pimc_cfg``
+   * - 0x08
+     - ``DELAY_ENV``
+     - RW
+     - 0
+     - 16:8 integer and 7:0 fractional supply delay, in periods
+     - top, ``pimc_cfg``
+   * - 0x0C
+     - ``UPDATES``
+     - RO
+     - 0
+     - 31:0 tap updates applied since the core reset, wrapping
+     - partition
+   * - 0x40 + 8k
+     - ``TAP_I[k]``
+     - RW
+     - 0
+     - 27:0 I of tap ``k``, read sign-extended to 32 bits
+     - partition
+   * - 0x44 + 8k
+     - ``TAP_Q[k]``
+     - RW
+     - 0
+     - 27:0 Q of tap ``k``, likewise
+     - partition
+
+Tap ``k = t*TAPS + d`` for term ``t`` (0 x|x|^2, 1 x.e, 2 x|x|^2.e) and delay ``d``, ``k`` from 0 to ``3*TAPS - 1``. A supply delay whose older sample, at ``DE + 1`` periods, is beyond 511 reads that sample as zero.
+
+Bus responses
+-------------
+
+- Transfers with ``hsel`` low, or ``htrans`` IDLE or BUSY, get a zero-wait OKAY and do nothing.
+- An access to the global region completes with no wait state.
+- An access to a branch register waits, with ``hreadyout`` low, for the handshake to ``clk_div4`` and, on a read, for the data. It takes about eight to twelve ``hclk`` cycles.
+- ERROR, with the usual two-cycle response, ends: an access with ``hsize`` other than word or with ``haddr[1:0]`` not zero; an address in regions 5 to 15, or at an offset that the maps above do not list; any access to a branch register while the core logic is in reset, including one in flight when the reset starts. A write that ends with ERROR changes nothing, except that a write in flight when the core reset starts may or may not land before the reset clears it.
+- A write to a read-only register is ignored and ends with OKAY.
+
+Contention outcomes
+===================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - SRAM write and read in one period
+     - The write uses the first ``clk_div2`` edge of the period and the read the second; no macro sees two requests on one edge. A read at delay 0 returns the sample written in the same period, and the even supply sample that waits for its pair comes from the hold register.
+   * - Bus write to a tap and an NLMS update
+     - A bus write to a tap takes effect only while ``ADAPT_EN`` is 0 in the coefficient registers; while adaptation runs it is ignored and ends with OKAY. The NLMS writes a tap only while ``ADAPT_EN`` is 1, so the two never meet. An update whose write comes after ``ADAPT_EN`` has cleared is dropped and not counted.
+   * - ``ADAPT_EN`` or ``MU_SHIFT`` changed while streaming
+     - The change reaches the NLMS at one ``clk_div4`` edge; errors before it use the old value and those after it the new. Which sample that is depends on the bus timing, so the order is free within the few periods of the access.
+   * - Delay change while streaming
+     - Takes effect at the start of one period ``n1``, one to three periods after the write reaches ``clk_div4``. Periods ``n1`` to ``n1 + 3`` give zero history and ``hist_valid`` low, and the stream of ``rx_out`` goes on without a gap.
+   * - AHB access to a core-side register during a core reset
+     - ERROR, and no effect. Global registers answer as usual.
+   * - ``hresetn`` during a core-side access
+     - The access is abandoned on the bus side. If the request had reached the core, it completes there once; no access is repeated, and the first access after the reset waits until the old acknowledge has fallen.
+   * - ``sync`` while streaming
+     - One period is lengthened by up to three core cycles at every divider together. No sample is lost or repeated, ``sample_phase`` marks the new edges, and ``rx_out`` carries the same values as without the ``sync``.
+   * - Gaps in the valid strobes
+     - Every stream advances every period. A missing transmit or supply sample is stored as zero and keeps ``hist_valid`` low for as long as a delayed read can reach it. ``rx_out_valid`` follows ``rx_in_valid`` three periods later, and ``rx_out`` always carries ``sat16(rx_in - est)``. An error sample with ``rx_in_valid`` low updates no tap and does not advance the update schedule.
+   * - Sample inputs during a core reset
+     - Ignored: the histories write nothing, and ``rx_out_valid`` is low.

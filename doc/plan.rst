@@ -1,0 +1,390 @@
+=====================
+Burlap-PIMC design plan
+=====================
+
+Burlap-PIMC cancels passive intermodulation (PIM) in the four receive branches of an FDD radio unit whose power amplifiers run on envelope-tracked supplies. For each branch it keeps the recent transmit IQ and supply samples, builds three nonlinear basis terms from them, filters each term with adaptive complex taps and subtracts the estimate from the received samples. The taps adapt by NLMS on the cancelled output.
+
+The block is built in ASAP7 at 1.125 GHz as a top level, ``pimc_top``, which holds the shared logic and twelve 256x32 history SRAMs, and one hardened partition, ``pimc_branch``, which is placed four times (``u_branch_0`` to ``u_branch_3``). The ports, registers and the outcome of every contention are given in the Burlap-PIMC interface specification. This document is the specification of the function, the pipelines, the clocks and resets, and the floorplan.
+
+Sample arithmetic
+=================
+
+All samples are two's complement unless noted. A complex sample is packed in 32 bits with I in bits 31:16 and Q in bits 15:0. Supply samples are unsigned 12-bit. ``>>>`` is an arithmetic right shift (rounding toward minus infinity), and ``satN(v)`` clamps ``v`` to the range of an N-bit signed number.
+
+Sample periods are counted per branch from the core reset, one period per ``clk_div4`` cycle. Period ``n`` carries the transmit sample ``x(n)``, the supply sample ``e(n)`` and the receive sample ``r(n)`` that the ports accept at the ``clk_div4`` edge that starts the period. Every stream advances every period, whatever its valid strobe says (see Histories).
+
+Histories
+---------
+
+Each branch writes ``x(n)`` and ``e(n)`` into its histories in every period. A sample whose valid strobe is low is stored as zero. The histories hold 512 samples. A read of a sample that is older than 511 periods, or older than the number of periods written since the core reset, returns zero.
+
+The history output for period ``n`` is
+
+.. code-block:: text
+
+   xh(n) = x(n - DI)
+   eh(n) = e0 + ((F * (e1 - e0)) >>> 8),  e0 = e(n - DE), e1 = e(n - DE - 1)
+
+where ``DI`` is ``DELAY_IQ``, ``DE`` the integer and ``F`` the 8-bit fractional part of ``DELAY_ENV``. ``eh`` lies between ``e0`` and ``e1`` and is again unsigned 12-bit.
+
+A valid flag goes with each output. ``clean(n)`` is the number of consecutive periods up to and including ``n`` in which both ``tx_valid`` and ``env_valid`` were high (periods before and during the core reset count as invalid), saturating at 1023. Then
+
+.. code-block:: text
+
+   hist_valid(n) = clean(n) > max(DI, DE + 1)
+
+so a result is marked valid only when no sample that it uses was missing. A write to ``DELAY_IQ`` or ``DELAY_ENV`` takes effect at the start of one period ``n1``. For periods ``n1`` to ``n1 + 3`` the history outputs ``xh = 0``, ``eh = 0`` and ``hist_valid = 0`` while the supply window refills, and from ``n1 + 4`` on it outputs the values above with the new delays.
+
+Basis terms
+-----------
+
+From ``x = xh(n)`` (``xi``, ``xq``) and ``e = eh(n)``:
+
+.. code-block:: text
+
+   p   = (xi*xi + xq*xq) >>> 15                     17-bit unsigned, 0 to 65536
+   t1  = sat16((xi*p) >>> 16), sat16((xq*p) >>> 16)   x|x|^2
+   t2  = (xi*e) >>> 12,        (xq*e) >>> 12          x.e
+   t3  = (t1i*e) >>> 12,       (t1q*e) >>> 12         x|x|^2.e
+
+``u_t(n)`` denotes term ``t`` (0, 1, 2 for t1, t2, t3) of period ``n``. The valid flag ``hist_valid(n)`` travels with it.
+
+FIR and canceller
+-----------------
+
+Each term is filtered with ``TAPS`` complex taps. Tap ``k = t*TAPS + d`` (term ``t``, delay ``d``) holds a 28-bit signed value ``w_k`` in each of I and Q. The FIR uses the upper 18 bits, ``wf_k = w_k >>> 10``. For receive period ``j``:
+
+.. code-block:: text
+
+   acc_i = sum over t, d of  (ui * wfi - uq * wfq),   u = u_t(j - 6 - d)
+   acc_q = sum over t, d of  (ui * wfq + uq * wfi)
+   est   = sat16(acc_i >>> 17), sat16(acc_q >>> 17)
+   y(j)  = sat16(ri - est_i), sat16(rq - est_q)
+
+``y(j)`` leaves on ``rx_out`` with ``rx_out_valid = rx_in_valid`` of period ``j``. The sum is exact: the accumulators are wide enough for every product, and only the final value is shifted and saturated, so the order of the products does not matter. The fixed offset of 6 periods is the latency from the transmit ports to the FIR; the delays ``DI`` and ``DE`` add to it.
+
+NLMS update
+-----------
+
+The error is the cancelled output, ``err(j) = y(j)``. The taps ``w(j)`` used for ``est(j)`` include every update from errors up to ``err(j - 5)``. Each error sample updates two taps, so an update from ``err(j)`` is first used for ``est(j + 5)``.
+
+Normalization uses the running power of the regressors that produced ``est(j)``:
+
+.. code-block:: text
+
+   q(u)  = (ui >>> 8)^2 + (uq >>> 8)^2
+   P(j)  = sum over t and d = 0 .. TAPS-1 of q(u_t(j - 6 - d))
+   v     = P(j) + 64
+   E     = position of the leading one of v (v >= 64, so E >= 6)
+   m     = (v >> (E - 4)) & 15
+   T     = floor(4096 / (16 + m))                    9 bits, 136 to 256
+   es    = (erri * T) >>> 7,  (errq * T) >>> 7       18-bit signed
+   sh    = max(0, E + MU_SHIFT - 10)
+
+``P`` is kept as a running sum: each period adds ``q`` of the newest sample of each term and subtracts ``q`` of the one that leaves the window. It is exact, so it cannot drift. For a tap ``k`` (term ``t``, delay ``d``) with ``u = u_t(j - 6 - d)``:
+
+.. code-block:: text
+
+   di    = (esi*ui + esq*uq) >>> sh
+   dq    = (esq*ui - esi*uq) >>> sh
+   w_k   = sat28(w_k + d)            for each of I and Q
+
+The step size is about 2^-(MU_SHIFT+2).
+
+Update schedule
+---------------
+
+The FIR has ``M = ceil(3*TAPS/4)`` complex multipliers, and tap ``k`` is multiplied by multiplier ``k mod M`` in slot ``floor(k / M)`` of the four core cycles of a sample. The first update of each error sample goes to a tap in slots 0 and 1 (``k`` from 0 to ``2M - 1``), the second to a tap in slots 2 and 3 (``k`` from ``2M`` to ``3*TAPS - 1``). Two counters, ``ia`` and ``ib``, select them:
+
+.. code-block:: text
+
+   first tap  = ia,           ia counts 0 .. 2M - 1 and wraps
+   second tap = 2M + ib,      ib counts 0 .. 3*TAPS - 2M - 1 and wraps
+
+Both counters are cleared by the core reset and advance once for each error sample whose ``rx_in_valid`` was high. For ``TAPS = 4`` (M = 3) the taps of sample ``i`` are ``i mod 6`` and ``6 + (i mod 6)``, and each tap is updated every sixth valid sample.
+
+The updates of ``err(j)`` are applied when all of these hold: ``ADAPT_EN`` is set, ``rx_in_valid`` of period ``j`` was high, and ``hist_valid`` was high for every period ``j - 6 - d`` with ``d`` from 0 to ``TAPS - 1``. The counter ``UPDATES`` counts the tap updates that are applied.
+
+Partition pipeline
+==================
+
+The partition's core cycles are numbered from the ``clk_div4`` rising edge that starts a sample period: edge ``4k`` starts period ``k``, and edges ``4k + 1`` to ``4k + 3`` are the ``clk_core`` edges inside it. ``clk_div2`` rises at ``4k`` and ``4k + 2``. When ``sync`` stretches a period, the core edges inside it that do not advance the divider's count are held cycles, and every counted step below refers to edges that advance it.
+
+.. list-table:: Partition timing of one sample (times in core cycles)
+   :header-rows: 1
+
+   * - Edge
+     - Clock
+     - Event
+   * - 4k + 2
+     - clk_core
+     - boundary registers capture ``hist_*`` of the history output ``n``
+   * - 4k + 3 to 4k + 7
+     - clk_core
+     - basis generator, five stages
+   * - 4k + 8
+     - clk_div4
+     - basis output enters the delay line (head)
+   * - 4k + 9 to 4k + 12
+     - clk_core
+     - operand registers read slots 0 to 3 of that delay line and the taps
+   * - 4k + 10 to 4k + 15
+     - clk_core
+     - three multiplier stages of each product
+   * - 4k + 13 to 4k + 16
+     - clk_core
+     - the four products of each multiplier accumulated
+   * - 4k + 17
+     - clk_core
+     - sum of the accumulators into the estimate register
+   * - 4k + 20
+     - clk_div4
+     - ``pimc_cancel`` subtracts the estimate, the error register loads
+
+Operand registers read the delay line and the coefficient registers in the four core cycles after the ``clk_div4`` edge that loaded the head, so one sample's operands all come from the same delay-line content. A tap written on ``clk_div2`` edge ``4k`` is seen by reads at ``4k + 1`` and later, and one written at ``4k + 2`` by reads at ``4k + 3`` and later.
+
+The NLMS loop, counted from the ``clk_div2`` edge on which the error register loads (edge 0, in core cycles):
+
+.. list-table:: NLMS latency
+   :header-rows: 1
+
+   * - Step
+     - ``clk_div2`` cycles
+     - First tap
+     - Second tap
+   * - scaled error ``es`` (multiply by T, shift)
+     - 2
+     - edge 4
+     - edge 4
+   * - product with the conjugate regressor, shift, saturating add, tap write
+     - 2, and 1 more for the second tap
+     - edge 8
+     - edge 10
+   * - operand read of the tap
+     - at most 0.5
+     - edge 9 (slot 0) to 12
+     - edge 11 (slot 2) or 12
+   * - three multiplier stages and accumulate
+     - 2
+     - accumulated at 13 to 16
+     - accumulated at 15 or 16
+   * - total
+     -
+     - 6.5 to 8 cycles
+     - 7.5 to 8 cycles
+
+The limit is 8 ``clk_div2`` cycles. The second tap is written one ``clk_div2`` cycle after the first, so it must sit in slot 2 or 3 to be read in the same sample; the update schedule above guarantees that. An assertion in ``pimc_branch`` measures every applied update from the error register's edge to the accumulation of the first product that uses it, and fails above 8 ``clk_div2`` cycles.
+
+Top-level pipeline
+==================
+
+The top keeps the histories and moves samples between its ports and the partitions.
+
+.. list-table:: Top timing of transmit period n (core cycles from the edge 4n that accepts x(n))
+   :header-rows: 1
+
+   * - Edge
+     - Clock
+     - Event
+   * - 4n
+     - clk_div4
+     - input registers accept ``tx_iq``, ``env`` and their valids
+   * - 4n + 4
+     - clk_div2
+     - write slot: ``x(n)`` written; ``e`` pair written in an odd period
+   * - 4n + 6
+     - clk_div2
+     - read slot: IQ at ``n - DI``, supply word when the window needs one
+   * - 4n + 8
+     - clk_div2
+     - read registers capture the SRAM outputs
+   * - 4n + 10
+     - clk_div2
+     - supply interpolation registered
+   * - 4n + 12
+     - clk_div4
+     - history output registers
+   * - 4n + 13
+     - clk_core
+     - boundary registers launch ``hist_*`` towards the partition
+   * - 4n + 14
+     - clk_core
+     - the partition captures them (partition edge 4k + 2, with k = n + 3)
+
+The head of the partition's delay line therefore holds ``u(n)`` from edge ``4n + 20``. The receive sample ``r(j)`` is accepted at ``4j`` by the east strip's register, launched on ``clk_core`` at ``4j + 1``, captured by the partition at ``4j + 2`` and by its ``clk_div4`` input register at ``4j + 4``. The partition's error register loads ``y(j)`` at ``4j + 8``, its boundary register launches it at ``4j + 9``, the top captures it at ``4j + 10``, and the east strip's output register drives ``rx_out`` from ``4j + 12``. The estimate that ``y(j)`` uses came from the delay-line head loaded at ``4j - 4``, which holds ``u(j - 6)``, so the transmit-to-FIR offset is six periods and ``rx_out`` follows ``rx_in`` by three.
+
+SRAM schedule
+-------------
+
+Each branch owns three macros. Transmit IQ goes to ``u_sram_iq0`` for even and ``u_sram_iq1`` for odd sample indices, at word ``n[8:1]``. Supply samples are packed two to a word, the even sample in bits 11:0 and the odd one in bits 23:12, at word ``n[8:1]`` of ``u_sram_env``. The even sample is held in a register until the odd one arrives, and the pair is written in the odd sample's write slot. Bits 31:24 are written as zero.
+
+Each period has two ``clk_div2`` cycles. The first edge (``4n``) is the write slot and the second (``4n + 2``) the read slot, so no macro sees more than one write and one read a period. The supply path keeps a window of three consecutive samples and reads one new word every second period, except after a delay change, when it reads in two consecutive periods. The sample being held for pairing is taken from the hold register, not from the SRAM. The SRAM output is captured only in the ``clk_div2`` cycle after a read. In test mode the chip enable is held low.
+
+Clocks
+======
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Drives
+   * - ``clk_core``
+     - 0.8889 ns
+     - port, from the PLL
+     - basis generator, FIR, dividers, reset and sync pipelines, boundary registers
+   * - ``clk_div2``
+     - 1.7778 ns
+     - divider in the top and in each partition
+     - SRAMs, history control, NLMS, coefficient registers
+   * - ``clk_div4``
+     - 3.5556 ns
+     - divider, likewise
+     - sample ports, history output, delay line, canceller, configuration registers
+   * - ``hclk``
+     - 4.0 ns
+     - port, asynchronous
+     - AHB-Lite slave and the global registers
+   * - ``scan_clk``
+     - 10.0 ns
+     - port
+     - every register in shift
+
+The top selects ``scan_clk`` in place of ``clk_core`` when ``test_mode`` is high (``u_clk_sel``), and that clock reaches the partitions on their ``clk_core`` pins.
+
+Dividers
+--------
+
+Each of the five dividers is a two-bit phase count on ``clk_core`` whose divided outputs are flip-flops: ``clk_div4`` is high in phases 0 and 1, ``clk_div2`` in phases 0 and 2. A clock mux behind each flop selects the undivided clock when ``test_mode`` is high. The divided clocks therefore rise with ``clk_core`` at the start of each period.
+
+Two pulses control a divider, each one core cycle long and brought to all five dividers through pipelines of equal depth, so that all five act on the same ``clk_core`` edge:
+
+- ``load``, on the first cycle in which the distributed core reset is asserted and on the first cycle in which it is released. The count goes to phase 0 at that edge. A phase can be cut short this way, but only inside the reset. Between these two pulses the count runs, so every domain keeps receiving clock edges during reset.
+- ``align``, one cycle after each rising edge of ``sync``. It marks the next edge as the start of a sample period. A divider whose count would not reach phase 0 on that edge holds its count (stretches its current phase) until a free-running reference count started by ``align`` and its own count agree. A period therefore lengthens by 0 to 3 core cycles, and no high or low phase is ever shortened. When the dividers are already in phase, ``sync`` changes nothing.
+
+``sample_phase`` is a ``clk_core`` register in the top, high in the core cycle that ends at a ``clk_div4`` rising edge of the top's divider, stretches included.
+
+The partition takes its operand select, accumulate enable and estimate dump from its own divider's count, and a held cycle adds no product.
+
+Replica path and skew
+---------------------
+
+The divided clock path holds the divider flop and its test mux, which the undivided path lacks (about 180 ps at SS in RVT, 90 ps at FF). At every level the root of ``clk_core`` therefore passes through ``pimc_clock_root``, a replica of that path: an ICG held enabled (standing in for the divider flop), the same mux cell and one buffer. The divider, the muxes and the clock buffers use LVT cells.
+
+.. list-table:: Clock budgets (from the top's clock port)
+   :header-rows: 1
+
+   * - Item
+     - Limit
+     - Plan
+   * - ``clk_core`` insertion at the top's flops
+     - 350 ps
+     - 320 ps
+   * - ``clk_core`` insertion at the partitions' flops
+     - 595 ps
+     - about 580 ps (150 ps spine, the partition's own tree)
+   * - divided clocks at the top's flops
+     - 420 ps
+     - replica offset plus tree
+   * - divided clocks at the partitions' flops
+     - 714 ps
+     -
+   * - skew in each domain
+     - 80 ps (100 ps at partition flops)
+     -
+   * - ``clk_core`` to divided clock at crossing register pairs
+     - 100 ps (worst pair)
+     -
+
+Every signal that crosses the partition boundary is launched and captured by ``clk_core`` registers, enabled at a fixed phase where the data belong to a divided clock: the launching side is enabled on phase 1 (the first core edge after a ``clk_div4`` edge) and the capturing side on phase 2. Each level changes between ``clk_core`` and its divided clocks inside itself, so no pair of a ``clk_core`` and a divided-clock register crosses the boundary. The partitions' flops are about 250 ps later than the top's, so the boundary paths need about 90 ps of hold padding each.
+
+Crossings among ``clk_core``, ``clk_div2`` and ``clk_div4`` are ordinary synchronous paths timed at one core period. ``hclk`` crosses only in the top, through one request and acknowledge handshake between ``hclk`` and the top's ``clk_div4``.
+
+Resets
+======
+
+``rst_core_n`` resets the core family. It is asserted asynchronously and released through a two-stage synchronizer on ``clk_core`` (``pimc_reset_sync``), whose output is replaced by the port in test mode. The synchronized reset runs through the distribution pipeline to the five dividers and sends ``load`` on its assertion and its release. Each level holds its logic reset asserted while its divider's reset is asserted and until the second ``clk_div4`` rising edge after the release load. Every register but the synchronizer's has a synchronous reset or none.
+
+A core reset alone clears the datapath, the histories' fill counts and valid counts, the delay line, the taps, the update counters and the partition's configuration, and leaves the AHB registers. While the core logic is in reset the sample ports ignore their valid inputs, ``rx_out_valid`` is low, and an AHB access to a core-side register ends with an ERROR response.
+
+``hresetn`` is released synchronously to ``hclk`` by the AHB system and is used directly as the synchronous reset of the ``hclk`` side. It clears the slave's state, the global registers and the ``hclk`` half of the handshake, and leaves the core running on its configuration.
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+
+   * - Reset
+     - Minimum
+     - Why
+   * - ``rst_core_n`` low
+     - 2 ``clk_core`` periods (1.78 ns), with ``clk_core`` running
+     - the synchronizer is cleared asynchronously; its release, the distribution pipeline and two ``clk_div4`` edges follow from the logic itself, so every core domain and the core half of the handshake see at least two edges of their clock in reset
+   * - ``hresetn`` low
+     - 1 ``hclk`` period
+     - every ``hclk`` register has a synchronous reset; the handshake recovers by itself (below)
+
+The core logic reset lasts at least 13 core cycles after the release of the synchronizer, longer than two ``hclk`` periods, so the ``hclk`` side always sees it.
+
+Handshake
+---------
+
+A core-side access is passed from ``hclk`` to the top's ``clk_div4`` by a four-phase request and acknowledge. The ``hclk`` side raises the request only while the synchronized acknowledge is low, and its acknowledge synchronizer has no reset, so after ``hresetn`` it waits for an acknowledge left over from before the reset to fall. The core side performs an access once for each rising request and raises the acknowledge, and after its own reset it waits for the request to fall before it accepts one. An access in flight when the core enters reset completes on the bus with ERROR.
+
+Partition units
+===============
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``pimc_basis``
+     - ``clk_core``
+     - the three basis terms, five stages, and the delay-line head
+   * - ``pimc_fir``
+     - ``clk_core``, delay line on ``clk_div4``
+     - ``TAPS`` taps a term on ``M`` complex multipliers time-shared four to one, estimate register
+   * - ``pimc_nlms``
+     - ``clk_div2``
+     - regressor store, running power, reciprocal, scaled error, two tap updates a sample, latency assertion
+   * - ``pimc_coef``
+     - ``clk_div2``
+     - tap registers, one clock gate a tap; NLMS and bus write ports
+   * - ``pimc_cancel``
+     - ``clk_div4``
+     - receive input and error registers, subtractor with saturation
+   * - ``pimc_branch_regs``
+     - ``clk_div4``
+     - configuration registers and counters behind the configuration bus
+
+Each complex multiplier is four real 16 x 18 multipliers, each pipelined in three ``clk_core`` stages (partial products and first compression, second compression, carry-propagate add), with the accumulator as a fourth stage.
+
+Top units
+=========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``pimc_clock``
+     - clock select, the top's divider and replica root, reset synchronizer and distribution, ``sync`` retiming, ``sample_phase``
+   * - ``pimc_ahb``
+     - AHB-Lite slave on ``hclk``, global registers, handshake to ``clk_div4``
+   * - ``pimc_cfg``
+     - decodes core-side accesses, holds the history delays, drives the configuration bus to the four partitions
+   * - ``pimc_history`` (four)
+     - write and read control of one branch's three SRAMs, fill and valid counts, supply interpolation
+   * - ``pimc_sram`` (twelve)
+     - wrapper of ``fakeram7_256x32``
+
+Test
+====
+
+Full scan, with shift at ``scan_clk`` through the clock muxes: ``test_mode`` high bypasses every divider and the reset synchronizer. Each partition has four chains and the top four of its own, twenty at the top's ports. Clock gates are ICG cells behind ``pimc_clock_gate`` with the test enable on ``scan_en``. The sign-off modes hold ``test_mode`` and ``scan_en`` by case analysis (0 in ``func``, 1 in ``shift``); the flow's own constraints leave both free so that registers behind the gates get hold repair on their shift paths.
+
+Floorplan
+=========
+
+The partition is planned at 25,000 cells of about 0.17 um2 after scan, 4,250 um2, in a core of 7,300 um2 at 58%, 187 x 39 um. The top has about 12,000 cells, about 2,100 um2, placed in about 3,900 um2 at 53%. Four partitions stacked north to south with three 4 um channels set the height at 168 um, and an outline of 1.5:1 gives about 255 x 170 um. Both levels are recomputed from the first synthesis in the trial-synthesis record.
