@@ -43,11 +43,11 @@ From ``x = xh(n)`` (``xi``, ``xq``) and ``e = eh(n)``:
 .. code-block:: text
 
    p   = (xi*xi + xq*xq) >>> 15                     17-bit unsigned, 0 to 65536
-   t1  = sat16((xi*p) >>> 16), sat16((xq*p) >>> 16)   x|x|^2
+   t1  = (xi*p) >>> 16,        (xq*p) >>> 16          x|x|^2
    t2  = (xi*e) >>> 12,        (xq*e) >>> 12          x.e
    t3  = (t1i*e) >>> 12,       (t1q*e) >>> 12         x|x|^2.e
 
-``u_t(n)`` denotes term ``t`` (0, 1, 2 for t1, t2, t3) of period ``n``. The valid flag ``hist_valid(n)`` travels with it.
+Since ``p`` is at most 65536, ``|x|^2 / 2^31`` is at most 1 and every term fits in 16 bits without saturation. ``u_t(n)`` denotes term ``t`` (0, 1, 2 for t1, t2, t3) of period ``n``. The valid flag ``hist_valid(n)`` travels with it.
 
 FIR and canceller
 -----------------
