@@ -1,0 +1,9 @@
+package pimc_pkg;
+
+  // sizing
+  localparam int TAPS = 4;
+  localparam int TERMS = 3;
+  localparam int NTAPS = TERMS * TAPS;
+  localparam int NMUL = (NTAPS + 3) / 4;
+
+endpackage
