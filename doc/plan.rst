@@ -33,7 +33,7 @@ A valid flag goes with each output. ``clean(n)`` is the number of consecutive pe
 
    hist_valid(n) = clean(n) > max(DI, DE + 1)
 
-so a result is marked valid only when no sample that it uses was missing. A write to ``DELAY_IQ`` or ``DELAY_ENV`` takes effect at the start of one period ``n1``. For periods ``n1`` to ``n1 + 3`` the history outputs ``xh = 0``, ``eh = 0`` and ``hist_valid = 0`` while the supply window refills, and from ``n1 + 4`` on it outputs the values above with the new delays.
+so a result is marked valid only when no sample that it uses was missing. Every write to ``DELAY_IQ`` or ``DELAY_ENV``, even of the value already held, takes effect at the start of one period ``n1``. For periods ``n1`` to ``n1 + 3`` the history outputs ``xh = 0``, ``eh = 0`` and ``hist_valid = 0`` while the supply window refills, and from ``n1 + 4`` on it outputs the values above with the new delays.
 
 Basis terms
 -----------
@@ -61,7 +61,7 @@ Each term is filtered with ``TAPS`` complex taps. Tap ``k = t*TAPS + d`` (term `
    est   = sat16(acc_i >>> 17), sat16(acc_q >>> 17)
    y(j)  = sat16(ri - est_i), sat16(rq - est_q)
 
-``y(j)`` leaves on ``rx_out`` with ``rx_out_valid = rx_in_valid`` of period ``j``. The sum is exact: the accumulators are wide enough for every product, and only the final value is shifted and saturated, so the order of the products does not matter. The fixed offset of 6 periods is the latency from the transmit ports to the FIR; the delays ``DI`` and ``DE`` add to it.
+``y(j)`` leaves on ``rx_out`` with ``rx_out_valid = rx_in_valid`` of period ``j``. The sum is exact: the accumulators are wide enough for every product, and only the final value is shifted and saturated, so the order of the products does not matter. The sum is bounded by 3 * TAPS * 2^33 and is kept in 38 bits. The fixed offset of 6 periods is the latency from the transmit ports to the FIR; the delays ``DI`` and ``DE`` add to it.
 
 NLMS update
 -----------
@@ -77,8 +77,8 @@ Normalization uses the running power of the regressors that produced ``est(j)``:
    v     = P(j) + 64
    E     = position of the leading one of v (v >= 64, so E >= 6)
    m     = (v >> (E - 4)) & 15
-   T     = floor(4096 / (16 + m))                    9 bits, 136 to 256
-   es    = (erri * T) >>> 7,  (errq * T) >>> 7       18-bit signed
+   T     = floor(4096 / (16 + m))                    9 bits, 132 to 256
+   es    = (erri * T) >>> 7,  (errq * T) >>> 7       17-bit signed
    sh    = max(0, E + MU_SHIFT - 10)
 
 ``P`` is kept as a running sum: each period adds ``q`` of the newest sample of each term and subtracts ``q`` of the one that leaves the window. It is exact, so it cannot drift. For a tap ``k`` (term ``t``, delay ``d``) with ``u = u_t(j - 6 - d)``:
@@ -89,7 +89,7 @@ Normalization uses the running power of the regressors that produced ``est(j)``:
    dq    = (esq*ui - esi*uq) >>> sh
    w_k   = sat28(w_k + d)            for each of I and Q
 
-The step size is about 2^-(MU_SHIFT+2).
+The sums ``esi*ui + esq*uq`` and ``esq*ui - esi*uq`` reach 2^32 and are kept in 34 bits, as is the sum before the 28-bit saturation. Each update's normalized step is 2^-MU_SHIFT.
 
 Update schedule
 ---------------
