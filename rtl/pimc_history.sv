@@ -91,8 +91,14 @@ module pimc_history (
   assign iq_index = write_index - delay_iq;
   assign env_index = write_index - env_delay;
   assign env_reach = {1'b0, env_delay} + 10'd1;
-  assign reach = (env_reach > {1'b0, delay_iq}) ? env_reach : {1'b0, delay_iq};
   assign env_zero = env_delay == 9'd0;
+
+  // the farthest sample that hist_valid covers, taken early for timing
+  always_ff @(posedge clk_div2) begin
+    if (write_edge) begin
+      reach <= (env_reach > {1'b0, delay_iq}) ? env_reach : {1'b0, delay_iq};
+    end
+  end
   assign env_even = ~env_index[0];
   assign hidden = blank != 3'd0;
 
@@ -277,7 +283,8 @@ module pimc_history (
   logic signed [12:0] env_slope;
   logic signed [21:0] env_product;
   logic [11:0]        env_offset;
-  logic [11:0]        env_interp;
+  logic [11:0]        env_base;
+  logic [11:0]        env_step;
   logic               valid_interp;
 
   always_comb begin
@@ -303,7 +310,8 @@ module pimc_history (
 
   always_ff @(posedge clk_div2) begin
     if (write_edge) begin
-      env_interp <= e0 + env_offset;
+      env_base <= e0;
+      env_step <= env_offset;
     end
   end
 
@@ -315,14 +323,14 @@ module pimc_history (
     end
   end
 
-  // output registers
+  // output registers, which also take the final add of the interpolation
   logic [31:0] x_out;
   logic [11:0] env_out;
   logic        valid_out;
 
   always_ff @(posedge clk_div4) begin
     x_out <= x_data;
-    env_out <= env_interp;
+    env_out <= env_base + env_step;
   end
 
   always_ff @(posedge clk_div4) begin
