@@ -9,24 +9,26 @@ module pimc_reset_ctrl (
 
   logic rst_in_last_n;
   logic div4_rise;
-  logic rise_seen;
+  logic [1:0] rises;
 
   // load on both edges of the incoming reset
   assign load = rst_in_n != rst_in_last_n;
   assign div4_rise = phase == 2'd3 && step;
 
-  // The logic reset ends at the second clk_div4 rising edge after the
-  // release load, so every divided-clock register sees two edges in reset.
+  // The logic reset ends one core cycle after the second clk_div4 rising
+  // edge that follows the release load. Every divided-clock register then
+  // samples it asserted on two edges, and it never changes on a divided edge.
   always_ff @(posedge clk) begin
     rst_in_last_n <= rst_in_n;
     if (!rst_in_n || load) begin
       rst <= 1'b1;
-      rise_seen <= 1'b0;
-    end else if (div4_rise) begin
-      rise_seen <= 1'b1;
-      if (rise_seen) begin
-        rst <= 1'b0;
+      rises <= 2'd0;
+    end else if (rises != 2'd2) begin
+      if (div4_rise) begin
+        rises <= rises + 2'd1;
       end
+    end else begin
+      rst <= 1'b0;
     end
   end
 
