@@ -19,15 +19,33 @@ module pimc_history (
 );
 
   // slot of the clk_div2 edge
-  // phase is 1 before the middle edge of a period and 3 before its first edge
+  // A toggle on clk_div4 tells the two halves of a period apart without a
+  // clk_core signal, which would race the divided clocks in simulation.
+  logic period_toggle;
+  logic toggle_seen;
   logic second_half;
   logic write_edge;
   logic read_edge;
 
-  always_ff @(posedge clk_div2) begin
-    second_half <= ~phase[1];
+  always_ff @(posedge clk_div4) begin
+    if (rst) begin
+      period_toggle <= 1'b0;
+    end else begin
+      period_toggle <= ~period_toggle;
+    end
   end
 
+  // During reset every edge counts as a write edge, so the first edge after
+  // the release is one.
+  always_ff @(posedge clk_div2) begin
+    if (rst) begin
+      toggle_seen <= ~period_toggle;
+    end else begin
+      toggle_seen <= period_toggle;
+    end
+  end
+
+  assign second_half = toggle_seen == period_toggle;
   assign write_edge = ~second_half;
   assign read_edge = second_half;
 
