@@ -102,7 +102,7 @@ module pimc_history (
   logic [9:0] reach;
   logic       env_zero;
   logic       env_even;
-  logic       env_read;
+  logic       env_fetch;
   logic       hidden;
 
   assign env_delay = delay_env[16:8];
@@ -117,13 +117,14 @@ module pimc_history (
       reach <= (env_reach > {1'b0, delay_iq}) ? env_reach : {1'b0, delay_iq};
     end
   end
+
   assign env_even = ~env_index[0];
   assign hidden = blank != 3'd0;
 
   // A new word is read when the newest sample needed is even. At delay 0 that
   // word is still unwritten, so the odd-index read takes its place and the even
   // sample comes from env_hold.
-  assign env_read = env_even ^ env_zero;
+  assign env_fetch = env_even ^ env_zero;
 
   // sram commands, write slot then read slot
   logic        iq_ce0;
@@ -149,7 +150,7 @@ module pimc_history (
     end else begin
       iq_ce0 <= ~iq_index[0];
       iq_ce1 <= iq_index[0];
-      env_ce <= env_read;
+      env_ce <= env_fetch;
       sram_we <= 1'b0;
     end
   end
@@ -201,7 +202,7 @@ module pimc_history (
   // read stage, held over the read
   logic       x_zero_read;
   logic       x_bank_read;
-  logic       env_read_read;
+  logic       env_fetch_read;
   logic       env_even_read;
   logic       env_bypass_read;
   logic       e0_zero_read;
@@ -212,7 +213,7 @@ module pimc_history (
   always_ff @(posedge clk_div2) begin
     if (rst) begin
       x_zero_read <= 1'b1;
-      env_read_read <= 1'b0;
+      env_fetch_read <= 1'b0;
       env_even_read <= 1'b0;
       env_bypass_read <= 1'b0;
       e0_zero_read <= 1'b1;
@@ -220,7 +221,7 @@ module pimc_history (
       valid_read <= 1'b0;
     end else if (read_edge) begin
       x_zero_read <= hidden | ({1'b0, delay_iq} >= fill);
-      env_read_read <= env_read;
+      env_fetch_read <= env_fetch;
       env_even_read <= env_even;
       env_bypass_read <= env_even & env_zero;
       e0_zero_read <= hidden | ({1'b0, env_delay} >= fill);
@@ -264,7 +265,7 @@ module pimc_history (
           env_low <= env_rdata[11:0];
           env_high <= env_rdata[23:12];
         end
-      end else if (env_read_read) begin
+      end else if (env_fetch_read) begin
         env_low <= env_rdata[11:0];
         env_high <= env_rdata[23:12];
       end
