@@ -218,7 +218,7 @@ SRAM schedule
 
 Each branch owns three macros. Transmit IQ goes to ``u_sram_iq0`` for even and ``u_sram_iq1`` for odd sample indices, at word ``n[8:1]``. Supply samples are packed two to a word, the even sample in bits 11:0 and the odd one in bits 23:12, at word ``n[8:1]`` of ``u_sram_env``. The even sample is held in a register until the odd one arrives, and the pair is written in the odd sample's write slot. Bits 31:24 are written as zero.
 
-Each period has two ``clk_div2`` cycles. The first edge (``4n``) is the write slot and the second (``4n + 2``) the read slot, so no macro sees more than one write and one read a period. The supply path keeps a window of three consecutive samples and reads one new word every second period, except after a delay change, when it reads in two consecutive periods. The sample being held for pairing is taken from the hold register, not from the SRAM. The SRAM output is captured only in the ``clk_div2`` cycle after a read. In test mode the chip enable is held low.
+Each period has two ``clk_div2`` cycles. The first edge (``4n``) is the write slot and the second (``4n + 2``) the read slot, so no macro sees more than one write and one read a period. The supply path keeps a window of three consecutive samples and reads one new word every second period, also after a delay change, when the window is complete again by the third period, inside the four zeroed ones. The sample being held for pairing is taken from the hold register, not from the SRAM. The SRAM output is captured only in the ``clk_div2`` cycle after a read. In test mode the chip enable is held low.
 
 Clocks
 ======
@@ -328,7 +328,7 @@ The core logic reset lasts at least 13 core cycles after the release of the sync
 Handshake
 ---------
 
-A core-side access is passed from ``hclk`` to the top's ``clk_div4`` by a four-phase request and acknowledge. The ``hclk`` side raises the request only while the synchronized acknowledge is low, and its acknowledge synchronizer has no reset, so after ``hresetn`` it waits for an acknowledge left over from before the reset to fall. The core side performs an access once for each rising request and raises the acknowledge, and after its own reset it waits for the request to fall before it accepts one. An access in flight when the core enters reset completes on the bus with ERROR.
+A core-side access is passed from ``hclk`` to the top's ``clk_div4`` by a four-phase request and acknowledge. The ``hclk`` side raises the request only while the synchronized acknowledge is low, and its acknowledge synchronizer has no reset. After ``hresetn`` it waits 12 ``hclk`` cycles before it raises a request, so that an acknowledge left over from before the reset is seen and has fallen first. The core side performs an access once for each rising request and raises the acknowledge, and after its own reset it waits for the request to fall before it accepts one. An access in flight when the core enters reset completes on the bus with ERROR.
 
 Partition units
 ===============
