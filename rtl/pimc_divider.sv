@@ -40,11 +40,16 @@ module pimc_divider (
     step <= step_next;
   end
 
-  // divided clock flops, high in phases 0 and 1 (div4) and 0 and 2 (div2)
+  // Divided clock flops, high in phases 0 and 1 (div4) and 0 and 2 (div2).
+  // The blocking assignments let the divided clocks rise in the same
+  // simulation step as clk, so registers on every clock sample the values
+  // from before the edge, as they do in silicon when hold is met.
+  /* verilator lint_off BLKSEQ */
   always_ff @(posedge clk) begin
-    div2_q <= ~phase_next[0];
-    div4_q <= ~phase_next[1];
+    div2_q = ~phase_next[0];
+    div4_q = ~phase_next[1];
   end
+  /* verilator lint_on BLKSEQ */
 
   // test bypass
   pimc_clock_mux u_div2_mux (

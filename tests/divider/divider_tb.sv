@@ -140,6 +140,21 @@ module divider_tb;
     end
   endtask
 
+  // A register on a divided clock must see the phase from before the edge,
+  // as in silicon, so the divided clocks may not lag the core registers by
+  // a simulation step.
+  always @(posedge top_div4) begin
+    if (released >= 0.0 && $realtime != load_edge && top_phase !== 2'd3) begin
+      fail($sformatf("clk_div4 rose after the phase count moved on, phase %0d", top_phase));
+    end
+  end
+
+  always @(posedge top_div2) begin
+    if (released >= 0.0 && $realtime != load_edge && top_phase[0] !== 1'b1) begin
+      fail($sformatf("clk_div2 rose after the phase count moved on, phase %0d", top_phase));
+    end
+  end
+
   // period grid after each align, and sample_phase ahead of each div4 rise
   realtime last_rise = -1.0;
   int stretch = -1;

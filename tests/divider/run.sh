@@ -37,11 +37,13 @@ fi
 declare -A file=(
   [align_loads]=rtl/pimc_divider.sv
   [div4_inverted]=rtl/pimc_divider.sv
+  [nonblocking_clocks]=rtl/pimc_divider.sv
   [short_top_pipeline]=rtl/pimc_clock.sv
 )
 declare -A change=(
   [align_loads]='s/if (load) begin/if (load || align) begin/'
-  [div4_inverted]='s/div4_q <= ~phase_next\[1\];/div4_q <= phase_next[1];/'
+  [div4_inverted]='s/div4_q = ~phase_next\[1\];/div4_q = phase_next[1];/'
+  [nonblocking_clocks]='s/div\([24]\)_q = /div\1_q <= /'
   [short_top_pipeline]='s/\.align(align_pipe\[1\])/.align(align_pipe[0])/'
 )
 
