@@ -1,0 +1,60 @@
+# times in ps, capacitances in fF
+source /opt/signoff/sdc.tcl
+
+# clk_core
+create_clock -name clk_core -period 888.9 [get_ports clk_core]
+set_clock_uncertainty -setup 26.7 [get_clocks clk_core]
+set_clock_uncertainty -hold 10 [get_clocks clk_core]
+
+# clk_div2 and clk_div4, defined on the test muxes behind the divider flops
+create_generated_clock -name clk_div2 -source [get_ports clk_core] -divide_by 2 [get_pins u_divider.u_div2_mux.u_cell/Y]
+create_generated_clock -name clk_div4 -source [get_ports clk_core] -divide_by 4 [get_pins u_divider.u_div4_mux.u_cell/Y]
+set_clock_uncertainty -setup 53.3 [get_clocks clk_div2]
+set_clock_uncertainty -setup 107 [get_clocks clk_div4]
+set_clock_uncertainty -hold 10 [get_clocks {clk_div2 clk_div4}]
+
+# crossings among the core clocks, timed at one core period
+foreach launch {clk_core clk_div2 clk_div4} {
+  foreach capture {clk_core clk_div2 clk_div4} {
+    if {$launch ne $capture} {
+      set_clock_uncertainty -setup 26.7 -from [get_clocks $launch] -to [get_clocks $capture]
+      set_clock_uncertainty -hold 10 -from [get_clocks $launch] -to [get_clocks $capture]
+    }
+  }
+}
+
+# STA would give these a whole clk_div2 period. Both clocks come from one
+# divider and the design moves data between them on adjacent core edges, so
+# they get one core period like every other crossing.
+set_max_delay 888.9 -from [get_clocks clk_div2] -to [get_clocks clk_div4]
+set_max_delay 888.9 -from [get_clocks clk_div4] -to [get_clocks clk_div2]
+
+# The flow reads this file through its own and leaves both test inputs free,
+# because OpenSTA passes no edge through a clock gate whose test enable is
+# held high, and the registers behind it would get no hold repair in shift.
+if {![info exists ::pimc_flow]} {
+  # functional mode: divider in use
+  set_case_analysis 0 [get_ports test_mode]
+  # functional mode: no shift, every clock gate follows its enable
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Every boundary signal runs between phase-enabled clk_core registers, with
+# 356 ps (40% of the core period) for the part of the path in the top.
+set boundary_inputs [get_ports {rst_n sync_in hist_* cfg_sel cfg_write cfg_addr* cfg_wdata* rx_in*}]
+set boundary_outputs [get_ports {cfg_rdata* cfg_rvalid rx_out*}]
+set core_outside [at_mean_arrival clk_core]
+set_input_delay {*}$core_outside -max 356 $boundary_inputs
+set_input_delay {*}$core_outside -min 0 $boundary_inputs
+set_output_delay {*}$core_outside -max 356 $boundary_outputs
+set_output_delay {*}$core_outside -min 0 $boundary_outputs
+
+# derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay

@@ -1,0 +1,76 @@
+{
+  "top": "pimc_branch",
+  "files": [
+    "rtl/pimc_pkg.sv",
+    "rtl/pimc_clock_mux.sv",
+    "rtl/pimc_clock_gate.sv",
+    "rtl/pimc_clock_root.sv",
+    "rtl/pimc_divider.sv",
+    "rtl/pimc_reset_ctrl.sv",
+    "rtl/pimc_booth.sv",
+    "rtl/pimc_csa_tree.sv",
+    "rtl/pimc_mul16x18.sv",
+    "rtl/pimc_basis.sv",
+    "rtl/pimc_fir.sv",
+    "rtl/pimc_nlms.sv",
+    "rtl/pimc_coef.sv",
+    "rtl/pimc_cancel.sv",
+    "rtl/pimc_branch_regs.sv",
+    "rtl/pimc_branch.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "pimc_tb",
+    "files": [
+      "rtl/pimc_reset_sync.sv",
+      "rtl/pimc_sync_bit.sv",
+      "rtl/pimc_clock.sv",
+      "rtl/pimc_ahb.sv",
+      "rtl/pimc_cfg.sv",
+      "rtl/pimc_sram.sv",
+      "rtl/pimc_history.sv",
+      "rtl/pimc_top.sv",
+      "tb/models/fakeram7_256x32.sv",
+      "tb/pimc_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_branch_0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/pimc_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/pimc_branch.cfg.tcl",
+    "sdc": [
+      "constraints/pimc_branch.flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,47 @@
+include = "signoff/pimc_branch.limits.toml"
+design = "designs/pimc_branch.json"
+
+[files]
+synth = "build/flow/pimc_branch/1_synth.v"
+odb = "build/flow/pimc_branch/final.odb"
+gds = "build/flow/pimc_branch/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pimc_branch.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pimc_branch.shift.sdc"]
+
+# Every boundary signal runs between phase-enabled clk_core registers. The
+# path outside the partition gets 40% of the core period.
+[[timing.port]]
+name = ["rst_n", "sync_in", "hist_*", "cfg_sel", "cfg_write", "cfg_addr", "cfg_wdata", "rx_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.356]
+
+[[timing.port]]
+name = ["cfg_rdata", "cfg_rvalid", "rx_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.356]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "the scan chains are stitched in the flow after placement; the RTL declares their ports with scan_out tied low"
+
+[power]
+workload = "test=workload"
