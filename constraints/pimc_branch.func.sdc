@@ -7,8 +7,8 @@ set_clock_uncertainty -setup 26.7 [get_clocks clk_core]
 set_clock_uncertainty -hold 10 [get_clocks clk_core]
 
 # clk_div2 and clk_div4, defined on the test muxes behind the divider flops
-create_generated_clock -name clk_div2 -source [get_ports clk_core] -divide_by 2 [get_pins u_divider.u_div2_mux.u_cell/Y]
-create_generated_clock -name clk_div4 -source [get_ports clk_core] -divide_by 4 [get_pins u_divider.u_div4_mux.u_cell/Y]
+create_generated_clock -name clk_div2 -source [get_ports clk_core] -master_clock clk_core -divide_by 2 [get_pins u_divider.u_div2_mux.u_cell/Y]
+create_generated_clock -name clk_div4 -source [get_ports clk_core] -master_clock clk_core -divide_by 4 [get_pins u_divider.u_div4_mux.u_cell/Y]
 set_clock_uncertainty -setup 53.3 [get_clocks clk_div2]
 set_clock_uncertainty -setup 107 [get_clocks clk_div4]
 set_clock_uncertainty -hold 10 [get_clocks {clk_div2 clk_div4}]
@@ -37,6 +37,14 @@ if {![info exists ::pimc_flow]} {
   set_case_analysis 0 [get_ports test_mode]
   # functional mode: no shift, every clock gate follows its enable
   set_case_analysis 0 [get_ports scan_en]
+
+  # The scan ports carry nothing while scan_en is low, so here they are
+  # bounded like static signals, to one shift period. Shift times them.
+  set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_in*]
+  set_max_delay 10000 -ignore_clock_latency -to [get_ports scan_out*]
+  # no hold check on static ports; the bounds above stay
+  set_false_path -hold -from [get_ports scan_in*]
+  set_false_path -hold -to [get_ports scan_out*]
 }
 
 # drivers and loads
