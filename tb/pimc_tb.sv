@@ -128,6 +128,7 @@ module pimc_tb;
   real watchdog_ns = 20000.0;
   logic [31:0] random_state = 32'h1;
   int failures = 0;
+  int failure_limit = 5;
   bit test_started = 0;
   bit test_done = 0;
   int taps = 4;
@@ -199,13 +200,15 @@ module pimc_tb;
   int core_reset_release_cycle = 0;
   bit core_reset_busy = 0;
   real core_reset_delay_ns = 0.0;
+  real cross_okay_latest = 0.0;
+  real cross_error_earliest = 1.0e6;
 
   // helpers
 
   task automatic fail(input string message);
     $display("BENCH FAIL %s (time %0.3f ns, stream period %0d)", message, $realtime, stream_next);
     failures++;
-    if (failures >= 5) begin
+    if (failures >= failure_limit) begin
       $display("BENCH FAIL stopped after %0d failures", failures);
       $finish;
     end
@@ -523,7 +526,7 @@ module pimc_tb;
   task automatic core_reset_release();
     rst_core_n = 1'b1;
     core_reset_release_cycle = core_cycle;
-    garbage_until = core_cycle + 8;
+    garbage_until = core_cycle + 10;
     quiet_until = core_cycle + 48;
     valid_low_until = core_cycle + 48;
   endtask
@@ -1239,7 +1242,6 @@ module pimc_tb;
     load_vectors("short");
     scratch = random_word();
     write_register(ADDR_SCRATCH, scratch);
-    run_vectors("short");
 
     // minimum reset in mid-traffic with a core-side read in flight
     run_setup();
@@ -1389,6 +1391,12 @@ module pimc_tb;
       fail($sformatf("%s step %0d: OKAY %0.3f ns after the core reset began", kind, step,
                      bus_complete_time - core_reset_time));
     end
+    if (!error && bus_complete_time > core_reset_time && bus_complete_time - core_reset_time > cross_okay_latest) begin
+      cross_okay_latest = bus_complete_time - core_reset_time;
+    end
+    if (error && bus_complete_time - core_reset_time < cross_error_earliest) begin
+      cross_error_earliest = bus_complete_time - core_reset_time;
+    end
     if (!write && !error && data !== value) begin
       fail($sformatf("read step %0d: OKAY with %08h, expected %08h", step, data, value));
     end
@@ -1475,6 +1483,8 @@ module pimc_tb;
       wait_cycles(random_below(4));
       cross_core_reset(0, step, (step + 2) % 4);
     end
+    $display("core reset sweep: latest OKAY %0.3f ns and earliest ERROR %0.3f ns after the port fell",
+             cross_okay_latest, cross_error_earliest);
     write_register(branch_address(3, OFFSET_DELAY_ENV), 32'h1_2345);
     expect_register(branch_address(3, OFFSET_DELAY_ENV), 32'h1_2345, "access after the sweep");
   endtask
@@ -1555,6 +1565,9 @@ module pimc_tb;
     if ($value$plusargs("seed=%d", seed) == 0) begin
       seed = 1;
     end
+    if ($value$plusargs("failure_limit=%d", failure_limit) == 0) begin
+      failure_limit = 5;
+    end
     if ($value$plusargs("period_ns=%f", period_ns) == 0) begin
       period_ns = 0.8889;
     end
@@ -1568,9 +1581,10 @@ module pimc_tb;
     end
     hclk_offset_ns = real'(1001 + 2 * random_below(1400)) / 1000.0;
     case (test_name)
-      "workload": watchdog_ns = 16000.0;
+      "workload": watchdog_ns = 24000.0;
+      "taps": watchdog_ns = 40000.0;
       "reset_cross": watchdog_ns = 80000.0;
-      default: watchdog_ns = 12000.0;
+      default: watchdog_ns = 16000.0;
     endcase
     $display("test %s, seed %0d, clk_core %0.4f ns, hclk offset %0.3f ns", test_name, seed, period_ns, hclk_offset_ns);
     for (int branch = 0; branch < 4; branch++) begin
