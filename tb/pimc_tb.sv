@@ -1382,8 +1382,9 @@ module pimc_tb;
     end
 
     // a response already on the bus when the port falls cannot change, and the core logic
-    // reset starts up to four clk_core cycles after the port, so OKAY is allowed in that window
-    limit = core_reset_time + 4.0 + 4.0 * period_ns;
+    // an access the core performed before its logic reset began may still end OKAY, at most
+    // four hclk cycles after that point
+    limit = core_reset_time + 4.0 * period_ns + 16.0;
     if (error && bus_complete_time < core_reset_time) begin
       fail($sformatf("%s step %0d: ERROR before the core reset began", kind, step));
     end
