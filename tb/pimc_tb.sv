@@ -1381,9 +1381,8 @@ module pimc_tb;
       @(posedge clk_core);
     end
 
-    // a response already on the bus when the port falls cannot change, and the core logic
-    // an access the core performed before its logic reset began may still end OKAY, at most
-    // four hclk cycles after that point
+    // an access the core performed before its logic reset began, at most four clk_core
+    // cycles after the port falls, may still end OKAY up to four hclk cycles later
     limit = core_reset_time + 4.0 * period_ns + 16.0;
     if (error && bus_complete_time < core_reset_time) begin
       fail($sformatf("%s step %0d: ERROR before the core reset began", kind, step));
