@@ -1,0 +1,241 @@
+source flow/kit.tcl
+source $::env(LEVEL_CONFIG)
+set level_dir $::env(LEVEL_DIR)
+set_thread_count $::env(THREADS)
+source $kit_dir/liberty_suppressions.tcl
+
+proc read_views {corner} {
+  global tech_lef macros
+  read_lef $tech_lef
+  foreach lef [kit_cell_lefs] {
+    read_lef $lef
+  }
+  foreach macro $macros {
+    read_lef [dict get $macro lef]
+  }
+  foreach lib [kit_libs $corner] {
+    read_liberty $lib
+  }
+  foreach macro $macros {
+    read_liberty [dict get $macro libs $corner]
+  }
+}
+
+# A warning while the SDC is read is an error, so that a constraint that
+# matches nothing stops the flow.
+proc read_constraints {} {
+  global kit_dir
+  foreach sdc $::env(SDC_FILES) {
+    utl::teeStringBegin
+    read_sdc $sdc
+    set messages [utl::teeStringEnd]
+    if {[regexp {\[(WARNING|ERROR) [A-Z]+-[0-9]+\][^\n]*} $messages problem]} {
+      utl::error FLW 1 "$sdc: $problem"
+    }
+  }
+  source $kit_dir/setRC.tcl
+  # the platform's clock estimate is 51 ohm/um, the tree will be routed on M5 (19 ohm/um)
+  set_wire_rc -clock -layer M5
+}
+
+proc read_stage {name {corner SS}} {
+  global level_dir
+  read_views $corner
+  read_db $level_dir/$name.odb
+  read_constraints
+  set_routing_layers -signal M2-$::max_routing_layer -clock M4-$::max_routing_layer
+  set_global_routing_layer_adjustment M2-$::max_routing_layer 0.25
+}
+
+proc microns {value} {
+  return [ord::dbu_to_microns $value]
+}
+
+# The PLL keep-out is a square in the southwest corner, its side a fraction
+# of the die width rounded up to whole rows.
+proc keepout_box {} {
+  global keepout_fraction
+  if {![info exists keepout_fraction]} {
+    return {}
+  }
+  set die [[ord::get_db_block] getDieArea]
+  set side [expr {ceil([microns [$die dx]] * $keepout_fraction / 2.16) * 2.16}]
+  return [list 0 0 $side $side]
+}
+
+proc macro_insts {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+# the channel between the SRAM field and the partitions, west and east edge
+proc spine_channel {} {
+  global sram_master partition_master
+  set west 0
+  foreach inst [macro_insts $sram_master] {
+    set west [expr {max($west, [microns [[$inst getBBox] xMax]])}]
+  }
+  set east Inf
+  foreach inst [macro_insts $partition_master] {
+    set east [expr {min($east, [microns [[$inst getBBox] xMin]])}]
+  }
+  return [list $west $east]
+}
+
+array set edge_side {west left east right north top south bottom}
+
+proc constrain_pins {} {
+  global pin_edges pin_spots edge_side
+  set die [[ord::get_db_block] getDieArea]
+  set width [microns [$die dx]]
+  set height [microns [$die dy]]
+  set keepout [keepout_box]
+  set spot_ports [dict keys $pin_spots]
+
+  # each port on its planned edge, away from the keep-out
+  foreach {edge patterns} $pin_edges {
+    set length [expr {$edge in {west east} ? $height : $width}]
+    set from 0.0
+    set to $length
+    if {$keepout ne {} && $edge in {west south}} {
+      set from [expr {[lindex $keepout 3] + 1.0}]
+    }
+    if {[info exists ::pin_span($edge)]} {
+      set to [expr {min($length, $from + $::pin_span($edge))}]
+    }
+    set names {}
+    foreach pattern $patterns {
+      set ports [get_ports -quiet $pattern]
+      if {$ports eq {}} {
+        utl::error FLW 2 "no port matches $pattern"
+      }
+      foreach port $ports {
+        set name [get_name $port]
+        if {$name ni $spot_ports && $name ni $names} {
+          lappend names $name
+        }
+      }
+    }
+    set_io_pin_constraint -pin_names $names -region $edge_side($edge):$from-$to
+
+    # bus bits together and in order
+    set buses {}
+    foreach name $names {
+      if {[regexp {^(.*)\[([0-9]+)\]$} $name -> base bit]} {
+        dict set buses $base $bit $name
+      }
+    }
+    dict for {base bits} $buses {
+      set ordered {}
+      foreach bit [lsort -integer [dict keys $bits]] {
+        lappend ordered [dict get $bits $bit]
+      }
+      set_io_pin_constraint -group -order -pin_names $ordered
+    }
+  }
+
+  # single ports at a fixed spot of their edge
+  dict for {name spot} $pin_spots {
+    lassign $spot edge position
+    set length [expr {$edge in {west east} ? $height : $width}]
+    if {$position eq "middle"} {
+      set position [expr {$length / 2.0}]
+    } elseif {$position eq "spine"} {
+      lassign [spine_channel] west east
+      set position [expr {($west + $east) / 2.0}]
+    }
+    set_io_pin_constraint -pin_names $name \
+      -region $edge_side($edge):[expr {$position - 0.5}]-[expr {$position + 0.5}]
+  }
+}
+
+# The pin constraints are kept in the database, so they are set once, in
+# the floorplan.
+proc place_ports {} {
+  global pin_layers
+  place_pins -hor_layers [dict get $pin_layers horizontal] -ver_layers [dict get $pin_layers vertical]
+}
+
+# standard cells (taps included) over the core, and per threshold flavour
+proc report_cells {file} {
+  global vt_list vt_tag
+  set block [ord::get_db_block]
+  set cell_area 0.0
+  set macro_area 0.0
+  foreach vt $vt_list {
+    set count($vt) 0
+  }
+  set total 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+      continue
+    }
+    set cell_area [expr {$cell_area + $area}]
+    incr total
+    foreach vt $vt_list {
+      if {[string match *_ASAP7_75t_$vt_tag($vt) [$master getName]]} {
+        incr count($vt)
+      }
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+  set out [open $file w]
+  puts $out [format "core_area_um2     %.1f" $core_area]
+  puts $out [format "cell_area_um2     %.1f" $cell_area]
+  puts $out [format "macro_area_um2    %.1f" $macro_area]
+  puts $out [format "cells             %d" $total]
+  puts $out [format "cell_utilization  %.1f%%" [expr {100.0 * $cell_area / $core_area}]]
+  puts $out [format "core_utilization  %.1f%%" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+  foreach vt $vt_list {
+    puts $out [format "cells_%-11s %d (%.1f%%)" $vt $count($vt) [expr {100.0 * $count($vt) / max($total, 1)}]]
+  }
+  close $out
+}
+
+proc check_supply_pins {} {
+  set unconnected 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach pin [$inst getITerms] {
+      if {[[$pin getMTerm] getSigType] in {POWER GROUND} && [$pin getNet] eq "NULL"} {
+        incr unconnected
+      }
+    }
+  }
+  if {$unconnected > 0} {
+    utl::error FLW 5 "$unconnected supply pins are not connected"
+  }
+}
+
+proc check_constrained {} {
+  utl::teeStringBegin
+  check_setup -unconstrained_endpoints -no_clock
+  set messages [string trim [utl::teeStringEnd]]
+  if {$messages ne ""} {
+    utl::error FLW 7 "constraints incomplete: [lindex [split $messages \n] 0]"
+  }
+}
+
+proc report_timing {file} {
+  utl::redirectFileBegin $file
+  report_tns
+  report_wns
+  report_worst_slack -max
+  report_worst_slack -min
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}
+  report_checks -path_delay min -group_path_count 3
+  check_setup -verbose
+  utl::redirectFileEnd
+}
+
+proc save_layout {file} {
+  save_image -width 1600 $file
+}

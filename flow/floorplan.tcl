@@ -1,0 +1,140 @@
+source flow/common.tcl
+
+read_views SS
+read_verilog $level_dir/1_synth.v
+link_design $top
+read_constraints
+
+proc snap {value grid} {
+  return [expr {ceil($value / $grid - 1e-6) * $grid}]
+}
+
+# Macro origins and the outline stay on 2.16 um vertically and 1.728 um
+# horizontally, the common multiples of the row, site and M4 to M7 track
+# pitches, so that every copy sees the same tracks.
+set y_grid 2.16
+set x_grid 1.728
+set block [ord::get_db_block]
+
+# outline
+if {[info exists partition_master]} {
+  set partitions [macro_insts $partition_master]
+  set srams [macro_insts $sram_master]
+  set partition [[lindex $partitions 0] getMaster]
+  set partition_width [microns [$partition getWidth]]
+  set partition_height [microns [$partition getHeight]]
+  set sram [[lindex $srams 0] getMaster]
+  set sram_width [microns [$sram getWidth]]
+  set sram_height [microns [$sram getHeight]]
+
+  set pairs [expr {[llength $srams] / (2 * $sram_rows)}]
+  set field_width [expr {$pairs * (2 * $sram_width + $sram_pin_channel)}]
+  set partition_x [snap [expr {$core_margin + $field_width + $spine_channel}] $x_grid]
+  set partition_step [snap [expr {$partition_height + $partition_channel}] $y_grid]
+  set count [llength $partitions]
+  set die_width [snap [expr {$partition_x + $partition_width + $east_strip}] $x_grid]
+  set die_height [snap [expr {($count - 1) * $partition_step + $partition_height + 2 * $core_margin}] $y_grid]
+} else {
+  set die_width [expr {[snap [lindex $core_size 0] 0.054] + 2 * $core_margin}]
+  set die_height [expr {[snap [lindex $core_size 1] 0.27] + 2 * $core_margin}]
+}
+
+# The core stays one margin inside the die, so that the outer rails and
+# their vias lie inside the block.
+initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $kit_dir/openRoad/make_tracks.tcl
+
+# PLL keep-out: no cells, no wires
+set keepout [keepout_box]
+if {$keepout ne {}} {
+  set box [lmap value $keepout {ord::microns_to_dbu $value}]
+  odb::dbBlockage_create $block {*}$box
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getRoutingLevel] >= 1 && [$layer getRoutingLevel] <= [[[ord::get_db_tech] findLayer $max_routing_layer] getRoutingLevel]} {
+      odb::dbObstruction_create $block $layer {*}$box
+    }
+  }
+}
+
+# partitions stacked from the north, branch 0 first
+if {[info exists partition_master]} {
+  set y [expr {$die_height - $core_margin - $partition_height}]
+  foreach inst $partitions {
+    place_macro -macro_name [$inst getName] -location [list $partition_x [expr {floor($y / $y_grid) * $y_grid}]] -orientation R0
+    set y [expr {$y - $partition_step}]
+  }
+
+  # SRAM rows from the north, each row mirrored pairs around a shared pin channel
+  set per_row [expr {2 * $pairs}]
+  set lower_y [snap [expr {[lindex $keepout 3] + $sram_base_gap}] $y_grid]
+  set row_step [snap [expr {$sram_height + $sram_row_gap}] $y_grid]
+  set index 0
+  foreach inst $srams {
+    set row [expr {$index / $per_row}]
+    set column [expr {$index % $per_row}]
+    set pair_x [expr {$core_margin + ($column / 2) * (2 * $sram_width + $sram_pin_channel)}]
+    set y [expr {$lower_y + ($sram_rows - 1 - $row) * $row_step}]
+    if {$column % 2 == 0} {
+      set x [expr {floor($pair_x / 0.054) * 0.054}]
+      set orientation MY
+    } else {
+      set x [snap [expr {$pair_x + $sram_width + $sram_pin_channel}] 0.054]
+      set orientation R0
+    }
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+    incr index
+  }
+}
+
+# one tie cell beside each constant input
+repair_tie_fanout -separation 0 [lindex [get_lib_pins */$tie_lo_cell/L] 0]
+repair_tie_fanout -separation 0 [lindex [get_lib_pins */$tie_hi_cell/H] 0]
+
+# Scan swap: every flip-flop but the reset synchronizer's asynchronous ones
+# becomes its scan twin, scan enable on scan_en and scan input tied low until
+# the chains are stitched.
+set db [ord::get_db]
+set scan_enable [[$block findBTerm scan_en] getNet]
+set tie_net [odb::dbNet_create $block scan_si_tie]
+set tie [odb::dbInst_create $block [$db findMaster $tie_lo_cell] u_scan_si_tie]
+[$tie findITerm L] connect $tie_net
+set swapped 0
+foreach inst [$block getInsts] {
+  if {![regexp {^DFF([HL])QNx([0-9])_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> edge drive flavour]} {
+    continue
+  }
+  set name [$inst getName]
+  set nets {}
+  foreach pin [$inst getITerms] {
+    if {[$pin getNet] ne "NULL"} {
+      dict set nets [[$pin getMTerm] getName] [$pin getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+  set inst [odb::dbInst_create $block [$db findMaster SDF${edge}x${drive}_ASAP7_75t_$flavour] $name]
+  dict for {pin net} $nets {
+    [$inst findITerm $pin] connect $net
+  }
+  [$inst findITerm SE] connect $scan_enable
+  [$inst findITerm SI] connect $tie_net
+  incr swapped
+}
+$tie_net setDoNotTouch 1
+utl::info FLW 3 "$swapped flip-flops swapped to scan flip-flops"
+
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x [lindex $macro_halo 0] -halo_width_y [lindex $macro_halo 1]
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
+constrain_pins
+place_ports
+
+# reports
+report_cells $level_dir/reports/2_floorplan_area.rpt
+report_timing $level_dir/reports/2_floorplan_timing.rpt
+save_layout $level_dir/reports/2_floorplan.png
+write_db $level_dir/2_floorplan.odb

@@ -1,0 +1,55 @@
+set top pimc_top
+set partition_dir $::env(FLOW_DIR)/pimc_branch
+
+# synthesis
+set macros [list \
+  [dict create name fakeram7_256x32 lef $kit_dir/lef/fakeram7_256x32.lef \
+     libs [list SS $kit_dir/lib/NLDM/fakeram7_256x32.lib FF $kit_dir/lib/NLDM/fakeram7_256x32.lib]] \
+  [dict create name pimc_branch lef $partition_dir/pimc_branch.lef \
+     libs [list SS $partition_dir/pimc_branch_SS.lib FF $partition_dir/pimc_branch_FF.lib]]]
+set synth_blackboxes {pimc_branch}
+set synth_clock_ps 889
+
+# floorplan: partitions stacked at the east, SRAM field at the west above the
+# PLL keep-out, spine channel between them
+set core_margin 1.08
+set partition_master pimc_branch
+set partition_channel 4.0
+set east_strip 6.0
+set spine_channel 6.0
+set sram_master fakeram7_256x32
+set sram_rows 2
+set sram_pin_channel 4.0
+set sram_base_gap 2.16
+set sram_row_gap 6.48
+set keepout_fraction 0.2
+set max_routing_layer M7
+set macro_halo {1.08 1.08}
+set pin_layers {horizontal M4 vertical M5}
+set pin_edges {
+  west {tx_* env_*}
+  east {rx_in_* rx_out_*}
+  north {hclk hresetn hsel haddr* htrans* hwrite hsize* hburst* hprot* hmastlock hwdata* hready hreadyout hresp hrdata*}
+  south {clk_core sync sample_phase rst_core_n scan_clk test_mode scan_en scan_in* scan_out*}
+}
+set pin_span(south) 40.0
+set pin_spots {clk_core {south spine}}
+
+# power grid: M7 straps over everything, joined to the partitions' M6 pins
+# and through M5 to the SRAMs' M4 pins
+set pdn_pin_layer M7
+set pdn_straps {
+  M5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+  M6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+  M7 {width 0.544 spacing 0.48 pitch 10.8 offset 2.0}
+}
+# V6 cuts at a 0.078 um pitch, because pdngen's own arrays leave 34 nm
+# between cuts where the rules want 45
+set pdn_connects {{M1 M2} {M2 M5} {M5 M6} {M6 M7 0.078}}
+set pdn_macro_connects {
+  fakeram7_256x32 {{M4 M5}}
+  pimc_branch {{M6 M7 0.078}}
+}
+
+# placement
+set place_density 0.65

@@ -1,0 +1,28 @@
+source flow/common.tcl
+
+read_stage 3_pdn
+check_constrained
+set_dont_use $dont_use_place
+
+# pins along their edges, ordered by a first placement without them
+global_placement -skip_io -density $place_density
+place_ports
+
+# global placement, timing-driven, then repair of slew, load and fanout
+buffer_ports -inputs -outputs -buffer_cell $buffer_cell
+global_placement -timing_driven -routability_driven -density $place_density
+estimate_parasitics -placement
+repair_design
+
+# legal placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+check_supply_pins
+estimate_parasitics -placement
+
+report_cells $level_dir/reports/4_place_area.rpt
+report_timing $level_dir/reports/4_place_timing.rpt
+save_layout $level_dir/reports/4_place.png
+write_db $level_dir/4_place.odb

@@ -1,0 +1,332 @@
+# Floorplan targets of each level, from the specification. Patterns name
+# ports, edges are the die's.
+set targets {
+  pimc_branch {
+    utilization 58.0
+    edges {
+      west {clk_core rst_n sync_in test_mode scan_en scan_in* scan_out* hist_* cfg_*}
+      east {rx_in* rx_out*}
+    }
+  }
+  pimc_top {
+    utilization 53.0
+    edges {
+      west {tx_* env_*}
+      east {rx_in_* rx_out_*}
+      north {hclk hresetn hsel haddr* htrans* hwrite hsize* hburst* hprot* hmastlock hwdata* hready hreadyout hresp hrdata*}
+      south {clk_core sync sample_phase rst_core_n scan_clk test_mode scan_en scan_in* scan_out*}
+    }
+    keepout_fraction 0.2
+  }
+}
+set channel_limit 12.0
+set failures 0
+
+proc report {ok item text} {
+  global failures
+  if {$ok} {
+    puts "PASS $item: $text"
+  } else {
+    puts "FAIL $item: $text"
+    incr failures
+  }
+}
+
+proc microns {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc box_area {box} {
+  return [expr {[microns [expr {[$box xMax] - [$box xMin]}]] * [microns [expr {[$box yMax] - [$box yMin]}]]}]
+}
+
+proc overlaps {box x0 y0 x1 y1} {
+  return [expr {[microns [$box xMax]] > $x0 && [microns [$box xMin]] < $x1 &&
+                [microns [$box yMax]] > $y0 && [microns [$box yMin]] < $y1}]
+}
+
+# The edge that a port's pin shapes touch, or "none".
+proc pin_edge {bterm} {
+  set die [[ord::get_db_block] getDieArea]
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box xMin] == [$die xMin]} { return west }
+      if {[$box xMax] == [$die xMax]} { return east }
+      if {[$box yMax] == [$die yMax]} { return north }
+      if {[$box yMin] == [$die yMin]} { return south }
+    }
+  }
+  return none
+}
+
+# Signal pins of a macro are on one edge: the side of the instance they touch.
+proc macro_pin_side {inst} {
+  set box [$inst getBBox]
+  set sides {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    if {[$pin xMin] == [$box xMin]} {
+      dict incr sides west
+    } elseif {[$pin xMax] == [$box xMax]} {
+      dict incr sides east
+    } else {
+      dict incr sides other
+    }
+  }
+  return [expr {[dict size $sides] == 1 ? [lindex [dict keys $sides] 0] : "mixed"}]
+}
+
+proc limits_value {file key} {
+  set stream [open $file]
+  set text [read $stream]
+  close $stream
+  if {![regexp -line "^\\s*$key\\s*=\\s*\"(\\S+)\"" $text -> value]} {
+    error "$file has no $key"
+  }
+  return $value
+}
+
+proc check {} {
+  global targets channel_limit max_routing_layer macro_halo
+
+  source flow/kit.tcl
+  source $::env(LEVEL_CONFIG)
+  read_db $::env(DATABASE)
+  set block [ord::get_db_block]
+  set name [$block getName]
+  if {![dict exists $targets $name]} {
+    error "no floorplan targets for $name"
+  }
+  set target [dict get $targets $name]
+  set die [$block getDieArea]
+  set core [$block getCoreArea]
+  set width [microns [$die dx]]
+  set height [microns [$die dy]]
+
+  # keep-out
+  set keepout {}
+  if {[dict exists $target keepout_fraction]} {
+    set side [expr {$width * [dict get $target keepout_fraction]}]
+    set keepout [list 0 0 $side $side]
+    set blocked 0
+    foreach blockage [$block getBlockages] {
+      set box [$blockage getBBox]
+      if {[microns [$box xMin]] <= 0 && [microns [$box yMin]] <= 0 &&
+          [microns [$box xMax]] >= $side && [microns [$box yMax]] >= $side} {
+        set blocked 1
+      }
+    }
+    set intruders {}
+    foreach inst [$block getInsts] {
+      if {[overlaps [$inst getBBox] {*}$keepout]} {
+        lappend intruders [$inst getName]
+      }
+    }
+    foreach row [$block getRows] {
+      if {[overlaps [$row getBBox] {*}$keepout]} {
+        lappend intruders "row [$row getName]"
+      }
+    }
+    report [expr {$blocked && $intruders eq {}}] keepout [format "%.2f um square in the southwest corner (a fifth of %.2f um), blockage %s, %d objects inside %s" \
+      $side $width [expr {$blocked ? "present" : "missing"}] [llength $intruders] [lrange $intruders 0 4]]
+  }
+
+  # utilization: partition cells over core, top cells over the rows left
+  # beside macros, halos and keep-out
+  set cell_area 0.0
+  set macro_area 0.0
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ni {PLACED FIRM LOCKED COVER}} {
+      error "[$inst getName] is not placed"
+    }
+    if {[[$inst getMaster] isBlock]} {
+      set macro_area [expr {$macro_area + [box_area [$inst getBBox]]}]
+      lappend macros $inst
+    } else {
+      set cell_area [expr {$cell_area + [box_area [$inst getBBox]]}]
+    }
+  }
+  set core_area [box_area $core]
+  if {$macros eq {}} {
+    set placeable $core_area
+    set basis "core"
+  } else {
+    set placeable 0.0
+    foreach row [$block getRows] {
+      set placeable [expr {$placeable + [box_area [$row getBBox]]}]
+    }
+    set basis "placeable rows"
+  }
+  set utilization [expr {100.0 * $cell_area / $placeable}]
+  set limit [dict get $target utilization]
+  report [expr {$utilization <= $limit}] utilization [format "%.1f%% of %.1f um2 %s (limit %.1f%%), signoff utilisation_pct %.1f%%" \
+    $utilization $placeable $basis $limit [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+
+  # pin sides
+  set misplaced {}
+  set checked 0
+  dict for {edge patterns} [dict get $target edges] {
+    foreach bterm [$block getBTerms] {
+      if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set port [$bterm getName]
+      foreach pattern $patterns {
+        if {[string match $pattern $port]} {
+          incr checked
+          set found [pin_edge $bterm]
+          if {$found ne $edge} {
+            lappend misplaced "$port on $found, not $edge"
+          }
+          break
+        }
+      }
+    }
+  }
+  set signal_ports 0
+  foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] ni {POWER GROUND}} {
+      incr signal_ports
+    }
+  }
+  report [expr {$misplaced eq {} && $checked == $signal_ports}] pins \
+    "$checked of $signal_ports ports checked, [llength $misplaced] off their edge [lrange $misplaced 0 4]"
+
+  set clock [$block findBTerm clk_core]
+  set clock_box [[lindex [$clock getBPins] 0] getBBox]
+  if {$keepout eq {}} {
+    set middle [expr {([microns [$clock_box yMin]] + [microns [$clock_box yMax]]) / 2.0}]
+    report [expr {abs($middle - $height / 2.0) <= 1.0}] clock_pin [format "clk_core at %.2f um on the west edge, middle %.2f um" $middle [expr {$height / 2.0}]]
+  } else {
+    set east_of_keepout 1
+    foreach port {clk_core sync} {
+      set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+      if {[microns [$box xMin]] < [lindex $keepout 2]} {
+        set east_of_keepout 0
+      }
+    }
+    report $east_of_keepout clock_pin [format "clk_core at %.2f um on the south edge, east of the keep-out at %.2f um" \
+      [microns [$clock_box xMin]] [lindex $keepout 2]]
+  }
+
+  # SRAM pin edges face a neighbour's across a shared channel
+  set unpaired {}
+  set srams {}
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] ne $::partition_master} {
+      lappend srams $inst
+    }
+  }
+  foreach inst $srams {
+    set side [macro_pin_side $inst]
+    set box [$inst getBBox]
+    set partner {}
+    foreach other $srams {
+      set other_box [$other getBBox]
+      if {$other eq $inst || [$other_box yMin] != [$box yMin]} {
+        continue
+      }
+      if {$side eq "east" && [macro_pin_side $other] eq "west" && [$other_box xMin] > [$box xMax] ||
+          $side eq "west" && [macro_pin_side $other] eq "east" && [$other_box xMax] < [$box xMin]} {
+        set gap [expr {$side eq "east" ? [$other_box xMin] - [$box xMax] : [$box xMin] - [$other_box xMax]}]
+        if {[microns $gap] <= $channel_limit} {
+          set partner $other
+        }
+      }
+    }
+    if {$partner eq {}} {
+      lappend unpaired "[$inst getName] ($side)"
+    }
+  }
+  if {$srams ne {}} {
+    report [expr {$unpaired eq {}}] sram_orientation \
+      "[llength $srams] SRAMs, [llength $unpaired] without a facing pin edge [lrange $unpaired 0 3]"
+  }
+
+  # channels between neighbouring macros
+  set widest 0.0
+  set wide {}
+  foreach a $macros {
+    foreach b $macros {
+      if {[$a getName] >= [$b getName]} {
+        continue
+      }
+      set box_a [$a getBBox]
+      set box_b [$b getBBox]
+      foreach axis {x y} {
+        if {$axis eq "x"} {
+          set overlap [expr {min([$box_a yMax], [$box_b yMax]) - max([$box_a yMin], [$box_b yMin])}]
+          set gap [expr {max([$box_b xMin] - [$box_a xMax], [$box_a xMin] - [$box_b xMax])}]
+        } else {
+          set overlap [expr {min([$box_a xMax], [$box_b xMax]) - max([$box_a xMin], [$box_b xMin])}]
+          set gap [expr {max([$box_b yMin] - [$box_a yMax], [$box_a yMin] - [$box_b yMax])}]
+        }
+        if {$overlap <= 0 || $gap < 0} {
+          continue
+        }
+        # a channel only where no third macro stands between the two
+        set x0 [microns [expr {$axis eq "x" ? min([$box_a xMax], [$box_b xMax]) : max([$box_a xMin], [$box_b xMin])}]]
+        set x1 [microns [expr {$axis eq "x" ? max([$box_a xMin], [$box_b xMin]) : min([$box_a xMax], [$box_b xMax])}]]
+        set y0 [microns [expr {$axis eq "y" ? min([$box_a yMax], [$box_b yMax]) : max([$box_a yMin], [$box_b yMin])}]]
+        set y1 [microns [expr {$axis eq "y" ? max([$box_a yMin], [$box_b yMin]) : min([$box_a yMax], [$box_b yMax])}]]
+        set between 0
+        foreach c $macros {
+          if {$c ne $a && $c ne $b && [overlaps [$c getBBox] $x0 $y0 $x1 $y1]} {
+            set between 1
+          }
+        }
+        if {$between} {
+          continue
+        }
+        set widest [expr {max($widest, [microns $gap])}]
+        if {[microns $gap] > $channel_limit} {
+          lappend wide [format "%s-%s %.2f um" [$a getName] [$b getName] [microns $gap]]
+        }
+      }
+    }
+  }
+  if {[llength $macros] > 1} {
+    report [expr {$wide eq {}}] channels [format "widest %.2f um (limit %.1f um) %s" $widest $channel_limit [lrange $wide 0 2]]
+  }
+
+  # routing layers: the flow's setting and every pin and supply wire
+  set planned [limits_value signoff/$name.limits.toml top_layer]
+  set tech [ord::get_db_tech]
+  set planned_level [[$tech findLayer $planned] getRoutingLevel]
+  set above {}
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getRoutingLevel] > $planned_level} {
+          lappend above "pin [$bterm getName]"
+        }
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > $planned_level} {
+          lappend above "[$net getName] on [$layer getName]"
+        }
+      }
+    }
+  }
+  report [expr {$max_routing_layer eq $planned && $above eq {}}] routing_layer \
+    "flow top layer $max_routing_layer, planned $planned, [llength $above] shapes above it [lrange [lsort -unique $above] 0 3]"
+}
+
+if {[catch check message]} {
+  puts "FAIL check: $message"
+  exit 2
+}
+if {$failures > 0} {
+  puts "floorplan check: $failures failed"
+  exit 1
+}
+puts "floorplan check: all passed"
