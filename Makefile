@@ -1,4 +1,4 @@
-.PHONY: sim-divider sim-divider-fault sim-xprop
+.PHONY: sim-divider sim-divider-fault sim-xprop sim-xprop-fault
 
 # divider phase and runt simulation, and the faults it must catch
 sim-divider:
@@ -7,9 +7,13 @@ sim-divider:
 sim-divider-fault:
 	tests/divider/run.sh fault
 
-# four-state simulation of the top: no control output unknown after reset
+# four-state simulation of both synthesized levels: no control output
+# unknown after reset, and the fault that it must catch
 sim-xprop:
 	tests/xprop/run.sh
+
+sim-xprop-fault:
+	tests/xprop/run.sh fault
 
 # physical design flow
 

@@ -24,7 +24,8 @@ module xprop_tb;
   logic [19:0] scan_out;
 
   int failures = 0;
-  int data_unknown = 0;
+  int rx_unknown = 0;
+  int bus_unknown = 0;
 
   always #(CORE_PERIOD / 2) clk_core = ~clk_core;
   always #(BUS_PERIOD / 2) hclk = ~hclk;
@@ -88,14 +89,16 @@ module xprop_tb;
     .rx_out_valid_3(rx_out_valid[3])
   );
 
-  // clocks of all five dividers, the top's first
+  // clocks of all five dividers, the top's first, at their test muxes
   logic [4:0] div2;
   logic [4:0] div4;
 
-  assign div2 = {dut.u_branch_3.u_divider.clk_div2, dut.u_branch_2.u_divider.clk_div2,
-    dut.u_branch_1.u_divider.clk_div2, dut.u_branch_0.u_divider.clk_div2, dut.u_clock.clk_div2};
-  assign div4 = {dut.u_branch_3.u_divider.clk_div4, dut.u_branch_2.u_divider.clk_div4,
-    dut.u_branch_1.u_divider.clk_div4, dut.u_branch_0.u_divider.clk_div4, dut.u_clock.clk_div4};
+  assign div2 = {dut.u_branch_3.\u_divider.u_div2_mux.u_cell .Y, dut.u_branch_2.\u_divider.u_div2_mux.u_cell .Y,
+    dut.u_branch_1.\u_divider.u_div2_mux.u_cell .Y, dut.u_branch_0.\u_divider.u_div2_mux.u_cell .Y,
+    dut.\u_clock.u_divider.u_div2_mux.u_cell .Y};
+  assign div4 = {dut.u_branch_3.\u_divider.u_div4_mux.u_cell .Y, dut.u_branch_2.\u_divider.u_div4_mux.u_cell .Y,
+    dut.u_branch_1.\u_divider.u_div4_mux.u_cell .Y, dut.u_branch_0.\u_divider.u_div4_mux.u_cell .Y,
+    dut.\u_clock.u_divider.u_div4_mux.u_cell .Y};
 
   // new samples every core cycle, so every sample period sees fresh values
   always @(posedge clk_core) begin
@@ -125,8 +128,11 @@ module xprop_tb;
           $display("%0t: XPROP FAIL: divided clock unknown: div2 %b div4 %b", $realtime, div2, div4);
         end
       end
-      if ((^{rx_out[0], rx_out[1], rx_out[2], rx_out[3], hrdata}) === 1'bx) begin
-        data_unknown++;
+      if ((^{rx_out[0], rx_out[1], rx_out[2], rx_out[3]}) === 1'bx) begin
+        rx_unknown++;
+      end
+      if ((^hrdata) === 1'bx) begin
+        bus_unknown++;
       end
     end
   end
@@ -159,7 +165,7 @@ module xprop_tb;
     sync = 1'b0;
     repeat (200) @(posedge clk_core);
 
-    $display("core cycles checked: 464, cycles with an unknown data output: %0d", data_unknown);
+    $display("core cycles checked: 464, with unknown bits on rx_out: %0d, on hrdata: %0d", rx_unknown, bus_unknown);
     if (failures == 0) begin
       $display("XPROP PASS");
     end else begin
