@@ -1,6 +1,9 @@
 include = "signoff/pimc_top.limits.toml"
 design = "design.json"
 
+[vars]
+branch_views = "build/flow/pimc_branch"
+
 [files]
 synth = "build/flow/pimc_top/1_synth.v"
 odb = "build/flow/pimc_top/final.odb"
@@ -20,9 +23,9 @@ model = ["tb/models/fakeram7_256x32.sv"]
 
 [[macro]]
 name = "pimc_branch"
-lef = "build/flow/pimc_branch/pimc_branch.lef"
-gds = "build/flow/pimc_branch/final.gds"
-lib = { slow = "build/flow/pimc_branch/pimc_branch_SS.lib", typical = "build/flow/pimc_branch/pimc_branch_TT.lib", fast = "build/flow/pimc_branch/pimc_branch_FF.lib" }
+lef = "$branch_views/pimc_branch.lef"
+gds = "$branch_views/final.gds"
+lib = { slow = "$branch_views/pimc_branch_SS.lib", typical = "$branch_views/pimc_branch_TT.lib", fast = "$branch_views/pimc_branch_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
