@@ -253,6 +253,8 @@ Clocks
 
 The top selects ``scan_clk`` in place of ``clk_core`` when ``test_mode`` is high (``u_clk_sel``), and that clock reaches the partitions on their ``clk_core`` pins.
 
+Every clock mux (``pimc_clock_mux``) is an ``AO22x2`` with an ``INVx1`` on the select, because the kit has no two-input mux cell. The select is ``test_mode``, which does not change while the clocks run, so the and-or form cannot glitch.
+
 Dividers
 --------
 
@@ -263,14 +265,35 @@ Two pulses control a divider, each one core cycle long and brought to all five d
 - ``load``, on the first cycle in which the distributed core reset is asserted and on the first cycle in which it is released. The count goes to phase 0 at that edge. A phase can be cut short this way, but only inside the reset. Between these two pulses the count runs, so every domain keeps receiving clock edges during reset.
 - ``align``, one cycle after each rising edge of ``sync``. It marks the next edge as the start of a sample period. A divider whose count would not reach phase 0 on that edge holds its count (stretches its current phase) until a free-running reference count started by ``align`` and its own count agree. A period therefore lengthens by 0 to 3 core cycles, and no high or low phase is ever shortened. When the dividers are already in phase, ``sync`` changes nothing.
 
-``sample_phase`` is a ``clk_core`` register in the top, high in the core cycle that ends at a ``clk_div4`` rising edge of the top's divider, stretches included.
+The reset and ``sync`` pass through the same number of ``clk_core`` registers on their way to each divider:
+
+.. list-table:: Distribution pipelines
+   :header-rows: 1
+
+   * - Path
+     - Top's divider
+     - Partition's divider
+   * - from the reset synchronizer's output
+     - two registers in ``pimc_clock``
+     - ``branch_rst_n[b]`` in ``pimc_clock``, then the capture register in ``pimc_branch``
+   * - from the ``sync`` input register's rising edge
+     - two registers in ``pimc_clock``
+     - ``branch_sync[b]`` in ``pimc_clock``, then the capture register in ``pimc_branch``
+
+When the synchronizer's output rises at edge ``S``, all five dividers load phase 0 at edge ``S + 3``, and every level's logic reset ends at edge ``S + 12``. When ``sync`` is sampled high at edge ``E`` after being low, every divider takes edge ``E + 3`` as the start of a sample period. The four ``branch_*`` copies are kept as separate registers so that each can be placed beside its partition.
+
+``sample_phase`` is a ``clk_core`` register in the top, high in the core cycle that ends at a ``clk_div4`` rising edge of the top's divider, stretches included. The edges made by ``load`` inside the reset are not marked.
+
+In zero-delay simulation the divided clocks rise in the same time step as ``clk_core``, before any register takes its new value, so registers on every clock sample the values from before the edge, as in silicon when hold is met.
 
 The partition takes its operand select, accumulate enable and estimate dump from its own divider's count, and a held cycle adds no product.
 
 Replica path and skew
 ---------------------
 
-The divided clock path holds the divider flop and its test mux, which the undivided path lacks (about 180 ps at SS in RVT, 90 ps at FF). At every level the root of ``clk_core`` therefore passes through ``pimc_clock_root``, a replica of that path: an ICG held enabled (standing in for the divider flop), the same mux cell and one buffer. The divider, the muxes and the clock buffers use LVT cells.
+The divided clock path holds the divider flop and its test mux, which the undivided path lacks (about 180 ps at SS in RVT, 90 ps at FF). At every level the root of ``clk_core`` therefore passes through ``pimc_clock_root``, a replica of that path: an ICG held enabled (standing in for the divider flop), the same mux cell and one buffer. The divider, the muxes and the clock buffers use LVT cells. The kit's flip-flops have only an inverted output, so the divider flop reaches its mux through one inverter, which the replica lacks.
+
+The replica's ICG has its enable on the inverse of ``test_mode`` and its test enable on ``test_mode``, so it is open in every mode. Neither pin may be tied high, because OpenSTA passes no edge through an ICG whose enable or test enable is held at 1, and the flow would then see no ``clk_core`` tree at all. In test mode the replica's mux selects the undivided clock, as the dividers' test muxes do, so the two paths also match in shift.
 
 .. list-table:: Clock budgets (from the top's clock port)
    :header-rows: 1
@@ -304,7 +327,7 @@ Crossings among ``clk_core``, ``clk_div2`` and ``clk_div4`` are ordinary synchro
 Resets
 ======
 
-``rst_core_n`` resets the core family. It is asserted asynchronously and released through a two-stage synchronizer on ``clk_core`` (``pimc_reset_sync``), whose output is replaced by the port in test mode. The synchronized reset runs through the distribution pipeline to the five dividers and sends ``load`` on its assertion and its release. Each level holds its logic reset asserted while its divider's reset is asserted and until the second ``clk_div4`` rising edge after the release load. Every register but the synchronizer's has a synchronous reset or none.
+``rst_core_n`` resets the core family. It is asserted asynchronously and released through a two-stage synchronizer on ``clk_core`` (``pimc_reset_sync``), whose output is replaced by the port in test mode. The synchronized reset runs through the distribution pipeline to the five dividers and sends ``load`` on its assertion and its release. Each level holds its logic reset asserted while its divider's reset is asserted, and releases it one core cycle after the second ``clk_div4`` rising edge that follows the release load. It therefore changes on no divided-clock edge, and every divided-clock register samples it asserted on at least two edges. Every register but the synchronizer's has a synchronous reset or none.
 
 A core reset alone clears the datapath, the histories' fill counts and valid counts, the delay line, the taps, the update counters and the partition's configuration, and leaves the AHB registers. While the core logic is in reset the sample ports ignore their valid inputs, ``rx_out_valid`` is low, and an AHB access to a core-side register ends with an ERROR response.
 
@@ -323,7 +346,7 @@ A core reset alone clears the datapath, the histories' fill counts and valid cou
      - 1 ``hclk`` period
      - every ``hclk`` register has a synchronous reset; the handshake recovers by itself (below)
 
-The core logic reset lasts at least 13 core cycles after the release of the synchronizer, longer than two ``hclk`` periods, so the ``hclk`` side always sees it.
+The core logic reset lasts 12 core cycles after the release of the synchronizer (edge ``S + 12`` under Dividers), longer than two ``hclk`` periods, so the ``hclk`` side always sees it.
 
 Handshake
 ---------
@@ -382,7 +405,68 @@ Top units
 Test
 ====
 
-Full scan, with shift at ``scan_clk`` through the clock muxes: ``test_mode`` high bypasses every divider and the reset synchronizer. Each partition has four chains and the top four of its own, twenty at the top's ports. Clock gates are ICG cells behind ``pimc_clock_gate`` with the test enable on ``scan_en``. The sign-off modes hold ``test_mode`` and ``scan_en`` by case analysis (0 in ``func``, 1 in ``shift``); the flow's own constraints leave both free so that registers behind the gates get hold repair on their shift paths.
+Full scan, with shift at ``scan_clk`` through the clock muxes: ``test_mode`` high bypasses every divider and the reset synchronizer. Each partition has four chains and the top four of its own, twenty at the top's ports. Clock gates are ICG cells behind ``pimc_clock_gate`` with the test enable on ``scan_en``. The sign-off modes hold ``test_mode`` and ``scan_en`` by case analysis (0 in ``func``, 1 in ``shift``); the flow's own constraints leave both free so that registers behind the gates get hold repair on their shift paths. The tester drives ``hclk`` with the shift clock too, so that the AHB registers shift with the rest.
+
+Constraints
+===========
+
+Each level has one constraint file for each sign-off mode and one for the flow, in ps and fF. The divided clocks are generated clocks on the outputs of the dividers' test muxes (``u_div2_mux``, ``u_div4_mux``), because the tree builder fails on a generated clock at a flip-flop's own output.
+
+.. list-table:: Constraint files
+   :header-rows: 1
+
+   * - File
+     - Used by
+     - Holds
+   * - ``pimc_top.func.sdc``
+     - sign-off, ``func``
+     - ``clk_core``, ``clk_div2``, ``clk_div4``, ``hclk``, the port budgets of the interface specification, case analysis 0, the exceptions below
+   * - ``pimc_top.shift.sdc``
+     - sign-off, ``shift``
+     - ``scan_clk`` on ``scan_clk`` and ``hclk``, case analysis 1, 4.0 ns on every other port
+   * - ``pimc_top.flow.sdc``
+     - flow
+     - the ``func`` file without its case analysis and scan bounds, and ``scan_clk`` on the same two ports, physically exclusive with the functional clocks, with 4.0 ns on the test ports
+   * - ``pimc_branch.func.sdc``
+     - sign-off, ``func``
+     - ``clk_core`` on its pin, ``clk_div2``, ``clk_div4``, the boundary budgets below, case analysis 0
+   * - ``pimc_branch.shift.sdc``
+     - sign-off, ``shift``
+     - ``scan_clk`` on the ``clk_core`` pin, case analysis 1, 4.0 ns on every other port
+   * - ``pimc_branch.flow.sdc``
+     - flow
+     - as for the top
+
+Setup uncertainty is 3% of the faster period of each path: 26.7 ps within ``clk_core`` and on every crossing among the core clocks, 53.3 ps within ``clk_div2``, 107 ps within ``clk_div4``, 120 ps within ``hclk`` and 300 ps within ``scan_clk``. Hold uncertainty is 10 ps. Cells and nets are derated by 5% early and late, and the SRAM by 10%, since it has a typical view only. Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output loaded with 10 fF. Each port budget counts from the mean arrival of its clock at the level's registers.
+
+Every partition port is a boundary path between phase-enabled ``clk_core`` registers, launched on phase 1 and captured on phase 2, so it has one core period of 888.9 ps. The top's register sits beside the partition's pin, and the partition's register beside its own side of it. The path outside the partition gets 40% of the period, 356 ps, as its input or output delay against ``clk_core``, with a minimum of 0, which leaves 533 ps less setup time and uncertainty inside. This holds for ``rst_n``, ``sync_in``, ``hist_*``, the configuration request and ``rx_in*`` as inputs, and for ``cfg_rdata``, ``cfg_rvalid`` and ``rx_out*`` as outputs.
+
+.. list-table:: Timing exceptions
+   :header-rows: 1
+
+   * - Exception
+     - Where
+     - Reason
+   * - maximum delay of 888.9 ps between ``clk_div2`` and ``clk_div4``, both ways
+     - ``func``, both levels
+     - STA would allow a whole ``clk_div2`` period. Both clocks come from one divider and the data move between them on adjacent core edges, so they get one core period like every other crossing.
+   * - maximum delay of 3555.6 ps without clock latency between ``hclk`` and the core clocks, both ways, and no hold check
+     - ``func``, top
+     - The clocks are asynchronous. Every such path ends in a synchronizer or in a register that is loaded only after the synchronized request or acknowledge, two or more destination edges later, so one ``clk_div4`` period leaves a margin.
+   * - maximum delay of 888.9 ps without clock latency from ``rst_core_n``, and no hold check
+     - ``func``, top
+     - The reset is asserted asynchronously. The bound keeps its net within one core period of both synchronizer stages.
+   * - maximum delay of 10 ns without clock latency from ``scan_in`` and to ``scan_out``, and no hold check
+     - ``func``, both levels
+     - The scan ports carry nothing while ``scan_en`` is low. They are bounded as static signals to one shift period, and ``shift`` times them.
+   * - case analysis on ``test_mode`` and ``scan_en``
+     - sign-off modes
+     - 0 in ``func`` and 1 in ``shift``. The flow leaves both free (see Test).
+   * - ``scan_clk`` physically exclusive with the functional clocks
+     - flow
+     - ``test_mode`` selects one or the other at every clock root.
+
+No multicycle path is used.
 
 Floorplan
 =========
