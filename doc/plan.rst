@@ -293,7 +293,7 @@ Replica path and skew
 
 The divided clock path holds the divider flop and its test mux, which the undivided path lacks (about 180 ps at SS in RVT, 90 ps at FF). At every level the root of ``clk_core`` therefore passes through ``pimc_clock_root``, a replica of that path: an ICG held enabled (standing in for the divider flop), the same mux cell and one buffer. The divider, the muxes and the clock buffers use LVT cells. The kit's flip-flops have only an inverted output, so the divider flop reaches its mux through one inverter, which the replica lacks.
 
-The replica's ICG has its enable on the inverse of ``test_mode`` and its test enable on ``test_mode``, so it is open in every mode. Neither pin may be tied high, because OpenSTA passes no edge through an ICG whose enable or test enable is held at 1, and the flow would then see no ``clk_core`` tree at all. In test mode the replica's mux selects the undivided clock, as the dividers' test muxes do, so the two paths also match in shift.
+The replica's ICG has its enable on the inverse of ``test_mode`` and its test enable on ``test_mode``, so it is open in every mode. Neither pin is tied high, because OpenSTA passes no edge through an ICG whose enable or test enable is held at 1, and the flow, which leaves ``test_mode`` free, would then time the ``clk_core`` tree through the bypass alone, without the gate's delay. In test mode the replica's mux selects the undivided clock, as the dividers' test muxes do, so the two paths also match in shift.
 
 .. list-table:: Clock budgets (from the top's clock port)
    :header-rows: 1
