@@ -7,9 +7,10 @@
     "rtl/pimc_clock_root.sv",
     "rtl/pimc_divider.sv",
     "rtl/pimc_reset_ctrl.sv",
+    "rtl/pimc_booth_encode.sv",
     "rtl/pimc_booth.sv",
     "rtl/pimc_csa_tree.sv",
-    "rtl/pimc_mul16x18.sv",
+    "rtl/pimc_complex_mul.sv",
     "rtl/pimc_basis.sv",
     "rtl/pimc_fir.sv",
     "rtl/pimc_nlms.sv",
