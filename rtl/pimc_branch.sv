@@ -1,0 +1,317 @@
+module pimc_branch
+  import pimc_pkg::*;
+(
+  input  logic        clk_core,
+  input  logic        rst_n,
+  input  logic        sync_in,
+  input  logic        test_mode,
+  input  logic        scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [3:0]  scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [3:0]  scan_out,
+  input  logic        hist_valid,
+  input  logic [31:0] hist_x,
+  input  logic [11:0] hist_e,
+  input  logic        cfg_sel,
+  input  logic        cfg_write,
+  input  logic [7:0]  cfg_addr,
+  input  logic [31:0] cfg_wdata,
+  output logic [31:0] cfg_rdata,
+  output logic        cfg_rvalid,
+  input  logic        rx_in_valid,
+  input  logic [31:0] rx_in,
+  output logic        rx_out_valid,
+  output logic [31:0] rx_out
+);
+
+  localparam int TAP_BITS = $clog2(NTAPS);
+
+  // chains are stitched by the flow
+  assign scan_out = '0;
+
+  // clock root and divider
+  logic clk;
+  logic clk_div2;
+  logic clk_div4;
+  logic [1:0] phase;
+  logic step;
+  logic load;
+  logic rst;
+  logic rst_n_q;
+  logic sync_q;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic roll_next;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  pimc_clock_root u_core_root (
+    .clk_in    (clk_core),
+    .test_mode (test_mode),
+    .clk_out   (clk)
+  );
+
+  always_ff @(posedge clk) begin
+    rst_n_q <= rst_n;
+    sync_q <= sync_in;
+  end
+
+  pimc_reset_ctrl u_reset_ctrl (
+    .clk      (clk),
+    .rst_in_n (rst_n_q),
+    .phase    (phase),
+    .step     (step),
+    .load     (load),
+    .rst      (rst)
+  );
+
+  pimc_divider u_divider (
+    .clk       (clk_core),
+    .test_mode (test_mode),
+    .load      (load),
+    .align     (sync_q),
+    .clk_div2  (clk_div2),
+    .clk_div4  (clk_div4),
+    .phase     (phase),
+    .step      (step),
+    .roll_next (roll_next)
+  );
+
+  // boundary capture on phase 1, launch on phase 0
+  logic capture;
+  logic launch;
+
+  assign capture = phase == 2'd1 && step;
+  assign launch = phase == 2'd0 && step;
+
+  logic        hist_valid_q;
+  logic [31:0] hist_x_q;
+  logic [11:0] hist_e_q;
+  logic        cfg_sel_q;
+  logic        cfg_write_q;
+  logic [7:0]  cfg_addr_q;
+  logic [31:0] cfg_wdata_q;
+  logic        rx_in_valid_q;
+  logic [31:0] rx_in_q;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      hist_valid_q <= 1'b0;
+      cfg_sel_q <= 1'b0;
+      rx_in_valid_q <= 1'b0;
+    end else if (capture) begin
+      hist_valid_q <= hist_valid;
+      cfg_sel_q <= cfg_sel;
+      rx_in_valid_q <= rx_in_valid;
+    end
+
+  always_ff @(posedge clk)
+    if (capture) begin
+      hist_x_q <= hist_x;
+      hist_e_q <= hist_e;
+      cfg_write_q <= cfg_write;
+      cfg_addr_q <= cfg_addr;
+      cfg_wdata_q <= cfg_wdata;
+      rx_in_q <= rx_in;
+    end
+
+  logic        err_valid;
+  logic [31:0] err;
+  logic [31:0] read_data;
+  logic        read_valid;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      rx_out_valid <= 1'b0;
+      cfg_rvalid <= 1'b0;
+    end else if (launch) begin
+      rx_out_valid <= err_valid;
+      cfg_rvalid <= read_valid;
+    end
+
+  always_ff @(posedge clk)
+    if (launch) begin
+      rx_out <= err;
+      cfg_rdata <= read_data;
+    end
+
+  // basis terms
+  logic [31:0] term [TERMS];
+  logic term_valid;
+
+  pimc_basis u_basis (
+    .clk        (clk),
+    .rst        (rst),
+    .hist_x     (hist_x_q),
+    .hist_e     (hist_e_q),
+    .hist_valid (hist_valid_q),
+    .term       (term),
+    .term_valid (term_valid)
+  );
+
+  // filter
+  logic [35:0] taps [NTAPS];
+  logic [31:0] head [TERMS];
+  logic head_valid;
+  logic [31:0] est;
+  logic [NMUL-1:0] acc_valid;
+  logic [TAP_BITS-1:0] acc_tap [NMUL];
+
+  pimc_fir u_fir (
+    .clk        (clk),
+    .clk_div4   (clk_div4),
+    .rst        (rst),
+    .phase      (phase),
+    .step       (step),
+    .term       (term),
+    .term_valid (term_valid),
+    .taps       (taps),
+    .head       (head),
+    .head_valid (head_valid),
+    .est        (est),
+    .acc_valid  (acc_valid),
+    .acc_tap    (acc_tap)
+  );
+
+  // canceller
+  pimc_cancel u_cancel (
+    .clk_div4    (clk_div4),
+    .rst         (rst),
+    .rx_in_valid (rx_in_valid_q),
+    .rx_in       (rx_in_q),
+    .est         (est),
+    .err_valid   (err_valid),
+    .err         (err)
+  );
+
+  // adaptation
+  logic adapt_en;
+  logic [3:0] mu_shift;
+  logic [55:0] w [NTAPS];
+  logic upd_we;
+  logic [TAP_BITS-1:0] upd_tap;
+  logic [27:0] upd_i;
+  logic [27:0] upd_q;
+  logic [31:0] update_count;
+
+  pimc_nlms u_nlms (
+    .clk_div2     (clk_div2),
+    .rst          (rst),
+    .adapt_en     (adapt_en),
+    .mu_shift     (mu_shift),
+    .head         (head),
+    .head_valid   (head_valid),
+    .err_valid    (err_valid),
+    .err          (err),
+    .w            (w),
+    .upd_we       (upd_we),
+    .upd_tap      (upd_tap),
+    .upd_i        (upd_i),
+    .upd_q        (upd_q),
+    .update_count (update_count)
+  );
+
+  // coefficient registers
+  logic bus_we;
+  logic [TAP_BITS-1:0] bus_tap;
+  logic bus_q;
+  logic [27:0] bus_data;
+
+  pimc_coef u_coef (
+    .clk_div2 (clk_div2),
+    .scan_en  (scan_en),
+    .rst      (rst),
+    .adapt_en (adapt_en),
+    .upd_we   (upd_we),
+    .upd_tap  (upd_tap),
+    .upd_i    (upd_i),
+    .upd_q    (upd_q),
+    .bus_we   (bus_we),
+    .bus_tap  (bus_tap),
+    .bus_q    (bus_q),
+    .bus_data (bus_data),
+    .w        (w),
+    .taps     (taps)
+  );
+
+  // configuration registers
+  pimc_branch_regs u_regs (
+    .clk_div4     (clk_div4),
+    .rst          (rst),
+    .cfg_sel      (cfg_sel_q),
+    .cfg_write    (cfg_write_q),
+    .cfg_addr     (cfg_addr_q),
+    .cfg_wdata    (cfg_wdata_q),
+    .cfg_rdata    (read_data),
+    .cfg_rvalid   (read_valid),
+    .adapt_en     (adapt_en),
+    .mu_shift     (mu_shift),
+    .update_count (update_count),
+    .w            (w),
+    .bus_we       (bus_we),
+    .bus_tap      (bus_tap),
+    .bus_q        (bus_q),
+    .bus_data     (bus_data)
+  );
+
+  // update latency check
+  // Each applied update is timed from its error edge to the first
+  // accumulation of a product read after the tap write. Error edges are
+  // counted on advancing core edges, and the tap order follows the update
+  // schedule on its own, so a late or misrouted write is caught as well.
+  // Products reach the accumulator four core edges after their read, so an
+  // accumulation up to four edges after the write still used the old tap.
+  localparam int LATENCY_LIMIT = 16;
+  localparam int FIRST_TAPS = 2 * NMUL;
+
+  int unsigned counted_edge;
+  int unsigned core_edge;
+  int unsigned error_edge [NTAPS];
+  int unsigned write_edge [NTAPS];
+  int unsigned latency [NTAPS];
+  logic [NTAPS-1:0] pending;
+  logic [NTAPS-1:0] used;
+  int first_slot;
+  int second_slot;
+
+  always_comb
+    for (int k = 0; k < NTAPS; k++) begin
+      latency[k] = counted_edge + 1 - error_edge[k];
+      used[k] = 1'b0;
+      for (int m = 0; m < NMUL; m++)
+        if (acc_valid[m] && int'(acc_tap[m]) == k && core_edge + 1 >= write_edge[k] + 5)
+          used[k] = 1'b1;
+    end
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      counted_edge <= 0;
+      core_edge <= 0;
+      pending <= '0;
+      first_slot <= 0;
+      second_slot <= 0;
+    end else begin
+      core_edge <= core_edge + 1;
+      if (step)
+        counted_edge <= counted_edge + 1;
+
+      if (phase == 2'd0 && step && err_valid) begin
+        error_edge[first_slot] <= counted_edge;
+        error_edge[FIRST_TAPS + second_slot] <= counted_edge;
+        first_slot <= (first_slot + 1) % FIRST_TAPS;
+        second_slot <= (second_slot + 1) % (NTAPS - FIRST_TAPS);
+      end
+
+      for (int k = 0; k < NTAPS; k++)
+        if (pending[k] && (used[k] || latency[k] >= LATENCY_LIMIT)) begin
+          assert (used[k] && latency[k] <= LATENCY_LIMIT)
+            else $error("tap %0d update not used within %0d core edges of its error", k, LATENCY_LIMIT);
+          pending[k] <= 1'b0;
+        end
+
+      if ((phase == 2'd1 || phase == 2'd3) && step && upd_we) begin
+        pending[upd_tap] <= 1'b1;
+        write_edge[upd_tap] <= core_edge + 1;
+      end
+    end
+
+endmodule
