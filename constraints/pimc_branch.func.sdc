@@ -25,9 +25,11 @@ foreach launch {clk_core clk_div2 clk_div4} {
 
 # STA would give these a whole clk_div2 period. Both clocks come from one
 # divider and the design moves data between them on adjacent core edges, so
-# they get one core period like every other crossing.
-set_max_delay 888.9 -from [get_clocks clk_div2] -to [get_clocks clk_div4]
-set_max_delay 888.9 -from [get_clocks clk_div4] -to [get_clocks clk_div2]
+# they get one core period like every other crossing. The bound names the
+# registers rather than the clocks, because sign-off takes a bound between
+# two clocks for a sign that they are asynchronous.
+set_max_delay 888.9 -from [all_registers -clock clk_div2 -clock_pins] -to [all_registers -clock clk_div4 -data_pins]
+set_max_delay 888.9 -from [all_registers -clock clk_div4 -clock_pins] -to [all_registers -clock clk_div2 -data_pins]
 
 # The flow reads this file through its own and leaves both test inputs free,
 # because OpenSTA passes no edge through a clock gate whose test enable is

@@ -49,27 +49,27 @@ reason = "test_mode replaces the synchronizer's output with the port, which the 
 # the handshake between hclk and the top's clk_div4
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb.req$*"]
+from = ["u_ahb.req"]
 reason = "request, raised only while the synchronized acknowledge is low and held until it rises; u_cfg.u_req_sync"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg.ack$*"]
+from = ["u_cfg.ack"]
 reason = "acknowledge, raised once for each rising request and held until the request falls; u_ahb.u_ack_sync"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ahb.req_write$*", "u_ahb.req_branch$*", "u_ahb.req_offset$*", "u_ahb.req_wdata$*"]
+from = ["u_ahb.req_write", "u_ahb.req_branch", "u_ahb.req_offset", "u_ahb.req_wdata"]
 reason = "request bundle, stable from before the request rises until the acknowledge; loaded on clk_div4 only after u_req_sync"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cfg.ack_rdata$*"]
+from = ["u_cfg.ack_rdata"]
 reason = "read data, stable from before the acknowledge rises until the request falls; loaded on hclk only after u_ack_sync"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_clock.u_reset_ctrl.rst$*"]
+from = ["u_clock.u_reset_ctrl.rst"]
 reason = "the core logic reset as a level for STATUS; u_ahb.u_status_sync"
 
 [[allow]]
