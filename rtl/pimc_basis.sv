@@ -65,7 +65,6 @@ module pimc_basis (
   logic [31:0] square_rows [18];
   logic [31:0] power_rows [2];
   logic [31:0] power_q [2];
-  logic [31:0] power;
   logic [16:0] p;
   logic [15:0] t1_out [2];
   logic [15:0] t2_out [2];
@@ -140,7 +139,6 @@ module pimc_basis (
     end
 
     // stage 2: t2, and the digits of x for x*p
-    logic [29:0] xe;
     logic [15:0] t2 [2:4];
     logic [7:0] xp_one_next;
     logic [7:0] xp_two_next;
@@ -149,10 +147,8 @@ module pimc_basis (
     logic [7:0] xp_two;
     logic [7:0] xp_neg;
 
-    assign xe = xe_q[0] + xe_q[1];
-
     always_ff @(posedge clk) begin
-      t2[2] <= xe[27:12];
+      t2[2] <= 16'((xe_q[0] + xe_q[1]) >> 12);
       t2[3] <= t2[2];
       t2[4] <= t2[3];
     end
@@ -176,7 +172,7 @@ module pimc_basis (
     // bit 16 is kept below t1
     logic [33:0] xp_partial [9];
     logic [33:0] xp_rows [2];
-    logic [16:0] xp_low;
+    logic xp_carry;
     logic [17:0] xp_high_q [2];
     logic xp_carry_q;
 
@@ -200,12 +196,12 @@ module pimc_basis (
       .out_rows(xp_rows)
     );
 
-    assign xp_low = {1'b0, xp_rows[0][15:0]} + {1'b0, xp_rows[1][15:0]};
+    assign xp_carry = 1'(({1'b0, xp_rows[0][15:0]} + {1'b0, xp_rows[1][15:0]}) >> 16);
 
     always_ff @(posedge clk) begin
       xp_high_q[0] <= xp_rows[0][33:16];
       xp_high_q[1] <= xp_rows[1][33:16];
-      xp_carry_q <= xp_low[16];
+      xp_carry_q <= xp_carry;
     end
 
     // stage 4: t1, saturated, then t1*e partial products compressed to four rows
@@ -257,7 +253,6 @@ module pimc_basis (
 
     // stage 5: t3
     logic [29:0] t3_last [2];
-    logic [29:0] t3;
 
     pimc_csa_tree #(
       .WIDTH(30),
@@ -268,11 +263,9 @@ module pimc_basis (
       .out_rows(t3_last)
     );
 
-    assign t3 = t3_last[0] + t3_last[1];
-
     assign t1_out[c] = t1;
     assign t2_out[c] = t2[4];
-    assign t3_out[c] = t3[27:12];
+    assign t3_out[c] = 16'((t3_last[0] + t3_last[1]) >> 12);
   end
 
   always_ff @(posedge clk) begin
@@ -295,10 +288,8 @@ module pimc_basis (
     power_q <= power_rows;
   end
 
-  assign power = power_q[0] + power_q[1];
-
   always_ff @(posedge clk) begin
-    p <= power[31:15];
+    p <= 17'((power_q[0] + power_q[1]) >> 15);
   end
 
 endmodule
