@@ -449,7 +449,7 @@ Every partition port is a boundary path between phase-enabled ``clk_core`` regis
      - Reason
    * - maximum delay of 888.9 ps between ``clk_div2`` and ``clk_div4``, both ways
      - ``func``, both levels
-     - STA would allow a whole ``clk_div2`` period. Both clocks come from one divider and the data move between them on adjacent core edges, so they get one core period like every other crossing.
+     - STA would allow a whole ``clk_div2`` period. Both clocks come from one divider and the data move between them on adjacent core edges, so they get one core period like every other crossing. The bound names the registers of the two clocks, not the clocks, because the crossing check takes a bound between two clocks as a sign that they are asynchronous.
    * - maximum delay of 3555.6 ps without clock latency between ``hclk`` and the core clocks, both ways, and no hold check
      - ``func``, top
      - The clocks are asynchronous. Every such path ends in a synchronizer or in a register that is loaded only after the synchronized request or acknowledge, two or more destination edges later, so one ``clk_div4`` period leaves a margin.
