@@ -76,7 +76,7 @@ module pimc_branch
     .roll_next (roll_next)
   );
 
-  // boundary capture on phase 1, launch on phase 0
+  // boundary registers, launch at edge 4k+1 and capture at 4k+2
   logic capture;
   logic launch;
 
@@ -254,12 +254,10 @@ module pimc_branch
   );
 
   // update latency check
-  // Each applied update is timed from its error edge to the first
-  // accumulation of a product read after the tap write. Error edges are
-  // counted on advancing core edges, and the tap order follows the update
-  // schedule on its own, so a late or misrouted write is caught as well.
-  // Products reach the accumulator four core edges after their read, so an
-  // accumulation up to four edges after the write still used the old tap.
+  // Each applied update is timed in advancing core edges from its error's
+  // clk_div4 edge to the first accumulation of its tap that was read after
+  // the write, four core edges before. The check keeps its own copy of the
+  // update schedule, so a misrouted write fails as well.
   localparam int LATENCY_LIMIT = 16;
   localparam int FIRST_TAPS = 2 * NMUL;
 
