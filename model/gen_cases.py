@@ -4,6 +4,7 @@ Other TAPS values go elsewhere, for example --taps 5 --out build/model/taps5.
 """
 
 import argparse
+import re
 import copy
 import math
 import os
@@ -577,9 +578,17 @@ def reaches(name, branches):
     return all(branch.updates for branch in branches)
 
 
+def package_taps():
+    with open(os.path.join(ROOT, "rtl", "pimc_pkg.sv")) as package:
+        found = re.search(r"localparam\s+int\s+TAPS\s*=\s*(\d+)\s*;", package.read())
+    if not found:
+        raise SystemExit("TAPS not found in rtl/pimc_pkg.sv")
+    return int(found.group(1))
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--taps", type=int, default=4, choices=(3, 4, 5))
+    parser.add_argument("--taps", type=int, default=package_taps(), choices=(3, 4, 5))
     parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)

@@ -1,7 +1,7 @@
 package pimc_pkg;
 
   // sizing
-  localparam int TAPS = 4;
+  localparam int TAPS = 3;
   localparam int TERMS = 3;
   localparam int NTAPS = TERMS * TAPS;
   localparam int NMUL = (NTAPS + 3) / 4;
