@@ -136,7 +136,7 @@ The partition's core cycles are numbered from the ``clk_div4`` rising edge that 
      - the four products of each multiplier accumulated
    * - 4k + 17
      - clk_core
-     - sum of the accumulators into the estimate register
+     - accumulated sum, shifted and saturated, into the estimate register
    * - 4k + 20
      - clk_div4
      - ``pimc_cancel`` subtracts the estimate, the error register loads
@@ -381,7 +381,7 @@ Partition units
      - ``clk_div4``
      - configuration registers and counters behind the configuration bus
 
-Each complex multiplier is four real 16 x 18 multipliers, each pipelined in three ``clk_core`` stages (partial products and first compression, second compression, carry-propagate add), with the accumulator as a fourth stage.
+Each complex multiplier forms the radix-4 Booth partial products of its four real 16 x 18 products and compresses the two products of each component into one carry-save pair in its first ``clk_core`` stage. The second stage compresses the pairs of all multipliers of a slot, the third adds them with a carry-propagate adder, and the fourth accumulates, so there is one accumulator for I and one for Q, and the estimate register takes their final value. Sharing the later stages across multipliers saves about 1,000 flops against separate multipliers with the same timing.
 
 Top units
 =========
