@@ -86,13 +86,14 @@
   "spec": "doc/plan.rst",
   "model": "model/pimc_model.py",
   "macros": [
-    "fakeram7_256x32"
+    "fakeram7_256x32",
+    "pimc_branch"
   ],
   "platform": "asap7",
   "flow": {
     "config": "flow/pimc_top.cfg.tcl",
     "sdc": [
-      "constraints/pimc_top.func.sdc"
+      "constraints/pimc_top.flow.sdc"
     ]
   },
   "goal": {
