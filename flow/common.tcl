@@ -139,7 +139,7 @@ proc constrain_pins {} {
     }
   }
 
-  # single ports at a fixed spot of their edge
+  # single ports fixed at a spot of their edge
   dict for {name spot} $pin_spots {
     lassign $spot edge position
     set length [expr {$edge in {west east} ? $height : $width}]
@@ -149,16 +149,25 @@ proc constrain_pins {} {
       lassign [spine_channel] west east
       set position [expr {($west + $east) / 2.0}]
     }
-    set_io_pin_constraint -pin_names $name \
-      -region $edge_side($edge):[expr {$position - 0.5}]-[expr {$position + 0.5}]
+    if {$edge in {west east}} {
+      set layer [dict get $::pin_layers horizontal]
+      set location [list [expr {$edge eq "west" ? 0 : $width}] $position]
+      set size {0.084 0.024}
+    } else {
+      set layer [dict get $::pin_layers vertical]
+      set location [list $position [expr {$edge eq "south" ? 0 : $height}]]
+      set size {0.024 0.084}
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
   }
 }
 
 # The pin constraints are kept in the database, so they are set once, in
-# the floorplan.
+# the floorplan. The annealing placer is used because the default one leaves
+# 32-bit groups unassigned at the top (PPL-0086).
 proc place_ports {} {
   global pin_layers
-  place_pins -hor_layers [dict get $pin_layers horizontal] -ver_layers [dict get $pin_layers vertical]
+  place_pins -annealing -hor_layers [dict get $pin_layers horizontal] -ver_layers [dict get $pin_layers vertical]
 }
 
 # standard cells (taps included) over the core, and per threshold flavour
@@ -173,7 +182,7 @@ proc report_cells {file} {
   set total 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
     if {[$master isBlock]} {
       set macro_area [expr {$macro_area + $area}]
       continue
@@ -187,13 +196,19 @@ proc report_cells {file} {
     }
   }
   set core [$block getCoreArea]
-  set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+  set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+  set row_area 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + [microns [$box dx]] * [microns [$box dy]]}]
+  }
   set out [open $file w]
   puts $out [format "core_area_um2     %.1f" $core_area]
+  puts $out [format "row_area_um2      %.1f" $row_area]
   puts $out [format "cell_area_um2     %.1f" $cell_area]
   puts $out [format "macro_area_um2    %.1f" $macro_area]
   puts $out [format "cells             %d" $total]
-  puts $out [format "cell_utilization  %.1f%%" [expr {100.0 * $cell_area / $core_area}]]
+  puts $out [format "cell_utilization  %.1f%% of the rows" [expr {100.0 * $cell_area / $row_area}]]
   puts $out [format "core_utilization  %.1f%%" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
   foreach vt $vt_list {
     puts $out [format "cells_%-11s %d (%.1f%%)" $vt $count($vt) [expr {100.0 * $count($vt) / max($total, 1)}]]

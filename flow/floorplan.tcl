@@ -9,11 +9,20 @@ proc snap {value grid} {
   return [expr {ceil($value / $grid - 1e-6) * $grid}]
 }
 
-# Macro origins and the outline stay on 2.16 um vertically and 1.728 um
-# horizontally, the common multiples of the row, site and M4 to M7 track
-# pitches, so that every copy sees the same tracks.
-set y_grid 2.16
-set x_grid 1.728
+# lower-left corner of the placed outline at x y, whatever the orientation
+proc place_at {inst x y orientation} {
+  $inst setOrient $orientation
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  set box [$inst getBBox]
+  set origin [$inst getLocation]
+  $inst setLocation [expr {2 * [lindex $origin 0] - [$box xMin]}] [expr {2 * [lindex $origin 1] - [$box yMin]}]
+  $inst setPlacementStatus FIRM
+}
+
+# Macro origins and the outline stay on a 0.432 um grid, a multiple of the
+# site width and of the M4 and M5 pitches, so that the pins of every macro
+# copy sit on the top's tracks.
+set grid 0.432
 set block [ord::get_db_block]
 
 # outline
@@ -29,11 +38,12 @@ if {[info exists partition_master]} {
 
   set pairs [expr {[llength $srams] / (2 * $sram_rows)}]
   set field_width [expr {$pairs * (2 * $sram_width + $sram_pin_channel)}]
-  set partition_x [snap [expr {$core_margin + $field_width + $spine_channel}] $x_grid]
-  set partition_step [snap [expr {$partition_height + $partition_channel}] $y_grid]
+  set partition_x [snap [expr {$core_margin + $field_width + $spine_channel}] $grid]
+  set partition_step [snap [expr {$partition_height + $partition_channel}] $grid]
   set count [llength $partitions]
-  set die_width [snap [expr {$partition_x + $partition_width + $east_strip}] $x_grid]
-  set die_height [snap [expr {($count - 1) * $partition_step + $partition_height + 2 * $core_margin}] $y_grid]
+  set die_width [snap [expr {$partition_x + $partition_width + $east_strip}] $grid]
+  set stack_y [snap $core_margin $grid]
+  set die_height [snap [expr {$stack_y + ($count - 1) * $partition_step + $partition_height + $core_margin + 0.27}] $grid]
 } else {
   set die_width [expr {[snap [lindex $core_size 0] 0.054] + 2 * $core_margin}]
   set die_height [expr {[snap [lindex $core_size 1] 0.27] + 2 * $core_margin}]
@@ -59,16 +69,16 @@ if {$keepout ne {}} {
 
 # partitions stacked from the north, branch 0 first
 if {[info exists partition_master]} {
-  set y [expr {$die_height - $core_margin - $partition_height}]
+  set y [expr {$stack_y + ($count - 1) * $partition_step}]
   foreach inst $partitions {
-    place_macro -macro_name [$inst getName] -location [list $partition_x [expr {floor($y / $y_grid) * $y_grid}]] -orientation R0
+    place_at $inst $partition_x $y R0
     set y [expr {$y - $partition_step}]
   }
 
   # SRAM rows from the north, each row mirrored pairs around a shared pin channel
   set per_row [expr {2 * $pairs}]
-  set lower_y [snap [expr {[lindex $keepout 3] + $sram_base_gap}] $y_grid]
-  set row_step [snap [expr {$sram_height + $sram_row_gap}] $y_grid]
+  set lower_y [snap [expr {[lindex $keepout 3] + $sram_base_gap}] $grid]
+  set row_step [snap [expr {$sram_height + $sram_row_gap}] $grid]
   set index 0
   foreach inst $srams {
     set row [expr {$index / $per_row}]
@@ -82,7 +92,7 @@ if {[info exists partition_master]} {
       set x [snap [expr {$pair_x + $sram_width + $sram_pin_channel}] 0.054]
       set orientation R0
     }
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+    place_at $inst $x $y $orientation
     incr index
   }
 }

@@ -24,6 +24,15 @@ read_slang {*}$slang_args {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $top
 
+# Parameters left on a partition's instances are dropped, because OpenROAD's
+# netlist reader rejects them.
+foreach module $synth_blackboxes {
+  set cells [tee -q -s result.string dump t:$module]
+  foreach {match name} [regexp -all -inline {parameter \\(\S+)} $cells] {
+    setparam -unset $name t:$module
+  }
+}
+
 # generic synthesis, flat
 synth -flatten -top $top -noabc -run :fine
 synth -top $top -noabc -run fine:

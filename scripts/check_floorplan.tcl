@@ -213,6 +213,24 @@ proc check {} {
       [microns [$clock_box xMin]] [lindex $keepout 2]]
   }
 
+  # macros inside the core and apart
+  set illegal {}
+  foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend illegal "[$inst getName] outside the core"
+    }
+    foreach other $macros {
+      if {[$other getName] > [$inst getName] && [overlaps [$other getBBox] \
+            [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]} {
+        lappend illegal "[$inst getName] overlaps [$other getName]"
+      }
+    }
+  }
+  if {$macros ne {}} {
+    report [expr {$illegal eq {}}] macros "[llength $macros] macros, [llength $illegal] misplaced [lrange $illegal 0 3]"
+  }
+
   # SRAM pin edges face a neighbour's across a shared channel
   set unpaired {}
   set srams {}
