@@ -77,10 +77,12 @@ module pimc_ahb
   // A request dropped by hresetn may still be acknowledged by the core side,
   // up to about nine hclk cycles later. New requests wait out that time, so
   // that a stale acknowledge is seen before the request bundle can change.
+  // The same wait follows a core reset, so that the first request reaches
+  // the core side after it has stopped ignoring requests.
   logic [3:0] holdoff;
 
   always_ff @(posedge hclk) begin
-    if (!hresetn) begin
+    if (!hresetn || core_in_reset) begin
       holdoff <= 4'd12;
     end else if (holdoff != 4'd0) begin
       holdoff <= holdoff - 4'd1;

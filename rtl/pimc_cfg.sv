@@ -35,6 +35,20 @@ module pimc_cfg (
     .q   (req_seen)
   );
 
+  // Requests are ignored for eight cycles after the reset. One that the hclk
+  // side raised before it saw the reset can still rise here afterwards, and
+  // that side ends it with ERROR, so it must not be performed. The hclk side
+  // raises no new request until this wait is over.
+  logic [3:0] drain;
+
+  always_ff @(posedge clk_div4) begin
+    if (rst) begin
+      drain <= 4'd8;
+    end else if (drain != 4'd0) begin
+      drain <= drain - 4'd1;
+    end
+  end
+
   // access sequence
   typedef enum logic [1:0] {
     WAIT_LOW,
@@ -75,7 +89,7 @@ module pimc_cfg (
       delay_load <= '0;
       case (state)
         WAIT_LOW: begin
-          if (!req_seen) begin
+          if (!req_seen && drain == 4'd0) begin
             ack <= 1'b0;
             state <= IDLE;
           end
