@@ -351,7 +351,9 @@ The core logic reset lasts 12 core cycles after the release of the synchronizer 
 Handshake
 ---------
 
-A core-side access is passed from ``hclk`` to the top's ``clk_div4`` by a four-phase request and acknowledge. The ``hclk`` side raises the request only while the synchronized acknowledge is low, and its acknowledge synchronizer has no reset. After ``hresetn`` it waits 12 ``hclk`` cycles before it raises a request, so that an acknowledge left over from before the reset is seen and has fallen first. The core side performs an access once for each rising request and raises the acknowledge, and after its own reset it waits for the request to fall before it accepts one. An access in flight when the core enters reset completes on the bus with ERROR.
+A core-side access is passed from ``hclk`` to the top's ``clk_div4`` by a four-phase request and acknowledge. The ``hclk`` side raises the request only while the synchronized acknowledge is low, and its acknowledge synchronizer has no reset. After ``hresetn``, and after it sees the core logic reset end, it waits 12 ``hclk`` cycles before it raises a request, so that an acknowledge left over from before the reset is seen and has fallen first. The core side performs an access once for each rising request and raises the acknowledge. After its own reset it ignores the request for eight ``clk_div4`` cycles and then waits for it to be low before it accepts one, because a request that the ``hclk`` side raised before it saw the reset can still arrive in that time. An access in flight when the core enters reset completes on the bus with ERROR, unless the core side performed it before its logic reset began.
+
+At 250 MHz a stale request is seen low at the core side at most about 30 ns after the logic reset begins, with both synchronizers' first stages metastable, and the core side starts looking at least 43 ns after it. The first new request reaches the core side at least about 63 ns after the reset ends, and the core side looks from 31 ns after it.
 
 Partition units
 ===============
