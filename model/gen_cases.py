@@ -26,6 +26,11 @@ LANDING = range(1, 33)
 FLUSH_PERIODS = 32
 BRANCH_SPACING = 100
 BUS_SPACING = 40
+READ_SPACING = 20
+READ_WINDOW = 24
+READ_DRAIN = 12
+PAUSES = (500, 1520)
+PAUSE_PERIODS = 100
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 COMMAND = "python3 model/gen_cases.py"
@@ -140,6 +145,7 @@ class Scenario:
         self.streams = [None] * pm.BRANCHES
         self.setup = []
         self.mid = []
+        self.mid_reads = []
         self.after = []
         self.notes = []
         self.checks = []
@@ -155,7 +161,13 @@ class Scenario:
 
     def read(self, branch, offset, when=AFTER):
         address = pm.branch_address(branch, offset) if branch is not None else offset
-        (self.setup if when == SETUP else self.after).append((OP_READ, address, None))
+        if when == SETUP:
+            self.setup.append((OP_READ, address, None))
+        elif when == AFTER:
+            self.after.append((OP_READ, address, None))
+        else:
+            assert branch is not None, f"{self.name}: mid-stream read of a global register"
+            self.mid_reads.append((when, address))
 
     def read_branch(self, branch, taps=True):
         for offset in (pm.BCTRL, pm.DELAY_IQ, pm.DELAY_ENV, pm.UPDATES):
@@ -196,13 +208,17 @@ def run(scenario):
             data = model.read(address)
         control.append((SETUP, op, address, data))
 
-    last_bus = -BUS_SPACING
-    for when, address, data in sorted(scenario.mid):
-        assert when - last_bus >= BUS_SPACING, f"{scenario.name}: bus writes at {last_bus} and {when} too close"
-        last_bus = when
-        control.append((when, OP_WRITE, address, data))
+    mid = [(when, OP_WRITE, address, data) for when, address, data in scenario.mid]
+    mid += [(when, OP_READ, address, None) for when, address in scenario.mid_reads]
+    mid.sort(key=lambda entry: entry[0])
+    last_when, last_op = -BUS_SPACING, OP_WRITE
+    for when, op, _, _ in mid:
+        spacing = BUS_SPACING if last_op == OP_WRITE else READ_SPACING
+        assert when - last_when >= spacing, f"{scenario.name}: bus accesses at {last_when} and {when} too close"
+        last_when, last_op = when, op
 
     outputs = []
+    read_values = {}
     for b in range(pm.BRANCHES):
         branch = model.branches[b]
         writes = [(when, address & 0xFF, data) for when, address, data in sorted(scenario.mid) if address >> 8 == b + 1]
@@ -210,6 +226,16 @@ def run(scenario):
             assert second[0] - first[0] >= BRANCH_SPACING, f"{scenario.name}: branch {b} writes too close"
         for when, offset, data in writes:
             branch.write(offset, data, when + LANDING[0])
+
+        # a mid-stream read sits in a receive pause, so that its value holds over its whole window
+        reads = [(when, address) for when, address in scenario.mid_reads if address >> 8 == b + 1]
+        assert not (reads and writes), f"{scenario.name}: branch {b} has both mid-stream reads and writes"
+        for when, address in reads:
+            assert READ_DRAIN <= when and when + READ_WINDOW < scenario.length, f"{scenario.name}: read at {when}"
+            assert not any(entry[5] for entry in scenario.streams[b][when - READ_DRAIN:when + READ_WINDOW + 1]), (
+                f"{scenario.name}: branch {b} read at {when} outside a receive pause"
+            )
+        seen = {when: set() for when, _ in reads}
 
         snapshots = {}
         signatures = []
@@ -219,6 +245,12 @@ def run(scenario):
                 snapshots[n] = copy.deepcopy(branch)
             results.append(branch.step(*inputs))
             signatures.append(signature(branch))
+            for when, address in reads:
+                if when - 1 <= n <= when + READ_WINDOW:
+                    seen[when].add(branch.read(address & 0xFF))
+        for when, address in reads:
+            assert len(seen[when]) == 1, f"{scenario.name}: branch {b} read at {when} sees {sorted(seen[when])}"
+            read_values[when, address] = seen[when].pop()
         nominal = copy.deepcopy(branch)
         nominal.idle(FLUSH_PERIODS)
         final = branch_registers(nominal)
@@ -256,6 +288,9 @@ def run(scenario):
         model.branches[b] = nominal
         outputs.append(results)
         scenario.checks.append(check)
+
+    for when, op, address, data in mid:
+        control.append((when, op, address, data if op == OP_WRITE else read_values[when, address]))
 
     for op, address, data in scenario.after:
         if op == OP_WRITE:
@@ -310,9 +345,12 @@ def write_files(scenario, model, outputs, control, directory, figures):
 
 def workload(taps):
     scenario = Scenario("workload", 1, 1700, taps, (
-        "All four branches stream every period with adaptation on. The transmit signal is two carriers of "
+        "All four branches stream with adaptation on. The transmit signal is two carriers of "
         "low-pass noise with peaks at 32700, the supply follows its magnitude, and the receive samples are "
-        "the basis terms through fixed taps plus noise of 16 LSB."
+        "the basis terms through fixed taps plus noise of 16 LSB. rx_in_valid is low in two pauses of "
+        f"{PAUSE_PERIODS} periods, from periods {PAUSES[0]} and {PAUSES[1]}, while the transmit and supply "
+        "streams run on. UPDATES of every branch is read in each pause, once the updater has drained, so "
+        "that the tap update rate between the pauses is exact."
     ))
     rng = random.Random(scenario.seed)
     delays = [(37, 36 << 8 | 0x80), (150, 148 << 8 | 0x40), (290, 293 << 8 | 0xC3), (411, 409 << 8 | 0x1F)]
@@ -322,55 +360,49 @@ def workload(taps):
         tx = transmit(rng, scenario.length, 32700)
         env = envelope(tx, 1100)
         ones = [1] * scenario.length
+        rx_valid = [int(not any(p <= n < p + PAUSE_PERIODS for p in PAUSES)) for n in range(scenario.length)]
         weights = true_taps(rng, taps, (1 << 25, 1 << 23, 1 << 25))
         estimates = intermodulation(taps, weights, delay_iq, delay_env, list(zip(tx, ones, env, ones)))
         rx = receive(rng, estimates, 16)
-        scenario.stream(b, tx, ones, env, ones, rx, ones)
+        scenario.stream(b, tx, ones, env, ones, rx, rx_valid)
         scenario.write(b, pm.DELAY_IQ, delay_iq)
         scenario.write(b, pm.DELAY_ENV, delay_env)
         scenario.write(b, pm.BCTRL, mu_shift << 8 | 1)
         scenario.read(b, pm.BCTRL, SETUP)
+        for pause in PAUSES:
+            scenario.read(b, pm.UPDATES, pause + READ_DRAIN + READ_SPACING * b)
         scenario.read_branch(b)
         fills.append(max(delay_iq, (delay_env >> 8) + 1) + 1)
     history_fill = max(fills)
     assert scenario.length - history_fill >= 2 * pm.HISTORY_DEPTH
+    assert PAUSES[0] > history_fill + pm.FIR_OFFSET + taps + pm.UPDATE_LAG
+    assert READ_DRAIN + READ_SPACING * (pm.BRANCHES - 1) + READ_WINDOW < PAUSE_PERIODS
     return scenario, history_fill
 
 
-def workload_figures(scenario, model, outputs, history_fill):
-    start = -(-(history_fill + pm.FIR_OFFSET + scenario.taps + pm.UPDATE_LAG) // 100) * 100
-    end = scenario.length
+def workload_figures(scenario, model, outputs, control, history_fill):
+    start = PAUSES[0] + PAUSE_PERIODS
+    end = PAUSES[1]
+    reads = sorted((when, address, data) for when, op, address, data in control if op == OP_READ and when < AFTER)
+    rates = set()
+    for b in range(pm.BRANCHES):
+        first, last = [(when, data) for when, address, data in reads if address == pm.branch_address(b, pm.UPDATES)]
+        samples = sum(entry[5] for entry in scenario.streams[b][first[0]:last[0]])
+        rates.add(f"{(last[1] - first[1]) / samples:.4f}")
+    assert len(rates) == 1, rates
     figures = [
         f"history fill ends by period {history_fill}, and every history is rewritten "
         f"{(scenario.length - history_fill) // pm.HISTORY_DEPTH} times after it",
-        f"tap updates per sample over periods {start} to {end - 1}: {window_updates(scenario, start, end)} on every branch",
+        f"tap updates per sample between the pauses: {rates.pop()} on every branch",
     ]
     for b in range(pm.BRANCHES):
         rx = [entry[4] for entry in scenario.streams[b]]
         out = [word for word, _ in outputs[b]]
         figures.append(
             f"branch {b}: receive rms {rms(rx[start:start + 256])}, output rms over periods {start} to {start + 255}: "
-            f"{rms(out[start:start + 256])}, over the last 256 periods: {rms(out[-256:])}"
+            f"{rms(out[start:start + 256])}, over periods {end - 256} to {end - 1}: {rms(out[end - 256:end])}"
         )
     return figures
-
-
-def window_updates(scenario, start, end):
-    rates = set()
-    for b in range(pm.BRANCHES):
-        branch = pm.Branch(scenario.taps)
-        for op, address, data in scenario.setup:
-            if op == OP_WRITE and address >> 8 == b + 1:
-                branch.write(address & 0xFF, data)
-        counts = []
-        for n, inputs in enumerate(scenario.streams[b][:end]):
-            if n in (start, end - 1):
-                counts.append(branch.updates)
-            branch.step(*inputs)
-        counts[-1] = branch.updates
-        rates.add(f"{(counts[1] - counts[0]) / (end - start):.3f}")
-    assert len(rates) == 1, rates
-    return rates.pop()
 
 
 def gaps(taps):
@@ -598,7 +630,7 @@ def main():
     model, outputs, control = run(scenario)
     if not reaches(scenario.name, model.branches):
         raise AssertionError("workload: no tap updates")
-    figures = workload_figures(scenario, model, outputs, history_fill)
+    figures = workload_figures(scenario, model, outputs, control, history_fill)
     write_files(scenario, model, outputs, control, arguments.out, figures)
 
     for build in (gaps, saturation, delay, tap_writes, short):

@@ -1022,38 +1022,78 @@ module pimc_tb;
 
   // tests
 
-  task automatic read_updates(input int period, output int start_period [4], output logic [31:0] count [4]);
-    wait_stream_period(period);
+  function automatic int receive_valid_count(input int period);
+    int count;
+    count = 0;
     for (int branch = 0; branch < 4; branch++) begin
-      start_period[branch] = stream_next - 1;
-      read_register(branch_address(branch, OFFSET_UPDATES), count[branch]);
+      count += int'(stim[period * 4 + branch][81] === 1'b1);
     end
-  endtask
+    return count;
+  endfunction
 
+  // UPDATES is read only inside the two receive pauses, where the updater has drained, because
+  // the core samples a bus read at a point that is uncertain by several periods
   task automatic test_workload();
-    int first_period [4];
-    int last_period [4];
-    logic [31:0] first_count [4];
-    logic [31:0] last_count [4];
+    int read_index [2][4];
+    int read_period [2][4];
+    logic [31:0] read_count [2][4];
+    int reads;
     real samples_per_cycle;
     real updates_per_sample;
     int cycles;
     strobe = 0;
     load_vectors("workload");
+
+    // mid-stream reads, four per pause in branch order
+    reads = 0;
     for (int index = 0; index < op_count; index++) begin
-      if (control[index][63:48] < 16'hFFFE && control[index][47:44] inside {4'd1, 4'd2}) begin
-        fail("workload vectors hold mid-stream bus accesses, which the throughput window would delay");
+      logic [11:0] address;
+      int when;
+      address = control[index][43:32];
+      when = int'(control[index][63:48]);
+      if (when < 16'hFFFE && control[index][47:44] inside {4'd1, 4'd2}) begin
+        if (control[index][47:44] != 4'd2 || address[7:0] != OFFSET_UPDATES || reads >= 8
+            || int'(address[11:8]) != reads % 4 + 1 || when >= vector_length) begin
+          fail($sformatf("workload control entry %0d is not the expected UPDATES read", index));
+        end else begin
+          if (receive_valid_count(when) != 0) begin
+            fail($sformatf("workload read of UPDATES at period %0d lies outside a receive pause", when));
+          end
+          read_index[reads / 4][reads % 4] = index;
+          read_period[reads / 4][reads % 4] = when;
+          reads++;
+        end
       end
     end
-    figure_first = 600;
-    figure_last = vector_length - 80;
-    if (figure_last - figure_first < 256) begin
-      fail($sformatf("workload stream of %0d periods is too short for the measured window", vector_length));
+    if (reads != 8) begin
+      fail($sformatf("workload vectors hold %0d mid-stream UPDATES reads, 8 expected", reads));
+      return;
     end
+
+    // throughput window, from the end of the first pause to the start of the second
+    figure_first = read_period[0][3];
+    while (figure_first < vector_length && receive_valid_count(figure_first) != 4) begin
+      figure_first++;
+    end
+    figure_last = read_period[1][0];
+    while (figure_last > 0 && receive_valid_count(figure_last - 1) != 4) begin
+      figure_last--;
+    end
+    if (figure_last - figure_first < 256) begin
+      fail($sformatf("workload window of periods %0d to %0d is too short", figure_first, figure_last - 1));
+    end
+
     run_setup();
     start_stream();
-    read_updates(figure_first, first_period, first_count);
-    read_updates(figure_last, last_period, last_count);
+    for (int pause = 0; pause < 2; pause++) begin
+      for (int branch = 0; branch < 4; branch++) begin
+        int index;
+        index = read_index[pause][branch];
+        wait_stream_period(read_period[pause][branch]);
+        checked_access(CHECK_VALUE, 0, control[index][43:32], 32'h0, SIZE_WORD, control[index][31:0],
+                       $sformatf("workload control entry %0d", index), read_count[pause][branch]);
+      end
+    end
     finish_stream();
     run_after_ops();
 
@@ -1062,29 +1102,31 @@ module pimc_tb;
     updates_per_sample = 1.0e9;
     for (int branch = 0; branch < 4; branch++) begin
       int samples;
+      int updates;
       real ratio;
       ratio = real'(figure_valid[branch]) / real'(cycles);
       if (ratio < samples_per_cycle) begin
         samples_per_cycle = ratio;
       end
       samples = 0;
-      for (int period = first_period[branch]; period < last_period[branch]; period++) begin
+      for (int period = read_period[0][branch]; period < read_period[1][branch]; period++) begin
         samples += int'(stim[period * 4 + branch][81]);
       end
-      ratio = real'(last_count[branch] - first_count[branch]) / real'(samples);
+      updates = int'(read_count[1][branch] - read_count[0][branch]);
+      ratio = real'(updates) / real'(samples);
       if (ratio < updates_per_sample) begin
         updates_per_sample = ratio;
       end
       $display("branch %0d: %0d outputs in %0d clk_div4 cycles, %0d tap updates in %0d samples",
-               branch, figure_valid[branch], cycles, last_count[branch] - first_count[branch], samples);
+               branch, figure_valid[branch], cycles, updates, samples);
+      if (updates != 2 * samples) begin
+        fail($sformatf("branch %0d: %0d tap updates for %0d samples, two per sample expected", branch, updates, samples));
+      end
     end
     $display("FIGURE samples_per_div4_cycle %0.4f", samples_per_cycle);
     $display("FIGURE tap_updates_per_sample %0.4f", updates_per_sample);
     if (samples_per_cycle < 1.0) begin
       fail($sformatf("%0.4f samples per clk_div4 cycle, one expected", samples_per_cycle));
-    end
-    if (updates_per_sample < 1.98 || updates_per_sample > 2.02) begin
-      fail($sformatf("%0.4f tap updates per sample, two expected", updates_per_sample));
     end
   endtask
 
