@@ -1,6 +1,7 @@
 module pimc_basis (
   input logic clk,
   input logic rst,
+  input logic load,
   input logic [31:0] hist_x,
   input logic [11:0] hist_e,
   input logic hist_valid,
@@ -18,7 +19,9 @@ module pimc_basis (
       term_valid <= 1'b0;
     end else begin
       valid <= {valid[2:0], hist_valid};
-      term_valid <= valid[3];
+      if (load) begin
+        term_valid <= valid[3];
+      end
     end
   end
 
@@ -268,10 +271,15 @@ module pimc_basis (
     assign t3_out[c] = 16'((t3_last[0] + t3_last[1]) >> 12);
   end
 
+  // The stages run on every core edge and only the output register is
+  // enabled. Run freely, it would change on the delay line's clk_div4 edge
+  // when sync holds phase 3 for three cycles.
   always_ff @(posedge clk) begin
-    term[0] <= {t1_out[0], t1_out[1]};
-    term[1] <= {t2_out[0], t2_out[1]};
-    term[2] <= {t3_out[0], t3_out[1]};
+    if (load) begin
+      term[0] <= {t1_out[0], t1_out[1]};
+      term[1] <= {t2_out[0], t2_out[1]};
+      term[2] <= {t3_out[0], t3_out[1]};
+    end
   end
 
   // stages 1 and 2: power and p

@@ -135,12 +135,18 @@ module pimc_branch
     end
 
   // basis terms
+  // The terms load on the counted edge into phase 3, but not on a divider
+  // load, which can make that edge a clk_div4 edge.
+  logic term_load;
   logic [31:0] term [TERMS];
   logic term_valid;
+
+  assign term_load = phase == 2'd2 && step && !load;
 
   pimc_basis u_basis (
     .clk        (clk),
     .rst        (rst),
+    .load       (term_load),
     .hist_x     (hist_x_q),
     .hist_e     (hist_e_q),
     .hist_valid (hist_valid_q),

@@ -15,12 +15,14 @@ module pimc_reset_ctrl (
   assign load = rst_in_n != rst_in_last_n;
   assign div4_rise = phase == 2'd3 && step;
 
-  // The logic reset ends one core cycle after the second clk_div4 rising
-  // edge that follows the release load. Every divided-clock register then
-  // samples it asserted on two edges, and it never changes on a divided edge.
+  // The logic reset is asserted one core cycle after the assertion load,
+  // because the load edge can itself be a divided edge. It ends one core
+  // cycle after the second clk_div4 rising edge that follows the release
+  // load. Every divided-clock register then samples it asserted on two
+  // edges, and it never changes on a divided edge.
   always_ff @(posedge clk) begin
     rst_in_last_n <= rst_in_n;
-    if (!rst_in_n || load) begin
+    if (!rst_in_last_n) begin
       rst <= 1'b1;
       rises <= 2'd0;
     end else if (rises != 2'd2) begin
