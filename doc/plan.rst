@@ -284,7 +284,7 @@ When the synchronizer's output rises at edge ``S``, all five dividers load phase
 
 ``sample_phase`` is a ``clk_core`` register in the top, high in the core cycle that ends at a ``clk_div4`` rising edge of the top's divider, stretches included. The edges made by ``load`` inside the reset are not marked.
 
-In zero-delay simulation the divided clocks rise in the same time step as ``clk_core``, before any register takes its new value, so registers on every clock sample the values from before the edge, as in silicon when hold is met.
+In a zero-delay netlist simulation a divided clock rises one evaluation step after ``clk_core``, so a divided-clock register would see the new value of a ``clk_core`` register that changed on the same edge. No ``clk_core`` register that reaches a divided-clock register therefore changes on a divided-clock edge, in stretched periods and on ``load`` edges too: such registers load on counted edges of the phase (the basis output register at 4k + 7, the estimate on phase 0, the boundary captures on phase 1, which feed only ``clk_div4`` logic), and the logic reset moves one core cycle off the load edge. The RTL of the divider also raises its outputs in the same simulation step as ``clk_core``.
 
 The partition takes its operand select, accumulate enable and estimate dump from its own divider's count, and a held cycle adds no product.
 
@@ -327,7 +327,7 @@ Crossings among ``clk_core``, ``clk_div2`` and ``clk_div4`` are ordinary synchro
 Resets
 ======
 
-``rst_core_n`` resets the core family. It is asserted asynchronously and released through a two-stage synchronizer on ``clk_core`` (``pimc_reset_sync``), whose output is replaced by the port in test mode. The synchronized reset runs through the distribution pipeline to the five dividers and sends ``load`` on its assertion and its release. Each level holds its logic reset asserted while its divider's reset is asserted, and releases it one core cycle after the second ``clk_div4`` rising edge that follows the release load. It therefore changes on no divided-clock edge, and every divided-clock register samples it asserted on at least two edges. Every register but the synchronizer's has a synchronous reset or none.
+``rst_core_n`` resets the core family. It is asserted asynchronously and released through a two-stage synchronizer on ``clk_core`` (``pimc_reset_sync``), whose output is replaced by the port in test mode. The synchronized reset runs through the distribution pipeline to the five dividers and sends ``load`` on its assertion and its release. Each level asserts its logic reset one core cycle after the assertion load, because that edge can be a divided-clock edge, holds it while its divider's reset is asserted, and releases it one core cycle after the second ``clk_div4`` rising edge that follows the release load. It therefore changes on no divided-clock edge, and every divided-clock register samples it asserted on at least two edges. Every register but the synchronizer's has a synchronous reset or none.
 
 A core reset alone clears the datapath, the histories' fill counts and valid counts, the delay line, the taps, the update counters and the partition's configuration, and leaves the AHB registers. While the core logic is in reset the sample ports ignore their valid inputs, ``rx_out_valid`` is low, and an AHB access to a core-side register ends with an ERROR response.
 
