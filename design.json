@@ -77,10 +77,9 @@
       "+test=sync",
       "+test=reset_core",
       "+test=reset_ahb",
-      "+test=reset_both +seed=1",
-      "+test=reset_both +seed=2",
-      "+test=reset_both +seed=3",
-      "+test=reset_cross"
+      "+test=reset_both",
+      "+test=reset_cross",
+      "+test=capture"
     ]
   },
   "spec": "doc/plan.rst",

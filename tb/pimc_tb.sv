@@ -10,9 +10,18 @@ module pimc_tb;
   localparam int KIND_IDLE = 1;
   localparam int KIND_STIM = 2;
   localparam int BUS_WAIT_LIMIT = 32;
+  localparam int CORE_WAIT_MIN = 6;
   localparam int FOREVER_CYCLE = 32'h7fff_ffff;
   localparam real CORE_DRIVE = 0.05;
   localparam real BUS_DRIVE = 0.3;
+  localparam real SCAN_PERIOD = 10.0;
+  localparam real SCAN_DRIVE = 1.0;
+  localparam int CAPTURE_ROUNDS = 16;
+  localparam int CAPTURE_SETTLE = 24;
+  localparam int CAPTURE_CHECKS = 8;
+  localparam int RANDOM_STARTS = 3;
+  localparam int SYNC_LIMIT = 64;
+  localparam int STRETCH_TRIALS = 32;
 
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_PARAM = 12'h004;
@@ -175,9 +184,9 @@ module pimc_tb;
   int sync_rise_cycle = FOREVER_CYCLE;
   int sync_fall_cycle = FOREVER_CYCLE;
   int sync_count = 0;
-  int sync_stretch [8];
-  int sync_relation [8];
-  int sync_long_periods [8];
+  int sync_stretch [SYNC_LIMIT];
+  int sync_relation [SYNC_LIMIT];
+  int sync_long_periods [SYNC_LIMIT];
   bit sync_measuring = 0;
 
   // throughput window
@@ -195,8 +204,12 @@ module pimc_tb;
   bit bus_monitor_on = 0;
   bit error_second_due = 0;
   int bus_wait_max = 0;
+  int bus_wait_min = FOREVER_CYCLE;
   real bus_complete_time = 0.0;
   real core_reset_time = 0.0;
+  real core_rise_time = -1.0;
+  real core_period_actual = 0.8889;
+  real scan_rise_time = -1.0;
   int core_reset_release_cycle = 0;
   bit core_reset_busy = 0;
   real core_reset_delay_ns = 0.0;
@@ -242,9 +255,11 @@ module pimc_tb;
     #0.01;
     high_ps = int'(period_ns * 500.0);
     low_ps = int'(period_ns * 1000.0 + 0.5) - high_ps;
+    core_period_actual = real'(high_ps + low_ps) / 1000.0;
     forever begin
       #(high_ps * 1ps);
       clk_core = 1'b1;
+      core_rise_time = $realtime;
       #(low_ps * 1ps);
       clk_core = 1'b0;
     end
@@ -264,7 +279,10 @@ module pimc_tb;
     scan_clk = 1'b0;
     forever begin
       #5.0;
-      scan_clk = ~scan_clk;
+      scan_clk = 1'b1;
+      scan_rise_time = $realtime;
+      #5.0;
+      scan_clk = 1'b0;
     end
   end
 
@@ -413,6 +431,9 @@ module pimc_tb;
     bit marked;
     logic [3:0][32:0] output_now;
     core_cycle++;
+    if (test_mode !== 1'b0) begin
+      return;
+    end
     marked = (sample_phase === 1'b1);
 
     // reset windows
@@ -524,6 +545,14 @@ module pimc_tb;
   endtask
 
   task automatic core_reset_release();
+    real rise;
+    real period;
+    // a release on a clock edge would race the first register that samples it
+    rise = test_mode === 1'b1 ? scan_rise_time : core_rise_time;
+    period = test_mode === 1'b1 ? SCAN_PERIOD : core_period_actual;
+    if ($realtime - rise < 0.0005 || rise + period - $realtime < 0.0005) begin
+      #0.002;
+    end
     rst_core_n = 1'b1;
     core_reset_release_cycle = core_cycle;
     garbage_until = core_cycle + 10;
@@ -544,6 +573,42 @@ module pimc_tb;
     #(core_reset_delay_ns);
     core_reset_pulse(2.0 * period_ns);
   endtask
+
+  // release latency: a release between edges E0 and E1 leaves the synchronizer at E2 (edge S),
+  // the dividers load at S + 3 and the first clk_div4 edge after the load is S + 7, so
+  // sample_phase is low after E5 to E7 and high after E8. it may be high after E4, where the
+  // count that ran through the reset reaches phase 0 on the load edge itself. in test mode the
+  // port bypasses the synchronizer, so S = E0 and the edges are those of scan_clk.
+  initial begin
+    int edges;
+    int expected;
+    bit functional;
+    logic [8:1] marks;
+    #0.02;
+    forever begin
+      @(posedge rst_core_n);
+      functional = test_mode === 1'b0;
+      expected = functional ? 8 : 6;
+      marks = '0;
+      edges = 0;
+      while (edges < expected && rst_core_n === 1'b1) begin
+        if (functional) begin
+          @(posedge clk_core);
+          #(CORE_DRIVE);
+        end else begin
+          @(posedge scan_clk);
+          #(SCAN_DRIVE);
+        end
+        edges++;
+        marks[edges] = sample_phase === 1'b1;
+      end
+      if (edges == expected && rst_core_n === 1'b1
+          && marks[expected-3 +: 4] !== 4'b1000) begin
+        fail($sformatf("sample_phase after %s edges 8 to 1 from the core reset release %b, first mark expected after edge %0d",
+                       functional ? "clk_core" : "scan_clk", marks, expected));
+      end
+    end
+  end
 
   // AHB master
 
@@ -694,6 +759,15 @@ module pimc_tb;
     if (!result_error && request_address[11:8] != 4'h0 && result_waits > bus_wait_max) begin
       bus_wait_max = result_waits;
     end
+    if (!result_error && request_address[11:8] != 4'h0 && result_waits < bus_wait_min) begin
+      bus_wait_min = result_waits;
+    end
+
+    // a core-side access takes at least eight hclk cycles, address phase included
+    if (!result_error && request_address[11:8] != 4'h0 && result_waits < CORE_WAIT_MIN) begin
+      fail($sformatf("core-side access to %03h (write %0b) ended OKAY after %0d wait states, at least %0d expected",
+                     request_address, request_write, result_waits, CORE_WAIT_MIN));
+    end
   endtask
 
   initial begin
@@ -839,7 +913,7 @@ module pimc_tb;
     rst_core_n = 1'b0;
     hresetn = 1'b0;
     sync = 1'b0;
-    test_mode = 1'b0;
+    test_mode = test_name == "capture";
     scan_en = 1'b0;
     scan_in = 20'h0;
     for (int branch = 0; branch < 4; branch++) begin
@@ -855,7 +929,7 @@ module pimc_tb;
     garbage = 0;
     bus_align();
     wait_core_ready();
-    monitor_on = 1;
+    monitor_on = !test_mode;
     quiet_until = core_cycle + 8;
     check_identity();
   endtask
@@ -1450,7 +1524,7 @@ module pimc_tb;
     end
   endtask
 
-  task automatic cross_bus_reset(input bit write, input int step, input int branch);
+  task automatic cross_bus_reset(input bit write, input int step, input int branch, input bit read_first);
     logic [31:0] old_value;
     logic [31:0] cut_value;
     logic [31:0] new_value;
@@ -1469,7 +1543,7 @@ module pimc_tb;
     if (write) begin
       bus_transfer(1, branch_address(branch, OFFSET_DELAY_IQ), cut_value, SIZE_WORD, step,
                    data, error, waits, aborted, accept_cycles);
-      if (step % 2 == 1) begin
+      if (read_first) begin
         bus_transfer(0, branch_address(branch, OFFSET_DELAY_IQ), 32'h0, SIZE_WORD, -1,
                      data, error, waits, aborted, accept_cycles);
         if (error || accept_cycles != 1 || (data !== old_value && data !== cut_value)) begin
@@ -1500,6 +1574,49 @@ module pimc_tb;
     end
   endtask
 
+  bit stretch_busy = 0;
+
+  task automatic stretched_sync(input int delay_cycles);
+    repeat (delay_cycles) @(posedge clk_core);
+    request_sync(3, 1);
+    stretch_busy = 0;
+  endtask
+
+  // hresetn cuts a read one cycle after its request rises, while a sync lengthens the clk_div4
+  // period in which the core side takes the request. the core side must still perform a read,
+  // although a write has been accepted in the first cycle after hresetn.
+  task automatic cross_stretch(input int delay_cycles, input int branch);
+    logic [31:0] other;
+    logic [31:0] value;
+    logic [31:0] data;
+    bit error;
+    int waits;
+    bit aborted;
+    int accept_cycles;
+    other = 32'(random_below(1 << 17));
+    value = 32'(random_below(512));
+    write_register(branch_address(branch, OFFSET_DELAY_ENV), other);
+    repeat (8) bus_align();
+    stretch_busy = 1;
+    fork
+      stretched_sync(delay_cycles);
+    join_none
+    bus_transfer(0, branch_address(branch, OFFSET_DELAY_ENV), 32'h0, SIZE_WORD, 2,
+                 data, error, waits, aborted, accept_cycles);
+    bus_transfer(1, branch_address(branch, OFFSET_DELAY_IQ), value, SIZE_WORD, -1,
+                 data, error, waits, aborted, accept_cycles);
+    if (error || accept_cycles != 1) begin
+      fail($sformatf("stretch %0d: write in the first cycle after hresetn, error %0b, accepted after %0d",
+                     delay_cycles, error, accept_cycles));
+    end
+    while (stretch_busy) begin
+      @(posedge clk_core);
+    end
+    bus_align();
+    expect_register(branch_address(branch, OFFSET_DELAY_ENV), other, $sformatf("DELAY_ENV after the read cut at stretch %0d", delay_cycles));
+    expect_register(branch_address(branch, OFFSET_DELAY_IQ), value, $sformatf("DELAY_IQ after stretch %0d", delay_cycles));
+  endtask
+
   task automatic test_reset_cross();
     logic [31:0] data;
     bit error;
@@ -1516,8 +1633,9 @@ module pimc_tb;
     $display("core-side transfer of %0d hclk cycles, %0d core-reset steps", transfer_cycles, core_steps);
 
     for (int step = 0; step <= transfer_cycles + 1; step++) begin
-      cross_bus_reset(1, step, step % 4);
-      cross_bus_reset(0, step, (step + 1) % 4);
+      cross_bus_reset(1, step, step % 4, 0);
+      cross_bus_reset(1, step, (step + 3) % 4, 1);
+      cross_bus_reset(0, step, (step + 1) % 4, 0);
     end
     for (int step = 0; step < core_steps; step++) begin
       wait_cycles(random_below(4));
@@ -1527,6 +1645,9 @@ module pimc_tb;
     end
     $display("core reset sweep: latest OKAY %0.3f ns and earliest ERROR %0.3f ns after the port fell",
              cross_okay_latest, cross_error_earliest);
+    for (int trial = 0; trial < STRETCH_TRIALS; trial++) begin
+      cross_stretch(trial % 16, trial % 4);
+    end
     write_register(branch_address(3, OFFSET_DELAY_ENV), 32'h1_2345);
     expect_register(branch_address(3, OFFSET_DELAY_ENV), 32'h1_2345, "access after the sweep");
   endtask
@@ -1581,19 +1702,59 @@ module pimc_tb;
   endtask
 
   task automatic test_reset_both();
-    load_vectors("short");
-    random_start_state();
-    expect_register(ADDR_SCRATCH, 32'h0, "SCRATCH in the first cycle after both resets");
-    recover_core();
-    strobe = 1;
-    for (int branch = 0; branch < 4; branch++) begin
-      expect_register(branch_address(branch, OFFSET_BCTRL), 32'h400, "BCTRL after both resets");
-      expect_register(branch_address(branch, OFFSET_DELAY_IQ), 32'h0, "DELAY_IQ after both resets");
-      expect_register(branch_address(branch, OFFSET_DELAY_ENV), 32'h0, "DELAY_ENV after both resets");
-      expect_register(branch_address(branch, OFFSET_UPDATES), 32'h0, "UPDATES after both resets");
-      expect_register(branch_address(branch, tap_offset(tap_count - 1, 1)), 32'h0, "last TAP_Q after both resets");
+    for (int start = 0; start < RANDOM_STARTS; start++) begin
+      load_vectors("short");
+      random_start_state();
+      expect_register(ADDR_SCRATCH, 32'h0, "SCRATCH in the first cycle after both resets");
+      recover_core();
+      strobe = 1;
+      for (int branch = 0; branch < 4; branch++) begin
+        expect_register(branch_address(branch, OFFSET_BCTRL), 32'h400, "BCTRL after both resets");
+        expect_register(branch_address(branch, OFFSET_DELAY_IQ), 32'h0, "DELAY_IQ after both resets");
+        expect_register(branch_address(branch, OFFSET_DELAY_ENV), 32'h0, "DELAY_ENV after both resets");
+        expect_register(branch_address(branch, OFFSET_UPDATES), 32'h0, "UPDATES after both resets");
+        expect_register(branch_address(branch, tap_offset(tap_count - 1, 1)), 32'h0, "last TAP_Q after both resets");
+      end
+      run_vectors("short");
     end
-    run_vectors("short");
+  endtask
+
+  // with test_mode high and scan_en low every register runs on scan_clk. the taps keep their
+  // reset value of zero, so the estimate is zero and a receive sample held long enough comes
+  // out unchanged, whatever the disabled SRAMs return.
+  task automatic test_capture();
+    logic [3:0][31:0] sample;
+    logic [3:0] valid;
+    logic [31:0] delay;
+    int branch;
+    for (int round = 0; round < CAPTURE_ROUNDS; round++) begin
+      @(posedge scan_clk);
+      #(SCAN_DRIVE);
+      for (int index = 0; index < 4; index++) begin
+        drive_inputs(index, {random_word(), random_word(), random_word(), random_word()});
+        sample[index] = rx_in[index];
+        valid[index] = rx_in_valid[index];
+      end
+      repeat (CAPTURE_SETTLE) @(posedge scan_clk);
+      for (int cycle = 0; cycle < CAPTURE_CHECKS; cycle++) begin
+        @(posedge scan_clk);
+        #(SCAN_DRIVE);
+        for (int index = 0; index < 4; index++) begin
+          compared++;
+          if (rx_out_valid[index] !== valid[index] || rx_out[index] !== sample[index]) begin
+            fail($sformatf("test mode, branch %0d: rx_out %08h valid %0b for rx_in %08h valid %0b held %0d scan_clk cycles",
+                           index, rx_out[index], rx_out_valid[index], sample[index], valid[index],
+                           CAPTURE_SETTLE + cycle + 1));
+          end
+        end
+      end
+    end
+
+    // the history delays are held on the top's clk_div4
+    branch = random_below(4);
+    delay = 32'(random_below(512));
+    write_register(branch_address(branch, OFFSET_DELAY_IQ), delay);
+    expect_register(branch_address(branch, OFFSET_DELAY_IQ), delay, "DELAY_IQ in test mode");
   endtask
 
   // main
@@ -1625,14 +1786,15 @@ module pimc_tb;
     case (test_name)
       "workload": watchdog_ns = 24000.0;
       "taps": watchdog_ns = 40000.0;
-      "reset_cross": watchdog_ns = 80000.0;
+      "reset_cross": watchdog_ns = 100000.0;
+      "reset_both": watchdog_ns = 40000.0;
       default: watchdog_ns = 16000.0;
     endcase
     $display("test %s, seed %0d, clk_core %0.4f ns, hclk offset %0.3f ns", test_name, seed, period_ns, hclk_offset_ns);
     for (int branch = 0; branch < 4; branch++) begin
       figure_valid[branch] = 0;
     end
-    for (int index = 0; index < 8; index++) begin
+    for (int index = 0; index < SYNC_LIMIT; index++) begin
       sync_stretch[index] = 0;
       sync_relation[index] = 0;
       sync_long_periods[index] = 0;
@@ -1642,16 +1804,20 @@ module pimc_tb;
     #0.03;
     power_on();
     if (!(test_name inside {"workload", "gaps", "saturation", "delay", "taps", "sync", "reset_core",
-                            "reset_ahb", "reset_both", "reset_cross"})) begin
+                            "reset_ahb", "reset_both", "reset_cross", "capture"})) begin
       fail($sformatf("unknown test %s", test_name));
       test_done = 1;
     end
     test_started = 1;
     wait (test_done);
-    wait_periods(8);
+    if (test_mode === 1'b1) begin
+      repeat (8) @(posedge scan_clk);
+    end else begin
+      wait_periods(8);
+    end
 
-    $display("%0d outputs compared, longest core-side wait %0d hclk cycles, %0.0f ns simulated",
-             compared, bus_wait_max, $realtime);
+    $display("%0d outputs compared, core-side waits of %0d to %0d hclk cycles, %0.0f ns simulated",
+             compared, bus_wait_min, bus_wait_max, $realtime);
     if (failures != 0) begin
       $display("BENCH FAIL %0d failures", failures);
     end else begin
@@ -1723,6 +1889,14 @@ module pimc_tb;
     wait (test_started);
     if (test_name == "reset_cross") begin
       test_reset_cross();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "capture") begin
+      test_capture();
       test_done = 1;
     end
   end
