@@ -1,0 +1,39 @@
+====
+Runs
+====
+
+Every run that decided something, in order. WNS and TNS are setup at SS with the flow's constraints (ideal clocks before the clock tree), hold is the worst hold slack, area is the standard-cell area. Figures are for the partition ``pimc_branch`` unless the level says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - trial-synthesis
+     - pimc_branch
+     - synthesis, TAPS 3, 4, 5
+     -
+     -
+     -
+     -
+     -
+     - 6,170 / 6,440 / 7,400
+     - `Trial synthesis <trial-synthesis.rst>`_
+   * - branch-place-1
+     - pimc_branch
+     - global and detailed placement, TAPS 3
+     - -181
+     - -32.4
+     - +29.5
+     - not routed
+     - not routed
+     - 6,696
+     - `First partition placement <branch-place-1.rst>`_
