@@ -490,11 +490,12 @@ def delay(taps):
     scenario = Scenario("delay", 4, 900, taps, (
         "Delay changes while streaming, with taps written in setup and adaptation frozen. The delays "
         "include 0, 511, odd and even values, and DELAY_ENV with integer 511 and a non-zero fraction, "
-        "whose older sample reads as zero. Outputs that depend on where a write lands in its window "
-        "of periods p + 1 to p + 32 are unchecked."
+        "whose older sample reads as zero. Branch 0 raises DELAY_IQ from 9 to 511, so that it reads "
+        "samples again that it has read before. Outputs that depend on where a write lands in its "
+        "window of periods p + 1 to p + 32 are unchecked."
     ))
     rng = random.Random(scenario.seed)
-    initial = [(0, 0), (4, 10 << 8 | 0x80), (1, 0x01), (100, 101 << 8 | 0x55)]
+    initial = [(9, 0), (4, 10 << 8 | 0x80), (1, 0x01), (100, 101 << 8 | 0x55)]
     changes = [
         (100, 0, pm.DELAY_ENV, 511 << 8 | 0x5A), (140, 1, pm.DELAY_IQ, 7), (180, 2, pm.DELAY_ENV, 1 << 8),
         (220, 3, pm.DELAY_IQ, 99), (300, 0, pm.DELAY_IQ, 511), (340, 1, pm.DELAY_ENV, 6 << 8 | 0x80),
