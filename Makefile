@@ -112,3 +112,26 @@ ci-flow: branch-check check-floorplan-fault
 check-floorplan-fault: branch-place
 	LEVEL_CONFIG=$(BRANCH_CONFIG) DATABASE=$(BRANCH_DIR)/4_place.odb FAULT_DIR=$(BRANCH_DIR)/fault \
 	  openroad -no_init -threads $(THREADS) -exit tests/faults/floorplan_pin_side.tcl
+
+# continuous integration: the README's test command
+
+CI_DIR = $(BUILD)/ci
+CI_CHECKS ?= lock,design,bench,mutants
+
+.PHONY: ci ci-cases ci-signoff ci-early
+
+ci: ci-cases sim-divider sim-divider-fault ci-signoff ci-flow ci-early
+
+# the committed vectors are exactly what the model generates
+ci-cases:
+	rm -rf $(CI_DIR)/cases
+	$(PYTHON) model/gen_cases.py --out $(CI_DIR)/cases
+	diff -r tests/cases $(CI_DIR)/cases
+
+ci-signoff:
+	signoff run signoff/pimc_branch.toml --only $(CI_CHECKS) -j $(THREADS) --out $(CI_DIR)/signoff_branch
+	signoff run signoff/pimc_top.toml --only $(CI_CHECKS) -j $(THREADS) --out $(CI_DIR)/signoff_top
+
+ci-early: ci-flow top-synth
+	signoff run signoff/pimc_branch.toml --early $(BRANCH_DIR)/4_place.odb -j $(THREADS) --out $(CI_DIR)/early_branch
+	signoff run signoff/pimc_top.toml --early $(TOP_DIR)/1_synth.v -j $(THREADS) --out $(CI_DIR)/early_top
