@@ -474,3 +474,13 @@ Floorplan
 =========
 
 The partition is planned at 25,000 cells of about 0.17 um2 after scan, 4,250 um2, in a core of 7,300 um2 at 58%, 187 x 39 um. The top has about 12,000 cells, about 2,100 um2, placed in about 3,900 um2 at 53%. Four partitions stacked north to south with three 4 um channels set the height at 168 um, and an outline of 1.5:1 gives about 255 x 170 um. Both levels are recomputed from the first synthesis in the trial-synthesis record.
+
+Sign-off checks of the project
+==============================
+
+The sign-off command judges each level in both modes. Two checks of the project's own stand beside it, because the command's settings leave a gap:
+
+- Shift timing with the test pins free. The ``shift`` mode holds ``scan_en`` at 1, and the timer then passes no edge through an ICG, so neither the coefficient registers behind their gates nor anything behind the replica gate at the root of ``clk_core`` is timed in shift. A script times the final netlist of each level with its extracted parasitics at SS and FF in ``shift`` with ``scan_en`` and ``test_mode`` left free, and fails on any setup or hold violation or unclocked register.
+- Partition power at the top. The top's static IR analysis gives every partition the power of its own workload run (the command's default for a hardened block) and every SRAM 1.5 mW. The top's IR report is read to confirm that each of the four partitions and twelve SRAMs carries its power, and the check fails if any has none.
+
+Both run in ``make signoff`` on the routed levels; neither exists yet.
