@@ -251,6 +251,8 @@ proc report_timing {file} {
   utl::redirectFileEnd
 }
 
-proc save_layout {file} {
-  save_image -width 1600 $file
+# supply straps hide the cells, so they are left out unless asked for
+proc save_layout {file {supplies false}} {
+  save_image -width 1600 -display_option [list Nets/Power $supplies] \
+    -display_option [list Nets/Ground $supplies] $file
 }

@@ -46,5 +46,5 @@ foreach net {VDD VSS} {
   }
 }
 
-save_layout $level_dir/reports/3_pdn.png
+save_layout $level_dir/reports/3_pdn.png true
 write_db $level_dir/3_pdn.odb

@@ -6,7 +6,7 @@ set synth_blackboxes {}
 set synth_clock_ps 889
 
 # floorplan
-set core_size {187.0 38.88}
+set core_size {250.0 50.49}
 set core_margin 0.54
 set max_routing_layer M6
 set macro_halo {1.08 1.08}
@@ -27,7 +27,8 @@ set pdn_connects {{M1 M2} {M2 M5} {M5 M6}}
 set pdn_macro_connects {}
 
 # placement
-set place_density 0.70
+set max_fanout 32
+set place_density 0.62
 
 # views for the top, from the latest stage
 set abstract_source 4_place

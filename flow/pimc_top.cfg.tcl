@@ -52,4 +52,5 @@ set pdn_macro_connects {
 }
 
 # placement
-set place_density 0.65
+set max_fanout 32
+set place_density 0.62

@@ -4,6 +4,10 @@ read_stage 3_pdn
 check_constrained
 set_dont_use $dont_use_place
 
+# A fanout bound lets the resizer split the scan enable and reset nets
+# (4,300 loads) quickly, where slew repair alone took twelve minutes.
+set_max_fanout $max_fanout [current_design]
+
 # pins along their edges, ordered by a first placement without them
 global_placement -skip_io -density $place_density
 place_ports

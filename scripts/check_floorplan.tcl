@@ -17,6 +17,7 @@ set targets {
       south {clk_core sync sample_phase rst_core_n scan_clk test_mode scan_en scan_in* scan_out*}
     }
     keepout_fraction 0.2
+    aspect {1.35 1.65}
   }
 }
 set channel_limit 12.0
@@ -105,6 +106,13 @@ proc check {} {
   set core [$block getCoreArea]
   set width [microns [$die dx]]
   set height [microns [$die dy]]
+
+  if {[dict exists $target aspect]} {
+    lassign [dict get $target aspect] low high
+    set ratio [expr {$width / $height}]
+    report [expr {$ratio >= $low && $ratio <= $high}] outline \
+      [format "%.2f x %.2f um, %.2f:1 (from %.2f to %.2f)" $width $height $ratio $low $high]
+  }
 
   # keep-out
   set keepout {}
