@@ -118,9 +118,14 @@ check-floorplan-fault: branch-place
 CI_DIR = $(BUILD)/ci
 CI_CHECKS ?= lock,design,bench,mutants
 
-.PHONY: ci ci-cases ci-signoff ci-early
+.PHONY: ci ci-cases ci-sims ci-signoff ci-early
 
-ci: ci-cases sim-divider sim-divider-fault ci-signoff ci-flow ci-early
+ci: ci-cases ci-sims ci-signoff ci-flow ci-early
+
+# one after the other, since both write the divider's build folder
+ci-sims:
+	$(MAKE) sim-divider
+	$(MAKE) sim-divider-fault
 
 # the committed vectors are exactly what the model generates
 ci-cases:
