@@ -73,6 +73,7 @@
       "+test=gaps",
       "+test=saturation",
       "+test=delay",
+      "+test=rounding",
       "+test=taps",
       "+test=sync",
       "+test=reset_core",

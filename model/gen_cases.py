@@ -31,6 +31,7 @@ READ_WINDOW = 24
 READ_DRAIN = 12
 PAUSES = (500, 1520)
 PAUSE_PERIODS = 100
+NEAR_STEP = 32
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 COMMAND = "python3 model/gen_cases.py"
@@ -599,6 +600,63 @@ def short(taps):
     return scenario
 
 
+def rounding(taps):
+    scenario = Scenario("rounding", 7, 800, taps, (
+        "The transmit and supply samples are each held for 2 * TAPS periods, and the two delays are equal, "
+        "so that in most periods all delays of a term see the same sample. The taps of each term are "
+        "random but add up to 2^16 or -2^16 in I and in Q, except that the I parts of the x|x|^2 taps add "
+        "up to one less. Each sum of products is then 2^16 times an integer less one small basis term, "
+        "while the partial products carry random low bits, and about a third of the sums lie within a few "
+        "units of a multiple of 2^17, the estimate's step, on either side. An error of either sign in the "
+        "low bits of the accumulation then moves the estimate by one. The taps are written as wf * 2^10, "
+        "and a transmit peak of 3000 keeps the estimate and the output below saturation."
+    ))
+    rng = random.Random(scenario.seed)
+    ones = [1] * scenario.length
+    hold = 2 * taps
+    spread = min(1 << 14, (1 << 16) // taps)
+    delays = [(2, 2 << 8), (5, 5 << 8), (11, 11 << 8), (0, 0)]
+    for b, (delay_iq, delay_env) in enumerate(delays):
+        values = transmit(rng, scenario.length // hold + 1, 3000)
+        levels = envelope(values, 2000)
+        tx = [values[n // hold] for n in range(scenario.length)]
+        env = [levels[n // hold] for n in range(scenario.length)]
+        rx = [pm.pack(rng.randrange(-4000, 4001), rng.randrange(-4000, 4001)) for _ in range(scenario.length)]
+        scenario.stream(b, tx, ones, env, ones, rx, ones)
+        for t in range(pm.TERMS):
+            for part in (0, 1):
+                total = (rng.choice((1, -1)) << 16) - (t == 0 and part == 0)
+                wf = [rng.randrange(-spread, spread) for _ in range(taps - 1)]
+                wf.append(total - sum(wf))
+                for d in range(taps):
+                    scenario.write(b, pm.tap_offset(t * taps + d, part), (wf[d] << pm.FIR_SHIFT) & 0xFFFFFFF)
+        scenario.write(b, pm.DELAY_IQ, delay_iq)
+        scenario.write(b, pm.DELAY_ENV, delay_env)
+        scenario.read(b, pm.tap_offset(0, 0))
+        scenario.read(b, pm.tap_offset(pm.TERMS * taps - 1, 1))
+    return scenario
+
+
+def rounding_figures(scenario, model):
+    step = 1 << pm.ESTIMATE_SHIFT
+    figures = []
+    for b, branch in enumerate(model.branches):
+        near = 0
+        for j in range(scenario.length):
+            sums = [0, 0]
+            for k, (wi, wq) in enumerate(branch.weights):
+                ui, uq = branch.term(k // branch.taps, j - pm.FIR_OFFSET - k % branch.taps)
+                wfi = wi >> pm.FIR_SHIFT
+                wfq = wq >> pm.FIR_SHIFT
+                sums[0] += ui * wfi - uq * wfq
+                sums[1] += ui * wfq + uq * wfi
+            near += sum(value != 0 and abs(value - round(value / step) * step) <= NEAR_STEP for value in sums)
+        if near * 5 < 2 * scenario.length:
+            raise AssertionError(f"rounding: branch {b} has only {near} sums near a multiple of 2^17")
+        figures.append(f"branch {b}: {near} of {2 * scenario.length} sums lie within {NEAR_STEP} of a non-zero multiple of 2^17")
+    return figures
+
+
 def reaches(name, branches):
     if name == "saturation":
         return (
@@ -608,6 +666,10 @@ def reaches(name, branches):
         )
     if name == "delay":
         return not any(branch.updates for branch in branches)
+    if name == "rounding":
+        return not any(
+            branch.updates or branch.stats["estimate saturated"] or branch.stats["output saturated"] for branch in branches
+        )
     return all(branch.updates for branch in branches)
 
 
@@ -634,12 +696,13 @@ def main():
     figures = workload_figures(scenario, model, outputs, control, history_fill)
     write_files(scenario, model, outputs, control, arguments.out, figures)
 
-    for build in (gaps, saturation, delay, tap_writes, short):
+    for build in (gaps, saturation, delay, tap_writes, short, rounding):
         scenario = build(taps)
         model, outputs, control = run(scenario)
         if not reaches(scenario.name, model.branches):
             raise AssertionError(f"{scenario.name}: the scenario misses what it is meant to reach")
-        write_files(scenario, model, outputs, control, arguments.out, [])
+        figures = rounding_figures(scenario, model) if scenario.name == "rounding" else []
+        write_files(scenario, model, outputs, control, arguments.out, figures)
 
     for name in sorted(pm.extremes):
         low, high = pm.extremes[name]

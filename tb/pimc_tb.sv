@@ -1803,7 +1803,7 @@ module pimc_tb;
 
     #0.03;
     power_on();
-    if (!(test_name inside {"workload", "gaps", "saturation", "delay", "taps", "sync", "reset_core",
+    if (!(test_name inside {"workload", "gaps", "saturation", "delay", "rounding", "taps", "sync", "reset_core",
                             "reset_ahb", "reset_both", "reset_cross", "capture"})) begin
       fail($sformatf("unknown test %s", test_name));
       test_done = 1;
@@ -1838,7 +1838,7 @@ module pimc_tb;
 
   initial begin
     wait (test_started);
-    if (test_name inside {"gaps", "saturation", "delay"}) begin
+    if (test_name inside {"gaps", "saturation", "delay", "rounding"}) begin
       strobe = 1;
       run_vectors(test_name);
       test_done = 1;
