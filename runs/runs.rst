@@ -37,3 +37,13 @@ Every run that decided something, in order. WNS and TNS are setup at SS with the
      - not routed
      - 6,696
      - `First partition placement <branch-place-1.rst>`_
+   * - branch-place-2
+     - pimc_branch
+     - global and detailed placement, TAPS 3
+     - -116
+     - -3.7
+     - +34.3
+     - not routed
+     - not routed
+     - 6,891
+     - `Second partition placement <branch-place-2.rst>`_

@@ -1,0 +1,53 @@
+# Burlap-PIMC
+
+Burlap-PIMC is an envelope-tracking-aware passive-intermodulation canceller for a four-branch FDD radio unit, built in ASAP7 at 1.125 GHz. For each branch it keeps 512 samples of transmit IQ and supply history in SRAM, builds the basis terms x|x|², x·e and x|x|²·e, filters them with adaptive complex taps on time-shared multipliers, subtracts the estimate from the received samples and adapts the taps by NLMS on the cancelled output. The top level `pimc_top` holds the histories (twelve `fakeram7_256x32` macros), the AHB-Lite slave and the clocking; the hardened partition `pimc_branch` is placed four times.
+
+![pimc_branch after placement, run branch-place-2](runs/img/branch-place-2.png)
+
+The specification is in `doc/plan.rst` (function, pipelines, clocks, resets, floorplan) and `doc/interface.rst` (ports, registers, contention outcomes); `doc/design_review.rst` holds the review table.
+
+## Status
+
+The design is not signed off. This release has the specification, the reference model, the full-size RTL at `TAPS` = 3, the self-checking testbench, the constraints of both levels and modes, the sign-off configurations, and the flow through placement. All twelve bench runs pass on the RTL and on the design as Yosys reads it. The partition is placed; the top level is synthesized and floorplanned but its power grid does not yet reach the rows beside the PLL keep-out, so it is not placed. Clock trees, routing, GDS and every layout and timing check of the sign-off command are not reached yet.
+
+Open items, each in `signoff/pending` where the command judges it:
+
+- The partition's placed setup slack at SS is -116 ps against the goal of -45 ps (run branch-place-2). The worst paths are in the basis generator's multiplier stages.
+- The mutant draws: the bench catches 25 of 30 and 12 of 20 (control) at the partition and 23 of 30 at the top, against 26 and 14 (figures of the runs listed in `signoff/pending`).
+- The partition is about 47,000 cells against the plan's estimate of 25,000, at the same value of `TAPS` that comes nearest (run trial-synthesis), so both floorplans are larger than planned.
+- Coverage is not measured yet, and RTL freeze is not declared.
+
+## Targets and results
+
+Figures are from the commit that carries this README; each names its run (`runs/`).
+
+| Target | Required | Measured | Run |
+|---|---|---|---|
+| Samples per `clk_div4` cycle, each branch | at least 1.0 | 1.0000 | bench `test=workload`, sign-off bench check |
+| Tap updates per sample | at least 2.0 | 2.0000 | bench `test=workload`, sign-off bench check |
+| Bench runs passing on the RTL | all | 12 of 12 | sign-off bench check, both levels |
+| NLMS update latency | at most 8 `clk_div2` cycles | 6.5 to 8, asserted in every run | bench, latency assertion |
+| Divider phase after reset and `sync`, no runt pulse | in phase | in phase, stretches of 0 to 3 core cycles, faults caught | `make sim-divider`, `make sim-divider-fault` |
+| Partition cells | estimate 25,000; bar 75,000 | 46,670 synthesized | trial-synthesis |
+| Partition utilization | 58% | 54.6% placed (250 x 50.5 um core) | branch-place-2 |
+| Partition setup WNS at SS, placed | -45 ps or better | -116 ps | branch-place-2 |
+| Partition SLVT share | at most 25% | 8.2% placed | branch-place-2 |
+| Mutants caught, partition | 85% and 70% | 83% and 60% | sign-off mutants check |
+| Mutants caught, top | 85% and 70% | 77% and passed | sign-off mutants check |
+| Top placement, clock trees, routing, IR, DRC, LVS, signoff | SIGNOFF PASS | not reached | |
+
+## Tools
+
+The project needs the machine's sign-off command `signoff` (its checks are the project's sign-off; only `SIGNOFF PASS` is signed off), OpenROAD with OpenSTA, Yosys with `read_slang`, Verilator, Icarus Verilog, Python 3 with NumPy, and the ORFS ASAP7 platform under `$FLOW_HOME/platforms/asap7`.
+
+## Use
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: reference vectors regenerated and compared, divider simulation and its faults, `signoff run --only lock,design,bench,mutants` at both levels, the partition through global placement with its floorplan check and fault, `signoff run --early` on both levels |
+| `make branch-place`, `make top-place` | the flow of each level through placement, each stage saved as a database under `build/flow/<level>/` |
+| `make branch-abstract` | the partition's LEF and Liberty views for the top, one corner a session |
+| `make sim-divider`, `make sim-xprop` | the divider phase simulation and the four-state run on both synthesized netlists |
+| `python3 model/gen_cases.py` | rewrites the bench vectors in `tests/cases/` from the reference model |
+
+`build/` may be a link to a cache folder; every stage is redone when the content of its inputs changes.
