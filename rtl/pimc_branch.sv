@@ -134,19 +134,21 @@ module pimc_branch
       cfg_rdata <= read_data;
     end
 
+  // The basis terms and the canceller's result load on the counted edge into
+  // phase 3, but not on a divider load, which can make that edge a clk_div4
+  // edge.
+  logic late_load;
+
+  assign late_load = phase == 2'd2 && step && !load;
+
   // basis terms
-  // The terms load on the counted edge into phase 3, but not on a divider
-  // load, which can make that edge a clk_div4 edge.
-  logic term_load;
   logic [31:0] term [TERMS];
   logic term_valid;
-
-  assign term_load = phase == 2'd2 && step && !load;
 
   pimc_basis u_basis (
     .clk        (clk),
     .rst        (rst),
-    .load       (term_load),
+    .load       (late_load),
     .hist_x     (hist_x_q),
     .hist_e     (hist_e_q),
     .hist_valid (hist_valid_q),
@@ -155,14 +157,22 @@ module pimc_branch
   );
 
   // filter
+  // The estimate passes to the canceller as two rows of the sum above its
+  // low bits, which the accumulator adds in full.
+  localparam int SUM_WIDTH = 37 + $clog2(NMUL);
+  localparam int LOW_WIDTH = 13;
+
   logic [35:0] taps [NTAPS];
   logic [31:0] head [TERMS];
   logic head_valid;
-  logic [31:0] est;
+  logic [SUM_WIDTH-LOW_WIDTH-1:0] est [2][2];
   logic [NMUL-1:0] acc_valid;
   logic [TAP_BITS-1:0] acc_tap [NMUL];
 
-  pimc_fir u_fir (
+  pimc_fir #(
+    .SUM_WIDTH (SUM_WIDTH),
+    .LOW_WIDTH (LOW_WIDTH)
+  ) u_fir (
     .clk        (clk),
     .clk_div4   (clk_div4),
     .rst        (rst),
@@ -179,9 +189,16 @@ module pimc_branch
   );
 
   // canceller
-  pimc_cancel u_cancel (
+  pimc_cancel #(
+    .SUM_WIDTH (SUM_WIDTH),
+    .LOW_WIDTH (LOW_WIDTH)
+  ) u_cancel (
+    .clk         (clk),
     .clk_div4    (clk_div4),
     .rst         (rst),
+    .phase       (phase),
+    .step        (step),
+    .load        (late_load),
     .rx_in_valid (rx_in_valid_q),
     .rx_in       (rx_in_q),
     .est         (est),

@@ -1,6 +1,9 @@
 module pimc_fir
   import pimc_pkg::*;
-(
+#(
+  parameter int SUM_WIDTH = 37 + $clog2(NMUL),
+  parameter int LOW_WIDTH = 13
+) (
   input logic clk,
   input logic clk_div4,
   input logic rst,
@@ -11,24 +14,13 @@ module pimc_fir
   input logic [35:0] taps [NTAPS],
   output logic [31:0] head [3],
   output logic head_valid,
-  output logic [31:0] est,
+  output logic [SUM_WIDTH-LOW_WIDTH-1:0] est [2][2],
   output logic [NMUL-1:0] acc_valid,
   output logic [$clog2(NTAPS)-1:0] acc_tap [NMUL]
 );
 
   localparam int TAP_BITS = $clog2(NTAPS);
-  localparam int PRODUCT_WIDTH = 35 + $clog2(NMUL);
-  localparam int SUM_WIDTH = PRODUCT_WIDTH + 2;
-  localparam int SHIFTED_WIDTH = SUM_WIDTH - 17;
-
-  function automatic logic [15:0] sat16(input logic [SHIFTED_WIDTH-1:0] value);
-    logic [SHIFTED_WIDTH-16:0] top;
-    top = value[SHIFTED_WIDTH-1:15];
-    if (top == '0 || top == '1) begin
-      return value[15:0];
-    end
-    return {value[SHIFTED_WIDTH-1], {15{~value[SHIFTED_WIDTH-1]}}};
-  endfunction
+  localparam int HIGH_WIDTH = SUM_WIDTH - LOW_WIDTH;
 
   // delay line
   logic [31:0] line [TAPS][3];
@@ -73,8 +65,9 @@ module pimc_fir
     last <= tag_slot[2] == 2'd3;
   end
 
-  logic [PRODUCT_WIDTH-1:0] slot_rows_i [4*NMUL];
-  logic [PRODUCT_WIDTH-1:0] slot_rows_q [4*NMUL];
+  // Every row is as wide as the sum, so the rows of all products add up to
+  // the exact signed sum without a sign extension.
+  logic [SUM_WIDTH-1:0] slot_rows [2][4*NMUL];
 
   for (genvar m = 0; m < NMUL; m++) begin : multiplier
     logic [31:0] slot_sample [4];
@@ -123,11 +116,11 @@ module pimc_fir
     end
 
     // partial products and first compression, stage 1
-    logic [PRODUCT_WIDTH-1:0] rows_i [4];
-    logic [PRODUCT_WIDTH-1:0] rows_q [4];
+    logic [SUM_WIDTH-1:0] rows_i [4];
+    logic [SUM_WIDTH-1:0] rows_q [4];
 
     pimc_complex_mul #(
-      .WIDTH(PRODUCT_WIDTH)
+      .WIDTH(SUM_WIDTH)
     ) u_mul (
       .clk(clk),
       .tap(operand_tap),
@@ -139,94 +132,105 @@ module pimc_fir
     );
 
     for (genvar r = 0; r < 4; r++) begin : gather
-      assign slot_rows_i[4*m+r] = rows_i[r];
-      assign slot_rows_q[4*m+r] = rows_q[r];
+      assign slot_rows[0][4*m+r] = rows_i[r];
+      assign slot_rows[1][4*m+r] = rows_q[r];
     end
 
     assign acc_valid[m] = tag_valid[3] && (int'(tag_slot[3]) * NMUL + m < NTAPS);
     assign acc_tap[m] = TAP_BITS'(int'(tag_slot[3]) * NMUL + m);
   end
 
-  // The multipliers of one slot share the second compression, the
-  // carry-propagate adder and the accumulator.
-  logic [PRODUCT_WIDTH-1:0] tree_i [2];
-  logic [PRODUCT_WIDTH-1:0] tree_q [2];
-  logic [PRODUCT_WIDTH-1:0] stage2_i [2];
-  logic [PRODUCT_WIDTH-1:0] stage2_q [2];
-  logic [PRODUCT_WIDTH-1:0] product_i;
-  logic [PRODUCT_WIDTH-1:0] product_q;
+  // The multipliers of one slot share the second compression, the low
+  // bits' adder and the accumulator. Component 0 is I, component 1 is Q.
+  for (genvar c = 0; c < 2; c++) begin : component
+    logic [SUM_WIDTH-1:0] tree [2];
+    logic [SUM_WIDTH-1:0] stage2 [2];
 
-  // second compression to two rows, stage 2
-  pimc_csa_tree #(
-    .WIDTH(PRODUCT_WIDTH),
-    .ROWS(4 * NMUL),
-    .OUT_ROWS(2)
-  ) u_tree_i (
-    .in_rows(slot_rows_i),
-    .out_rows(tree_i)
-  );
+    // second compression to two rows, stage 2
+    pimc_csa_tree #(
+      .WIDTH(SUM_WIDTH),
+      .ROWS(4 * NMUL),
+      .OUT_ROWS(2)
+    ) u_tree (
+      .in_rows(slot_rows[c]),
+      .out_rows(tree)
+    );
 
-  pimc_csa_tree #(
-    .WIDTH(PRODUCT_WIDTH),
-    .ROWS(4 * NMUL),
-    .OUT_ROWS(2)
-  ) u_tree_q (
-    .in_rows(slot_rows_q),
-    .out_rows(tree_q)
-  );
-
-  always_ff @(posedge clk) begin
-    stage2_i <= tree_i;
-    stage2_q <= tree_q;
-  end
-
-  // carry-propagate add, stage 3
-  always_ff @(posedge clk) begin
-    product_i <= stage2_i[0] + stage2_i[1];
-    product_q <= stage2_q[0] + stage2_q[1];
-  end
-
-  // Slot 0 always follows slot 3, so the accumulator clears itself after
-  // the last product of a sample and needs no select in front of the adder.
-  logic [SUM_WIDTH-1:0] acc_i;
-  logic [SUM_WIDTH-1:0] acc_q;
-  logic [SUM_WIDTH-1:0] next_i;
-  logic [SUM_WIDTH-1:0] next_q;
-
-  assign next_i = acc_i + SUM_WIDTH'(signed'(product_i));
-  assign next_q = acc_q + SUM_WIDTH'(signed'(product_q));
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      acc_i <= '0;
-      acc_q <= '0;
-    end else if (tag_valid[3]) begin
-      acc_i <= last ? '0 : next_i;
-      acc_q <= last ? '0 : next_q;
+    always_ff @(posedge clk) begin
+      stage2 <= tree;
     end
-  end
 
-  // The finished sum is kept apart because the next sample's first product
-  // can reach the accumulator before the estimate edge when cycles are held.
-  logic [SUM_WIDTH-1:17] done_i;
-  logic [SUM_WIDTH-1:17] done_q;
+    // low bits added, high bits left as two rows, stage 3
+    logic [LOW_WIDTH:0] product_low;
+    logic [HIGH_WIDTH-1:0] product_high [2];
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      done_i <= '0;
-      done_q <= '0;
-    end else if (tag_valid[3] && last) begin
-      done_i <= next_i[SUM_WIDTH-1:17];
-      done_q <= next_q[SUM_WIDTH-1:17];
+    always_ff @(posedge clk) begin
+      product_low <= (LOW_WIDTH+1)'(stage2[0][LOW_WIDTH-1:0]) + (LOW_WIDTH+1)'(stage2[1][LOW_WIDTH-1:0]);
+      product_high[0] <= stage2[0][SUM_WIDTH-1:LOW_WIDTH];
+      product_high[1] <= stage2[1][SUM_WIDTH-1:LOW_WIDTH];
     end
-  end
 
-  // estimate
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      est <= '0;
-    end else if (phase == 2'd0 && step) begin
-      est <= {sat16(done_i), sat16(done_q)};
+    // accumulate, stage 4
+    // The low bits are added in full and the high bits in carry-save form,
+    // so no carry runs the whole width in one cycle. The carries out of
+    // both low adders enter the high rows in the free lowest bits of the
+    // two carry rows.
+    logic [LOW_WIDTH-1:0] acc_low;
+    logic [HIGH_WIDTH-1:0] acc_high [2];
+    logic [LOW_WIDTH:0] low_next;
+    logic [HIGH_WIDTH-1:0] first_rows [2];
+    logic [HIGH_WIDTH-1:0] second_rows [2];
+    logic [HIGH_WIDTH-1:0] high_next [2];
+
+    assign low_next = (LOW_WIDTH+1)'(acc_low) + (LOW_WIDTH+1)'(product_low[LOW_WIDTH-1:0]);
+
+    pimc_csa_tree #(
+      .WIDTH(HIGH_WIDTH),
+      .ROWS(3),
+      .OUT_ROWS(2)
+    ) u_first (
+      .in_rows('{acc_high[0], acc_high[1], product_high[0]}),
+      .out_rows(first_rows)
+    );
+
+    pimc_csa_tree #(
+      .WIDTH(HIGH_WIDTH),
+      .ROWS(3),
+      .OUT_ROWS(2)
+    ) u_second (
+      .in_rows('{first_rows[0], first_rows[1] | HIGH_WIDTH'(product_low[LOW_WIDTH]), product_high[1]}),
+      .out_rows(second_rows)
+    );
+
+    assign high_next[0] = second_rows[0];
+    assign high_next[1] = second_rows[1] | HIGH_WIDTH'(low_next[LOW_WIDTH]);
+
+    // Slot 0 always follows slot 3, so the accumulator clears itself after
+    // the last product of a sample and needs no select in front of the adders.
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        acc_low <= '0;
+        acc_high[0] <= '0;
+        acc_high[1] <= '0;
+      end else if (tag_valid[3]) begin
+        acc_low <= last ? '0 : low_next[LOW_WIDTH-1:0];
+        acc_high[0] <= last ? '0 : high_next[0];
+        acc_high[1] <= last ? '0 : high_next[1];
+      end
+    end
+
+    // The finished sum is kept apart because the next sample's first product
+    // can reach the accumulator before the canceller's first edge when cycles
+    // are held. Its low bits are left behind, since their carries are already
+    // in the high rows.
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        est[c][0] <= '0;
+        est[c][1] <= '0;
+      end else if (tag_valid[3] && last) begin
+        est[c][0] <= high_next[0];
+        est[c][1] <= high_next[1];
+      end
     end
   end
 
