@@ -176,7 +176,7 @@ module pimc_basis (
     logic [33:0] xp_partial [9];
     logic [33:0] xp_rows [2];
     logic xp_carry;
-    logic [17:0] xp_high_q [2];
+    logic [15:0] xp_high_q [2];
     logic xp_carry_q;
 
     pimc_booth #(
@@ -202,25 +202,18 @@ module pimc_basis (
     assign xp_carry = 1'(({1'b0, xp_rows[0][15:0]} + {1'b0, xp_rows[1][15:0]}) >> 16);
 
     always_ff @(posedge clk) begin
-      xp_high_q[0] <= xp_rows[0][33:16];
-      xp_high_q[1] <= xp_rows[1][33:16];
+      xp_high_q[0] <= xp_rows[0][31:16];
+      xp_high_q[1] <= xp_rows[1][31:16];
       xp_carry_q <= xp_carry;
     end
 
-    // stage 4: t1, saturated, then t1*e partial products compressed to four rows
-    logic [17:0] xp_high;
+    // stage 4: t1, then t1*e partial products compressed to four rows
+    // t1 always fits in 16 bits, so it is added modulo 2^16 and needs
+    // no saturation.
     logic [15:0] t1_value;
     logic [15:0] t1;
 
-    assign xp_high = xp_high_q[0] + xp_high_q[1] + 18'(xp_carry_q);
-
-    always_comb begin
-      if (xp_high[17:15] == 3'b000 || xp_high[17:15] == 3'b111) begin
-        t1_value = xp_high[15:0];
-      end else begin
-        t1_value = {xp_high[17], {15{~xp_high[17]}}};
-      end
-    end
+    assign t1_value = xp_high_q[0] + xp_high_q[1] + 16'(xp_carry_q);
 
     always_ff @(posedge clk) begin
       t1 <= t1_value;
