@@ -14,7 +14,7 @@ Open items, each in `signoff/pending` where the command judges it:
 
 - The partition's placed setup slack at SS is -116 ps against the goal of -45 ps (run branch-place-2). The worst paths are in the basis generator's multiplier stages.
 - The mutant draws: the bench catches 25 of 30 and 12 of 20 (control) at the partition and 23 of 30 at the top, against 26 and 14 (figures of the runs listed in `signoff/pending`).
-- The partition is about 47,000 cells against the plan's estimate of 25,000, at the same value of `TAPS` that comes nearest (run trial-synthesis), so both floorplans are larger than planned.
+- The partition is about 47,000 cells against the plan's estimate of 25,000, at the value of `TAPS` that comes nearest (run trial-synthesis), so both floorplans are larger than planned, and the top's own cells fill only about 19% of its rows against 53%.
 - Coverage is not measured yet, and RTL freeze is not declared.
 
 ## Targets and results
@@ -30,6 +30,7 @@ Figures are from the commit that carries this README; each names its run (`runs/
 | Divider phase after reset and `sync`, no runt pulse | in phase | in phase, stretches of 0 to 3 core cycles, faults caught | `make sim-divider`, `make sim-divider-fault` |
 | Partition cells | estimate 25,000; bar 75,000 | 46,670 synthesized | trial-synthesis |
 | Partition utilization | 58% | 54.6% placed (250 x 50.5 um core) | branch-place-2 |
+| Top utilization, cells over placeable rows | 53% | about 19% estimated from the floorplan (327 x 222 um die) | top floorplan, not placed |
 | Partition setup WNS at SS, placed | -45 ps or better | -116 ps | branch-place-2 |
 | Partition SLVT share | at most 25% | 8.2% placed | branch-place-2 |
 | Mutants caught, partition | 85% and 70% | 83% and 60% | sign-off mutants check |
