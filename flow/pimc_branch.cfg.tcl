@@ -4,6 +4,7 @@ set top pimc_branch
 set macros {}
 set synth_blackboxes {}
 set synth_clock_ps 889
+set synth_core_clock clk
 
 # floorplan
 set core_size {250.0 50.49}

@@ -69,6 +69,14 @@ for {set round 0} {$round < 5} {incr round} {
   append script ";&st;&syn2;&if,-g,-K,6;&synch2;&nf"
 }
 append script ";&put;buffer,-c;topo;stime,-c;upsize,-c;dnsize,-c"
+# The core clock's cone is mapped on its own first, because one mapping of
+# the whole level relaxes it to the slower divided clocks' longest path.
+if {[info exists synth_core_clock]} {
+  select -set core_flops w:$synth_core_clock {%co1:+[CLK]}
+  select -set core_cone @core_flops {%ci1:+[D]} {%ci*:-[QN]}
+  abc -script $script {*}$lib_args {*}$dont_use_args -constr $out/abc.constr -D $synth_clock_ps @core_cone
+  select -clear
+}
 abc -script $script {*}$lib_args {*}$dont_use_args -constr $out/abc.constr -D $synth_clock_ps
 
 splitnets
