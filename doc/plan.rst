@@ -134,12 +134,12 @@ The partition's core cycles are numbered from the ``clk_div4`` rising edge that 
    * - 4k + 13 to 4k + 16
      - clk_core
      - the four products of each multiplier accumulated
-   * - 4k + 17
+   * - 4k + 17 to 4k + 19
      - clk_core
-     - accumulated sum, shifted and saturated, into the estimate register
+     - ``pimc_cancel`` forms ``r - est`` from the accumulated rows in two halves, then shifts and saturates
    * - 4k + 20
      - clk_div4
-     - ``pimc_cancel`` subtracts the estimate, the error register loads
+     - the error register takes the result without logic
 
 Operand registers read the delay line and the coefficient registers in the four core cycles after the ``clk_div4`` edge that loaded the head, so one sample's operands all come from the same delay-line content. A tap written on ``clk_div2`` edge ``4k`` is seen by reads at ``4k + 1`` and later, and one written at ``4k + 2`` by reads at ``4k + 3`` and later.
 
@@ -284,7 +284,7 @@ When the synchronizer's output rises at edge ``S``, all five dividers load phase
 
 ``sample_phase`` is a ``clk_core`` register in the top, high in the core cycle that ends at a ``clk_div4`` rising edge of the top's divider, stretches included. The edges made by ``load`` inside the reset are not marked.
 
-In a zero-delay netlist simulation a divided clock rises one evaluation step after ``clk_core``, so a divided-clock register would see the new value of a ``clk_core`` register that changed on the same edge. No ``clk_core`` register that reaches a divided-clock register therefore changes on a divided-clock edge, in stretched periods and on ``load`` edges too: such registers load on counted edges of the phase (the basis output register at 4k + 7, the estimate on phase 0, the boundary captures on phase 1, which feed only ``clk_div4`` logic), and the logic reset moves one core cycle off the load edge. The RTL of the divider also raises its outputs in the same simulation step as ``clk_core``.
+In a zero-delay netlist simulation a divided clock rises one evaluation step after ``clk_core``, so a divided-clock register would see the new value of a ``clk_core`` register that changed on the same edge. No ``clk_core`` register that reaches a divided-clock register therefore changes on a divided-clock edge, in stretched periods and on ``load`` edges too: such registers load on counted edges of the phase (the basis output register at 4k + 7, the canceller's stages at 4j + 5 to 4j + 7 before the error register at 4j + 8, the boundary captures on phase 1, which feed only ``clk_div4`` logic), and the logic reset moves one core cycle off the load edge. The RTL of the divider also raises its outputs in the same simulation step as ``clk_core``.
 
 The partition takes its operand select, accumulate enable and estimate dump from its own divider's count, and a held cycle adds no product.
 
@@ -377,13 +377,13 @@ Partition units
      - ``clk_div2``
      - tap registers, one clock gate a tap; NLMS and bus write ports
    * - ``pimc_cancel``
-     - ``clk_div4``
-     - receive input and error registers, subtractor with saturation
+     - ``clk_div4``, subtraction on ``clk_core``
+     - receive input and error registers, subtractor with saturation in three ``clk_core`` stages
    * - ``pimc_branch_regs``
      - ``clk_div4``
      - configuration registers and counters behind the configuration bus
 
-Each complex multiplier forms the radix-4 Booth partial products of its four real 16 x 18 products and compresses the two products of each component into one carry-save pair in its first ``clk_core`` stage. The second stage compresses the pairs of all multipliers of a slot, the third adds them with a carry-propagate adder, and the fourth accumulates, so there is one accumulator for I and one for Q, and the estimate register takes their final value. Sharing the later stages across multipliers saves about 1,000 flops against separate multipliers with the same timing.
+Each complex multiplier forms the radix-4 Booth partial products of its four real 16 x 18 products and compresses the two products of each component into one carry-save pair in its first ``clk_core`` stage. The second stage compresses the pairs of all multipliers of a slot, the third adds them, and the fourth accumulates, so there is one accumulator for I and one for Q. The accumulator adds its low 13 bits in full and keeps the upper bits as two carry-save rows, so no carry runs its full width in one cycle; the canceller resolves the rows while it subtracts. Sharing the later stages across multipliers saves about 1,000 flops against separate multipliers with the same timing.
 
 Top units
 =========
