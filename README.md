@@ -13,7 +13,7 @@ The design is not signed off. This release has the specification, the reference 
 Open items, each in `signoff/pending` where the command judges it:
 
 - The partition's placed setup slack at SS is -116 ps against the goal of -45 ps (run branch-place-2). The worst paths are in the basis generator's multiplier stages.
-- The mutant draws: the bench catches 25 of 30 and 12 of 20 (control) at the partition and 23 of 30 at the top, against 26 and 14 (figures of the runs listed in `signoff/pending`).
+- The partition's mutant draws: the bench catches 24 of 30 and 13 of 20 (control), against 26 and 14. At the top both draws pass.
 - The partition is about 47,000 cells against the plan's estimate of 25,000, at the value of `TAPS` that comes nearest (run trial-synthesis), so both floorplans are larger than planned, and the top's own cells fill only about 19% of its rows against 53%.
 - Coverage is not measured yet, and RTL freeze is not declared.
 
@@ -33,8 +33,8 @@ Figures are from the commit that carries this README; each names its run (`runs/
 | Top utilization, cells over placeable rows | 53% | about 19% estimated from the floorplan (327 x 222 um die) | top floorplan, not placed |
 | Partition setup WNS at SS, placed | -45 ps or better | -116 ps | branch-place-2 |
 | Partition SLVT share | at most 25% | 8.2% placed | branch-place-2 |
-| Mutants caught, partition | 85% and 70% | 83% and 60% | sign-off mutants check |
-| Mutants caught, top | 85% and 70% | 77% and passed | sign-off mutants check |
+| Mutants caught, partition | 85% and 70% | 80% and 65% | sign-off mutants check |
+| Mutants caught, top | 85% and 70% | passed, both draws | sign-off mutants check |
 | Top placement, clock trees, routing, IR, DRC, LVS, signoff | SIGNOFF PASS | not reached | |
 
 ## Tools
