@@ -282,7 +282,7 @@ The reset and ``sync`` pass through the same number of ``clk_core`` registers on
 
 When the synchronizer's output rises at edge ``S``, all five dividers load phase 0 at edge ``S + 3``, and every level's logic reset ends at edge ``S + 12``. When ``sync`` is sampled high at edge ``E`` after being low, every divider takes edge ``E + 3`` as the start of a sample period. The four ``branch_*`` copies are kept as separate registers so that each can be placed beside its partition.
 
-``sample_phase`` is a ``clk_core`` register in the top, high in the core cycle that ends at a ``clk_div4`` rising edge of the top's divider, stretches included. The edges made by ``load`` inside the reset are not marked.
+``sample_phase`` is a ``clk_core`` register in the top, high in the core cycle that ends at a ``clk_div4`` rising edge of the top's divider, stretches included. The edges made by ``load`` inside the reset are not marked, except that after a short reset the release load's edge is marked when the count that ran through the reset reaches phase 0 on that same edge. After the release the first marked ``clk_div4`` edge comes seven core cycles after the synchronizer's output rises.
 
 In a zero-delay netlist simulation a divided clock rises one evaluation step after ``clk_core``, so a divided-clock register would see the new value of a ``clk_core`` register that changed on the same edge. No ``clk_core`` register that reaches a divided-clock register therefore changes on a divided-clock edge, in stretched periods and on ``load`` edges too: such registers load on counted edges of the phase (the basis output register at 4k + 7, the canceller's stages at 4j + 5 to 4j + 7 before the error register at 4j + 8, the boundary captures on phase 1, which feed only ``clk_div4`` logic), and the logic reset moves one core cycle off the load edge. The RTL of the divider also raises its outputs in the same simulation step as ``clk_core``.
 
@@ -408,6 +408,8 @@ Test
 ====
 
 Full scan, with shift at ``scan_clk`` through the clock muxes: ``test_mode`` high bypasses every divider and the reset synchronizer. Each partition has four chains and the top four of its own, twenty at the top's ports. Clock gates are ICG cells behind ``pimc_clock_gate`` with the test enable on ``scan_en``. The sign-off modes hold ``test_mode`` and ``scan_en`` by case analysis (0 in ``func``, 1 in ``shift``); the flow's own constraints leave both free so that registers behind the gates get hold repair on their shift paths. The tester drives ``hclk`` with the shift clock too, so that the AHB registers shift with the rest.
+
+With ``test_mode`` high and ``scan_en`` low (capture), every register runs on ``scan_clk``, the reset synchronizer is bypassed, the SRAMs are disabled and their histories read as zero, so with the taps at their reset value ``rx_out`` equals ``rx_in`` three sample periods later, and the global registers and the history delays can be written and read. An access to a partition's register does not complete in test mode, because the configuration bus samples its one-cycle select on every fourth ``scan_clk`` edge only: it is not supported there.
 
 Constraints
 ===========
