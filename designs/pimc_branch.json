@@ -53,7 +53,18 @@
     "seconds": 40,
     "instance": "dut.u_branch_0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=gaps",
+      "+test=saturation",
+      "+test=delay",
+      "+test=rounding",
+      "+test=taps",
+      "+test=sync",
+      "+test=reset_core",
+      "+test=reset_ahb",
+      "+test=reset_both",
+      "+test=reset_cross",
+      "+test=capture"
     ]
   },
   "spec": "doc/plan.rst",
