@@ -47,3 +47,13 @@ Every run that decided something, in order. WNS and TNS are setup at SS with the
      - not routed
      - 6,891
      - `Second partition placement <branch-place-2.rst>`_
+   * - branch-place-3
+     - pimc_branch
+     - global and detailed placement, TAPS 3
+     - +17
+     - 0
+     - +13.5
+     - not routed
+     - not routed
+     - 7,006
+     - `Third partition placement <branch-place-3.rst>`_
