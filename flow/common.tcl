@@ -131,6 +131,9 @@ proc constrain_pins {} {
       }
     }
     dict for {base bits} $buses {
+      if {[info exists ::pin_ungrouped] && $base in $::pin_ungrouped} {
+        continue
+      }
       set ordered {}
       foreach bit [lsort -integer [dict keys $bits]] {
         lappend ordered [dict get $bits $bit]
@@ -147,6 +150,9 @@ proc constrain_pins {} {
       set position [expr {$length / 2.0}]
     } elseif {$position eq "spine"} {
       lassign [spine_channel] west east
+      if {[keepout_box] ne {}} {
+        set west [expr {max($west, [lindex [keepout_box] 2])}]
+      }
       set position [expr {($west + $east) / 2.0}]
     }
     if {$edge in {west east}} {
@@ -227,6 +233,20 @@ proc check_supply_pins {} {
   }
   if {$unconnected > 0} {
     utl::error FLW 5 "$unconnected supply pins are not connected"
+  }
+}
+
+proc check_grid {args} {
+  global level_dir
+  foreach net {VDD VSS} {
+    utl::teeStringBegin
+    check_power_grid -net $net {*}$args -error_file $level_dir/reports/grid_$net.rpt
+    set messages [utl::teeStringEnd]
+    set problem "no connectivity report"
+    if {[regexp {\[(WARNING|ERROR) PSM-[0-9]+\][^\n]*} $messages problem] ||
+        ![string match "*All shapes on net $net are connected*" $messages]} {
+      utl::error FLW 6 "power grid of $net: $problem"
+    }
   }
 }
 

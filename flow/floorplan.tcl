@@ -42,7 +42,7 @@ if {[info exists partition_master]} {
   set partition_step [snap [expr {$partition_height + $partition_channel}] $grid]
   set count [llength $partitions]
   set die_width [snap [expr {$partition_x + $partition_width + $east_strip}] $grid]
-  set stack_y [snap $core_margin $grid]
+  set stack_y [snap [expr {$core_margin + $south_strip}] $grid]
   set die_height [snap [expr {$stack_y + ($count - 1) * $partition_step + $partition_height + $core_margin + 0.27}] $grid]
 } else {
   set die_width [expr {[snap [lindex $core_size 0] 0.054] + 2 * $core_margin}]
@@ -55,11 +55,27 @@ initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
 source $kit_dir/openRoad/make_tracks.tcl
 
-# PLL keep-out: no cells, no wires
+# PLL keep-out: no rows, cells or wires
 set keepout [keepout_box]
 if {$keepout ne {}} {
   set box [lmap value $keepout {ord::microns_to_dbu $value}]
   odb::dbBlockage_create $block {*}$box
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] >= [lindex $box 3] || [$row_box xMin] >= [lindex $box 2]} {
+      continue
+    }
+    set name [$row getName]
+    set site [$row getSite]
+    set step [$site getWidth]
+    set origin [lindex [$row getOrigin] 0]
+    set start [expr {$origin + int(ceil(double([lindex $box 2] - $origin) / $step)) * $step}]
+    set count [expr {([$row_box xMax] - $start) / $step}]
+    set y [$row_box yMin]
+    set orientation [$row getOrient]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $site $start $y $orientation HORIZONTAL $count $step
+  }
   foreach layer [[ord::get_db_tech] getLayers] {
     if {[$layer getRoutingLevel] >= 1 && [$layer getRoutingLevel] <= [[[ord::get_db_tech] findLayer $max_routing_layer] getRoutingLevel]} {
       odb::dbObstruction_create $block $layer {*}$box

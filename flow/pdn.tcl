@@ -34,17 +34,10 @@ dict for {master connects} $pdn_macro_connects {
 
 pdngen
 
-# every supply pin on its net, and each net one connected grid
+# every supply pin on its net, and each net one connected grid; cells are
+# judged once they are placed
 check_supply_pins
-foreach net {VDD VSS} {
-  utl::teeStringBegin
-  check_power_grid -net $net -error_file $level_dir/reports/3_pdn_$net.rpt
-  set messages [utl::teeStringEnd]
-  set problem "no connectivity report"
-  if {[regexp {\[(WARNING|ERROR) PSM-[0-9]+\][^\n]*} $messages problem] || ![string match "*All shapes on net $net are connected*" $messages]} {
-    utl::error FLW 6 "power grid of $net: $problem"
-  }
-}
+check_grid -floorplanning
 
 save_layout $level_dir/reports/3_pdn.png true
 write_db $level_dir/3_pdn.odb

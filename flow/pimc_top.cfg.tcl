@@ -11,11 +11,13 @@ set synth_blackboxes {pimc_branch}
 set synth_clock_ps 889
 
 # floorplan: partitions stacked at the east, SRAM field at the west above the
-# PLL keep-out, spine channel between them
+# PLL keep-out, spine channel between them, and a strip below the stack for
+# the south ports' wires
 set core_margin 1.08
 set partition_master pimc_branch
 set partition_channel 4.0
 set east_strip 6.0
+set south_strip 4.0
 set spine_channel 6.0
 set sram_master fakeram7_256x32
 set sram_rows 2
@@ -33,6 +35,10 @@ set pin_edges {
   south {clk_core sync sample_phase rst_core_n scan_clk test_mode scan_en scan_in* scan_out*}
 }
 set pin_span(south) 40.0
+# The scan buses are left out of the ordered bus groups, because the chains are
+# stitched by location and the annealing pin placer finds no slots for them
+# on the short south span (PPL-0115).
+set pin_ungrouped {scan_in scan_out}
 set pin_spots {clk_core {south spine}}
 
 # power grid: M7 straps over everything, joined to the partitions' M6 pins

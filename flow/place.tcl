@@ -24,6 +24,7 @@ optimize_mirroring
 check_placement -verbose
 global_connect
 check_supply_pins
+check_grid
 estimate_parasitics -placement
 
 report_cells $level_dir/reports/4_place_area.rpt
