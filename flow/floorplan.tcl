@@ -66,19 +66,23 @@ if {$keepout ne {}} {
       continue
     }
     set name [$row getName]
-    set site [$row getSite]
-    set step [$site getWidth]
+    set row_site [$row getSite]
+    set step [$row_site getWidth]
     set origin [lindex [$row getOrigin] 0]
     set start [expr {$origin + int(ceil(double([lindex $box 2] - $origin) / $step)) * $step}]
-    set count [expr {([$row_box xMax] - $start) / $step}]
+    set sites [expr {([$row_box xMax] - $start) / $step}]
     set y [$row_box yMin]
     set orientation [$row getOrient]
     odb::dbRow_destroy $row
-    odb::dbRow_create $block $name $site $start $y $orientation HORIZONTAL $count $step
+    odb::dbRow_create $block $name $row_site $start $y $orientation HORIZONTAL $sites $step
   }
+
+  # The wiring obstruction stops 54 nm short of the north edge, because the
+  # ground rail of the first row above it lies on that edge and would be cut.
+  set wire_box [lreplace $box 3 3 [expr {[lindex $box 3] - [ord::microns_to_dbu 0.054]}]]
   foreach layer [[ord::get_db_tech] getLayers] {
     if {[$layer getRoutingLevel] >= 1 && [$layer getRoutingLevel] <= [[[ord::get_db_tech] findLayer $max_routing_layer] getRoutingLevel]} {
-      odb::dbObstruction_create $block $layer {*}$box
+      odb::dbObstruction_create $block $layer {*}$wire_box
     }
   }
 }

@@ -30,6 +30,7 @@ set pdn_macro_connects {}
 # placement
 set max_fanout 32
 set place_density 0.62
+set place_routability -routability_driven
 
 # views for the top, from the latest stage
 set abstract_source 4_place

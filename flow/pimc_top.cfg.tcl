@@ -60,3 +60,8 @@ set pdn_macro_connects {
 # placement
 set max_fanout 32
 set place_density 0.62
+# The partitions block M1 to M6, so the placer's congestion estimate puts
+# every net that spans them into overflow over its whole box and inflates
+# every cell. The top's rows are about a fifth full, so routability is judged
+# at global routing instead.
+set place_routability {}

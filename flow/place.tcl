@@ -14,7 +14,7 @@ place_ports
 
 # global placement, timing-driven, then repair of slew, load and fanout
 buffer_ports -inputs -outputs -buffer_cell $buffer_cell
-global_placement -timing_driven -routability_driven -density $place_density
+global_placement -timing_driven {*}$place_routability -density $place_density
 estimate_parasitics -placement
 repair_design
 

@@ -57,3 +57,13 @@ Every run that decided something, in order. WNS and TNS are setup at SS with the
      - not routed
      - 7,006
      - `Third partition placement <branch-place-3.rst>`_
+   * - top-place-1
+     - pimc_top
+     - global and detailed placement, on the partition's views from placement
+     - +71
+     - 0
+     - +9.9
+     - not routed
+     - not routed
+     - 2,327
+     - `First top placement <top-place-1.rst>`_
