@@ -273,7 +273,7 @@ Bus responses
 
 - Transfers with ``hsel`` low, or ``htrans`` IDLE or BUSY, get a zero-wait OKAY and do nothing.
 - An access to the global region completes with no wait state.
-- An access to a branch register waits, with ``hreadyout`` low, for the handshake to ``clk_div4`` and, on a read, for the data. It takes 8 to 14 ``hclk`` cycles, and up to 21 for the first access after ``hresetn`` or after a core reset. In test mode such an access does not complete.
+- An access to a branch register waits, with ``hreadyout`` low, for the handshake to ``clk_div4`` and, on a read, for the data. It takes 8 to 14 ``hclk`` cycles, and up to 22 for the first access after ``hresetn`` or after a core reset, which waits out the 12-cycle hold-off before its round trip. Test mode does not support it: a write ends with OKAY but reaches the partition only if its one-cycle select meets the edge on which the partition samples it, and a read may never complete.
 - ERROR, with the usual two-cycle response, ends: an access with ``hsize`` other than word or with ``haddr[1:0]`` not zero; an address in regions 5 to 15, or at an offset that the maps above do not list; any access to a branch register while the core logic is in reset, and one in flight when the reset starts that the core side has not yet performed. The core logic reset begins at most four core cycles after ``rst_core_n`` falls. An access that the core side performed before that point ends with OKAY, on the bus at most four ``hclk`` cycles later, and its effect is then cleared by the reset. A write that ends with ERROR changes nothing.
 - A write to a read-only register is ignored and ends with OKAY.
 

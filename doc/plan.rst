@@ -477,7 +477,7 @@ Floorplan
 
 The partition is planned at 25,000 cells of about 0.17 um2 after scan, 4,250 um2, in a core of 7,300 um2 at 58%, 187 x 39 um. The top has about 12,000 cells, about 2,100 um2, placed in about 3,900 um2 at 53%. Four partitions stacked north to south with three 4 um channels set the height at 168 um, and an outline of 1.5:1 gives about 255 x 170 um. Both levels are recomputed from the first synthesis in the trial-synthesis record.
 
-The first synthesis at ``TAPS`` = 3 gave 46,670 cells and 6,170 um2 for the partition, 1.45 times the planned area, because the FIR keeps three complex multipliers for three and four taps and the NLMS needs four multipliers at ``clk_div2`` whatever ``TAPS`` is. At 58% with room for the growth of the tree and repair, the partition's core is 250 x 50.5 um (12,624 um2); placed, it holds 6,891 um2 of cells, 54.6%. Four partitions with 4 um channels and a 4 um strip below the stack give a core 219 um high, and 1.5:1 gives a die of 327 x 222 um. The top's cells, about 2,280 um2 after synthesis, then have about 11,900 um2 of rows, 19% against the plan's 53%: the outline ratio and the stacked partitions fix the die, and the west strip beside the SRAM field is left largely empty. The top's placement is not reached yet, and the figure is an estimate from its floorplan.
+The first synthesis at ``TAPS`` = 3 gave 46,670 cells and 6,170 um2 for the partition, 1.45 times the planned area, because the FIR keeps three complex multipliers for three and four taps and the NLMS needs four multipliers at ``clk_div2`` whatever ``TAPS`` is. At 58% with room for the growth of the tree and repair, the partition's core is 250 x 50.5 um (12,624 um2); placed, it holds 6,891 um2 of cells, 54.6%. Four partitions with 4 um channels and a 4 um strip below the stack give a core 219 um high, and 1.5:1 gives a die of 327 x 222 um. The top's cells, about 2,280 um2 after synthesis, fill only a small share of their rows against the plan's 53%, because the outline ratio and the stacked partitions fix the die and the west strip above the SRAM field is left largely empty. Placed (run top-place-1), the top holds 2,327 um2 of cells in 8,645 um2 of rows, 26.9%; the rows beside the PLL keep-out start at its east edge, so the keep-out holds no row.
 
 Sign-off checks of the project
 ==============================

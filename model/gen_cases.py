@@ -31,6 +31,7 @@ READ_WINDOW = 24
 READ_DRAIN = 12
 PAUSES = (500, 1520)
 PAUSE_PERIODS = 100
+FROZEN = ((540, 600), (750, 800))
 NEAR_STEP = 32
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -524,11 +525,14 @@ def delay(taps):
 
 
 def tap_writes(taps):
-    scenario = Scenario("taps", 5, 600, taps, (
+    scenario = Scenario("taps", 5, 900, taps, (
         "Adaptation on, with bus writes to taps while streaming, which are ignored, and a rewrite of BCTRL "
-        "with its own value. After the stream the adapted taps are read, ADAPT_EN is cleared, and taps are "
-        "written and read back. Setup also reads the global registers and writes registers with bits "
-        "that do not exist."
+        "with its own value. Branch 1 then clears ADAPT_EN in a receive pause, receives while frozen, takes a tap "
+        "write that now lands, and restarts adaptation with MU_SHIFT 15 in a second pause, so that its UPDATES "
+        f"stop while it is frozen. The pauses are periods {FROZEN[0][0]} to {FROZEN[0][1] - 1} and "
+        f"{FROZEN[1][0]} to {FROZEN[1][1] - 1}. After the stream the adapted taps are read, ADAPT_EN is cleared, "
+        "and taps are written and read back. Setup also reads the global registers and writes registers with "
+        "bits that do not exist."
     ))
     rng = random.Random(scenario.seed)
     tap_count = pm.TERMS * taps
@@ -548,7 +552,8 @@ def tap_writes(taps):
         weights = true_taps(rng, taps, (1 << 25, 1 << 23, 1 << 25))
         estimates = intermodulation(taps, weights, delay_iq, delay_env, list(zip(tx, ones, env, ones)))
         rx = receive(rng, estimates, 16)
-        scenario.stream(b, tx, ones, env, ones, rx, ones)
+        rx_valid = [int(b != 1 or not any(start <= n < end for start, end in FROZEN)) for n in range(scenario.length)]
+        scenario.stream(b, tx, ones, env, ones, rx, rx_valid)
         scenario.write(b, pm.tap_offset(b, 0), 0x0123456)
         scenario.write(b, pm.tap_offset(tap_count - 1, 1), 0xFEDCBA9)
         scenario.write(b, pm.DELAY_IQ, delay_iq | 0xFFFFFE00)
@@ -564,6 +569,9 @@ def tap_writes(taps):
     scenario.write(3, pm.tap_offset(2, 1), 0xFFFFFFF, 400)
     scenario.write(0, pm.tap_offset(tap_count // 2, 1), 0x0000001, 450)
     scenario.write(3, pm.BCTRL, mu_shifts[3] << 8 | 1, 510)
+    scenario.write(1, pm.BCTRL, mu_shifts[1] << 8, 560)
+    scenario.write(1, pm.tap_offset(1, 0), 0x2000000, 660)
+    scenario.write(1, pm.BCTRL, 15 << 8 | 1, 760)
 
     values = (0x0ABCDEF1, 0xF0000005, 0x7FFFFFF, 0x8000000, 0xFFFFFFFF, 0, 0x5A5A5A5)
     for b in range(pm.BRANCHES):

@@ -43,5 +43,10 @@ ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "the scan chains are stitched in the flow after placement; the RTL declares their ports with scan_out tied low"
 
+[[coverage.exclude]]
+module = "pimc_branch_regs"
+text = ["else if (tap_hit)"]
+reason = "unreachable by construction. pimc_cfg, the only driver of the configuration bus, selects a partition only for BCTRL, UPDATES and the tap offsets, because pimc_ahb passes on only word-aligned offsets 0x00 to 0x0C and the taps, and pimc_cfg answers DELAY_IQ and DELAY_ENV itself"
+
 [power]
 workload = "test=workload"

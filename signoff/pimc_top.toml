@@ -77,5 +77,10 @@ what = "unread_input"
 names = ["hburst", "hprot", "hmastlock"]
 reason = "accepted and not used: every access is treated as a single transfer, as the interface specification states"
 
+[[coverage.exclude]]
+module = "pimc_branch_regs"
+text = ["else if (tap_hit)"]
+reason = "unreachable by construction. pimc_cfg, the only driver of the configuration bus, selects a partition only for BCTRL, UPDATES and the tap offsets, because pimc_ahb passes on only word-aligned offsets 0x00 to 0x0C and the taps, and pimc_cfg answers DELAY_IQ and DELAY_ENV itself"
+
 [power]
 workload = "test=workload"

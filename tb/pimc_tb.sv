@@ -11,6 +11,10 @@ module pimc_tb;
   localparam int KIND_STIM = 2;
   localparam int BUS_WAIT_LIMIT = 32;
   localparam int CORE_WAIT_MIN = 6;
+  localparam int CORE_WAIT_MAX = 12;
+  localparam int FIRST_WAIT_MAX = 20;
+  localparam int TEST_MODE_WAIT = 30;
+  localparam int FIRST_TRIALS = 8;
   localparam int FOREVER_CYCLE = 32'h7fff_ffff;
   localparam real CORE_DRIVE = 0.05;
   localparam real BUS_DRIVE = 0.3;
@@ -204,6 +208,8 @@ module pimc_tb;
   bit bus_monitor_on = 0;
   bit error_second_due = 0;
   int bus_wait_max = 0;
+  int reset_events = 0;
+  bit bus_fresh = 1;
   int bus_wait_min = FOREVER_CYCLE;
   real bus_complete_time = 0.0;
   real core_reset_time = 0.0;
@@ -636,6 +642,16 @@ module pimc_tb;
     end
   end
 
+  // every edge of either reset makes the next core-side access a first one
+  initial begin
+    #0.02;
+    forever begin
+      @(hresetn or rst_core_n);
+      reset_events++;
+      bus_fresh = 1;
+    end
+  end
+
   task automatic bus_align();
     @(posedge hclk);
     #(BUS_DRIVE);
@@ -695,6 +711,9 @@ module pimc_tb;
 
   task automatic serve_transfer();
     int cycle;
+    int start_events;
+    int wait_limit;
+    start_events = reset_events;
     result_data = 32'h0;
     result_error = 0;
     result_waits = 0;
@@ -763,10 +782,20 @@ module pimc_tb;
       bus_wait_min = result_waits;
     end
 
-    // a core-side access takes at least eight hclk cycles, address phase included
+    // a core-side access takes 8 to 14 hclk cycles, address phase included, and up to 21 when
+    // it is the first after hresetn or a core reset. one that a reset overlapped gets the
+    // longer bound, and the next access counts as the first again.
     if (!result_error && request_address[11:8] != 4'h0 && result_waits < CORE_WAIT_MIN) begin
       fail($sformatf("core-side access to %03h (write %0b) ended OKAY after %0d wait states, at least %0d expected",
                      request_address, request_write, result_waits, CORE_WAIT_MIN));
+    end
+    wait_limit = (bus_fresh || reset_events != start_events) ? FIRST_WAIT_MAX : CORE_WAIT_MAX;
+    if (!result_error && request_address[11:8] != 4'h0 && test_mode === 1'b0 && result_waits > wait_limit) begin
+      fail($sformatf("core-side access to %03h (write %0b) ended OKAY after %0d wait states, at most %0d expected",
+                     request_address, request_write, result_waits, wait_limit));
+    end
+    if (!result_error && request_address[11:8] != 4'h0 && reset_events == start_events) begin
+      bus_fresh = 0;
     end
   endtask
 
@@ -1216,7 +1245,9 @@ module pimc_tb;
     expect_error(1, ADDR_SCRATCH, 3'b000, "byte write");
     expect_error(1, ADDR_SCRATCH, 3'b001, "halfword write");
     expect_error(1, ADDR_SCRATCH, 3'b011, "doubleword write");
+    expect_error(1, ADDR_SCRATCH, 3'(4 + random_below(4)), "write wider than a doubleword");
     expect_error(0, ADDR_ID, 3'b001, "halfword read");
+    expect_error(0, ADDR_STATUS, 3'(4 + random_below(4)), "read wider than a doubleword");
     expect_error(1, ADDR_SCRATCH | 12'h002, SIZE_WORD, "unaligned write");
     expect_error(0, ADDR_PARAM | 12'h001, SIZE_WORD, "unaligned read");
     expect_register(ADDR_SCRATCH, scratch, "SCRATCH after refused writes");
@@ -1226,6 +1257,8 @@ module pimc_tb;
     expect_error(1, branch_address(branch, OFFSET_DELAY_IQ), 3'b000, "byte write to a branch");
     expect_error(1, branch_address(branch, OFFSET_DELAY_IQ) | 12'h001, SIZE_WORD, "unaligned branch write");
     expect_error(0, branch_address(branch, OFFSET_BCTRL) | 12'h002, SIZE_WORD, "unaligned branch read");
+    expect_error(0, branch_address(branch, tap_offset(random_below(tap_count), 1)), 3'b001, "halfword tap read");
+    expect_error(1, branch_address(branch, OFFSET_DELAY_IQ), 3'(4 + random_below(4)), "wide branch write");
     expect_register(branch_address(branch, OFFSET_DELAY_IQ), delay, "DELAY_IQ after refused writes");
 
     // unmapped regions and offsets
@@ -1243,6 +1276,10 @@ module pimc_tb;
     // read-only registers and empty transfers
     write_register(ADDR_ID, random_word());
     expect_register(ADDR_ID, 32'h5049_4D43, "ID after a write");
+    write_register(ADDR_PARAM, ~(32'h40 | 32'(taps)));
+    expect_register(ADDR_PARAM, 32'h40 | 32'(taps), "PARAM after a write");
+    write_register(ADDR_STATUS, 32'hFFFF_FFFF);
+    expect_register(ADDR_STATUS, 32'h0, "STATUS after a write");
     read_register(branch_address(branch, OFFSET_UPDATES), updates);
     write_register(branch_address(branch, OFFSET_UPDATES), ~updates);
     expect_register(branch_address(branch, OFFSET_UPDATES), updates, "UPDATES after a write while frozen");
@@ -1418,6 +1455,7 @@ module pimc_tb;
 
   task automatic test_reset_ahb();
     logic [31:0] value;
+    logic [31:0] control_value;
     logic [31:0] data;
     logic [31:0] delay_env;
     bit error;
@@ -1468,6 +1506,20 @@ module pimc_tb;
     bus_transfer(0, branch_address(branch, OFFSET_DELAY_ENV), 32'h0, SIZE_WORD, 3 + random_below(4),
                  data, error, waits, aborted, accept_cycles);
     expect_register(branch_address(branch, OFFSET_DELAY_IQ), value, "read in the first cycle after a read cut by hresetn");
+
+    // a partition's register read in the first cycle after hresetn, the longest first access,
+    // at several phases of hclk against clk_div4
+    for (int trial = 0; trial < FIRST_TRIALS; trial++) begin
+      branch = trial % 4;
+      read_register(branch_address(branch, OFFSET_BCTRL), control_value);
+      repeat (random_below(8)) bus_align();
+      bus_reset_pulse();
+      bus_transfer(0, branch_address(branch, OFFSET_BCTRL), 32'h0, SIZE_WORD, -1, data, error, waits, aborted, accept_cycles);
+      if (error || accept_cycles != 1 || data !== control_value) begin
+        fail($sformatf("BCTRL read in the first cycle after hresetn gives %08h, expected %08h (error %0b, accepted after %0d cycles)",
+                       data, control_value, error, accept_cycles));
+      end
+    end
   endtask
 
   // reset sweeps over the cycles of one core-side transfer
@@ -1726,6 +1778,13 @@ module pimc_tb;
     logic [3:0][31:0] sample;
     logic [3:0] valid;
     logic [31:0] delay;
+    logic [31:0] delay_env;
+    logic [31:0] scratch;
+    logic [31:0] data;
+    bit error;
+    int waits;
+    bit aborted;
+    int accept_cycles;
     int branch;
     for (int round = 0; round < CAPTURE_ROUNDS; round++) begin
       @(posedge scan_clk);
@@ -1750,11 +1809,28 @@ module pimc_tb;
       end
     end
 
-    // the history delays are held on the top's clk_div4
+    // the global registers and the history delays, which are held on the top's clk_div4
+    scratch = random_word();
+    write_register(ADDR_SCRATCH, scratch);
+    expect_register(ADDR_SCRATCH, scratch, "SCRATCH in test mode");
+    expect_register(ADDR_ID, 32'h5049_4D43, "ID in test mode");
+    expect_register(ADDR_STATUS, 32'h0, "STATUS in test mode");
     branch = random_below(4);
     delay = 32'(random_below(512));
+    delay_env = 32'(random_below(1 << 17));
     write_register(branch_address(branch, OFFSET_DELAY_IQ), delay);
+    write_register(branch_address((branch + 1) % 4, OFFSET_DELAY_ENV), delay_env);
     expect_register(branch_address(branch, OFFSET_DELAY_IQ), delay, "DELAY_IQ in test mode");
+    expect_register(branch_address((branch + 1) % 4, OFFSET_DELAY_ENV), delay_env, "DELAY_ENV in test mode");
+    expect_error(0, 12'h500, SIZE_WORD, "region 5 in test mode");
+
+    // a write to a partition's register ends with OKAY in test mode, whether or not it lands
+    bus_transfer(1, branch_address(branch, OFFSET_BCTRL), 32'h0501, SIZE_WORD, TEST_MODE_WAIT,
+                 data, error, waits, aborted, accept_cycles);
+    if (aborted || error) begin
+      fail($sformatf("write to BCTRL of branch %0d in test mode: aborted %0b hresp %0b after %0d wait states",
+                     branch, aborted, error, waits));
+    end
   endtask
 
   // main
