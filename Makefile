@@ -32,7 +32,7 @@ TOP_JSON ?= design.json
 json_files = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))')
 
 STAGE = flow/stage.sh
-FLOW_COMMON = flow/common.tcl flow/kit.tcl $(STAGE)
+FLOW_COMMON = flow/common.tcl flow/kit.tcl flow/scan.tcl $(STAGE)
 
 # pimc_branch
 
@@ -140,3 +140,23 @@ ci-signoff:
 ci-early: ci-flow top-synth
 	signoff run signoff/pimc_branch.toml --early $(BRANCH_DIR)/4_place.odb -j $(THREADS) --out $(CI_DIR)/early_branch
 	signoff run signoff/pimc_top.toml --early $(TOP_DIR)/1_synth.v -j $(THREADS) --out $(CI_DIR)/early_top
+
+# scan flush simulation of a level's placed or routed netlist, and the
+# broken chain that it must catch
+LEVEL ?= pimc_branch
+NETLIST ?= $(FLOW_DIR)/$(LEVEL)/4_place.v
+CHAINS ?= $(FLOW_DIR)/$(LEVEL)/reports/scan_chains.rpt
+PARTITION_NETLIST ?= $(FLOW_DIR)/pimc_branch/4_place.v
+PARTITION_CHAINS ?= $(FLOW_DIR)/pimc_branch/reports/scan_chains.rpt
+SCAN_FILES = $(NETLIST) $(CHAINS) $(if $(filter pimc_top,$(LEVEL)),$(PARTITION_NETLIST) $(PARTITION_CHAINS))
+
+.PHONY: sim-scan sim-scan-fault
+
+sim-scan: $(SCAN_FILES)
+	SCAN_OUT=$(BUILD)/scan tests/scan/run.sh $(LEVEL) $(SCAN_FILES)
+
+sim-scan-fault: $(SCAN_FILES)
+	SCAN_OUT=$(BUILD)/scan tests/scan/run.sh $(LEVEL) $(SCAN_FILES) fault
+
+$(FLOW_DIR)/%.v: $(FLOW_DIR)/%.odb
+	DATABASE=$< NETLIST=$@ openroad -no_init -exit tests/scan/netlist.tcl

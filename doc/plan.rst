@@ -409,7 +409,43 @@ Test
 
 Full scan, with shift at ``scan_clk`` through the clock muxes: ``test_mode`` high bypasses every divider and the reset synchronizer. Each partition has four chains and the top four of its own, twenty at the top's ports. Clock gates are ICG cells behind ``pimc_clock_gate`` with the test enable on ``scan_en``. The sign-off modes hold ``test_mode`` and ``scan_en`` by case analysis (0 in ``func``, 1 in ``shift``); the flow's own constraints leave both free so that registers behind the gates get hold repair on their shift paths. The tester drives ``hclk`` with the shift clock too, so that the AHB registers shift with the rest.
 
-With ``test_mode`` high and ``scan_en`` low (capture), every register runs on ``scan_clk``, the reset synchronizer is bypassed, the SRAMs are disabled and their histories read as zero, so with the taps at their reset value ``rx_out`` equals ``rx_in`` three sample periods later, and the global registers and the history delays can be written and read. An access to a partition's register does not complete in test mode, because the configuration bus samples its one-cycle select on every fourth ``scan_clk`` edge only: it is not supported there.
+With ``test_mode`` high and ``scan_en`` low (capture), every register runs on ``scan_clk``, the reset synchronizer is bypassed, the SRAMs are disabled and their histories read as zero, so with the taps at their reset value ``rx_out`` equals ``rx_in`` three sample periods later, and the global registers and the history delays can be written and read. An access to a partition's register is not supported in test mode, because the partition samples the configuration bus's one-cycle select on every fourth ``scan_clk`` edge only. A write is acknowledged by ``pimc_cfg`` without the partition and ends with OKAY whether or not it lands, and a read completes only when the select meets that edge.
+
+Scan chains
+-----------
+
+Right after the synthesized netlist is read, the flow replaces every flip-flop by the kit's scan flip-flop of the same drive strength and threshold flavour (``DFFHQNxN`` by ``SDFHxN``) under the same instance name, with its scan enable on ``scan_en``. After the first global placement each level's scan flops are stitched into four chains of nearly equal length. The level is cut into one band a chain across the edge that holds its scan ports, and each chain runs away from its ports along one half of its band and back along the other, in short columns of alternating direction. The placement stage writes each chain's ports, length, first and last register and its whole order to ``reports/scan_chains.rpt``.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - Level
+     - Ports
+     - Scan flip-flops
+     - Chain length
+   * - ``pimc_branch``
+     - ``scan_in[3:0]`` to ``scan_out[3:0]``
+     - 4,623
+     - 1,155 or 1,156
+   * - ``pimc_top``, its own
+     - ``scan_in[19:16]`` to ``scan_out[19:16]``
+     - 2,616
+     - 654
+   * - ``pimc_top``, through ``u_branch_b``
+     - ``scan_in[4b+3:4b]`` to ``scan_out[4b+3:4b]``
+     - the partition's
+     - the partition's
+
+The scan flip-flop has only the inverted output ``QN``, so each flop inverts the bit that it shifts, and a chain of odd length delivers the inverse of what entered it.
+
+The two flops of the reset synchronizer (``u_clock.u_reset_sync``, ``DFFASRHQNx1``) stay out of the chains, because the kit has no scan flip-flop with an asynchronous set or reset. ``test_mode`` bypasses the synchronizer, so no captured value depends on them. The first stage of each other synchronizer at the top (``u_req_sync``, ``u_ack_sync``, ``u_status_sync``) is stitched directly ahead of its second stage, so that its output reaches no other flop in shift either, and no chain ends on it.
+
+No lockup latches are used. In shift every scan flop of a level is clocked by ``scan_clk``: in a partition through its ``clk_core`` pin, the dividers' test muxes and the clock gates, and at the top through ``u_clk_sel``, except for the ``hclk`` registers, which the tester clocks from the ``hclk`` port with the same clock. A chain therefore never changes clock. The flow's constraints define ``scan_clk`` as one clock on every port that carries it and leave ``scan_en`` free, so skew between branches of the trees is repaired as hold on the shift paths. A partition's chains leave it at its own ports, so no chain crosses a level.
+
+Scan flush
+----------
+
+``make sim-scan LEVEL=pimc_branch`` (or ``pimc_top``) shifts a random pattern through every chain of the level's netlist, written from its placed database unless ``NETLIST`` names another, with ``test_mode`` and ``scan_en`` high and ``scan_clk`` and ``hclk`` running. For twice the longest chain it compares every bit that leaves a chain, once the chain is full, with the bit that entered it the chain's length earlier, inverted for an odd length, and fails on any difference. At the top the partition's netlist stands in each ``u_branch_b`` and the SRAMs use the project's model, so all twenty chains are shifted through the top's ports. The cell models are written from the kit's Liberty functions. The simulation is two-state (Verilator) and starts every register from a random value, so a chain that does not shift gives wrong bits rather than unknown ones. ``make sim-scan-fault`` swaps the scan inputs of two flops of the first chain in a copy of the netlist, which drops one flop from the chain, and passes only if the flush then fails.
 
 Constraints
 ===========

@@ -3,6 +3,11 @@ source flow/common.tcl
 read_views SS
 read_verilog $level_dir/1_synth.v
 link_design $top
+
+# scan flip-flops
+source flow/scan.tcl
+scan_swap
+
 read_constraints
 
 proc snap {value grid} {
@@ -120,38 +125,6 @@ if {[info exists partition_master]} {
 # one tie cell beside each constant input
 repair_tie_fanout -separation 0 [lindex [get_lib_pins */$tie_lo_cell/L] 0]
 repair_tie_fanout -separation 0 [lindex [get_lib_pins */$tie_hi_cell/H] 0]
-
-# Scan swap: every flip-flop but the reset synchronizer's asynchronous ones
-# becomes its scan twin, scan enable on scan_en and scan input tied low until
-# the chains are stitched.
-set db [ord::get_db]
-set scan_enable [[$block findBTerm scan_en] getNet]
-set tie_net [odb::dbNet_create $block scan_si_tie]
-set tie [odb::dbInst_create $block [$db findMaster $tie_lo_cell] u_scan_si_tie]
-[$tie findITerm L] connect $tie_net
-set swapped 0
-foreach inst [$block getInsts] {
-  if {![regexp {^DFF([HL])QNx([0-9])_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> edge drive flavour]} {
-    continue
-  }
-  set name [$inst getName]
-  set nets {}
-  foreach pin [$inst getITerms] {
-    if {[$pin getNet] ne "NULL"} {
-      dict set nets [[$pin getMTerm] getName] [$pin getNet]
-    }
-  }
-  odb::dbInst_destroy $inst
-  set inst [odb::dbInst_create $block [$db findMaster SDF${edge}x${drive}_ASAP7_75t_$flavour] $name]
-  dict for {pin net} $nets {
-    [$inst findITerm $pin] connect $net
-  }
-  [$inst findITerm SE] connect $scan_enable
-  [$inst findITerm SI] connect $tie_net
-  incr swapped
-}
-$tie_net setDoNotTouch 1
-utl::info FLW 3 "$swapped flip-flops swapped to scan flip-flops"
 
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x [lindex $macro_halo 0] -halo_width_y [lindex $macro_halo 1]

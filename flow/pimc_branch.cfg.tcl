@@ -34,3 +34,7 @@ set place_routability -routability_driven
 
 # views for the top, from the latest stage
 set abstract_source 4_place
+
+# scan
+set scan_chain_bits {0 1 2 3}
+set scan_keep_off_end {}

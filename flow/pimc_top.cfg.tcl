@@ -65,3 +65,7 @@ set place_density 0.62
 # every cell. The top's rows are about a fifth full, so routability is judged
 # at global routing instead.
 set place_routability {}
+
+# scan: the top's own chains, next to the partitions' sixteen
+set scan_chain_bits {16 17 18 19}
+set scan_keep_off_end {*sync.u_stage1}

@@ -12,6 +12,10 @@ set_max_fanout $max_fanout [current_design]
 global_placement -skip_io -density $place_density
 place_ports
 
+# scan chains by location
+source flow/scan.tcl
+scan_stitch
+
 # global placement, timing-driven, then repair of slew, load and fanout
 buffer_ports -inputs -outputs -buffer_cell $buffer_cell
 global_placement -timing_driven {*}$place_routability -density $place_density

@@ -67,3 +67,13 @@ Every run that decided something, in order. WNS and TNS are setup at SS with the
      - not routed
      - 2,327
      - `First top placement <top-place-1.rst>`_
+   * - scan-1
+     - both
+     - global and detailed placement, scan chains stitched
+     - +64 / +72
+     - 0 / 0
+     - +21.3 / +9.9
+     - not routed
+     - not routed
+     - 7,012 / 2,324
+     - `First scan insertion <scan-1.rst>`_
