@@ -20,8 +20,10 @@ sim-xprop-fault:
 THREADS ?= 4
 BUILD ?= build
 PYTHON ?= python3
+PYTHON_EXE ?= $(PYTHON)
 
 export THREADS
+export PYTHON_EXE
 export FLOW_DIR := $(BUILD)/flow
 export TMPDIR := /tmp
 export QT_QPA_PLATFORM := offscreen
@@ -42,7 +44,7 @@ BRANCH_RTL = $(call json_files,$(BRANCH_JSON))
 BRANCH_SDC ?= constraints/pimc_branch.flow.sdc
 BRANCH_INPUTS = $(FLOW_COMMON) $(BRANCH_CONFIG) $(BRANCH_SDC)
 
-.PHONY: branch-synth branch-floorplan branch-pdn branch-place branch-abstract branch-check
+.PHONY: branch-synth branch-floorplan branch-pdn branch-place branch-cts branch-grt branch-route branch-final branch-abstract branch-check
 
 branch-synth:
 	@test -n "$(BRANCH_RTL)" || { echo "no RTL files in $(BRANCH_JSON)"; exit 1; }
@@ -61,12 +63,43 @@ branch-place: branch-pdn
 	SDC_FILES="$(BRANCH_SDC)" $(STAGE) pimc_branch 4_place 4_place.odb openroad flow/place.tcl \
 	  $(BRANCH_INPUTS) $(BRANCH_DIR)/3_pdn.hash
 
-# the partition's views for the top, one corner a session
-branch-abstract: branch-place
+# clock trees and repair at SS, hold at FF, then each corner reported in a
+# session of its own
+branch-cts: branch-place
+	SDC_FILES="$(BRANCH_SDC)" $(STAGE) pimc_branch 5_1_cts 5_1_cts.odb openroad flow/cts.tcl \
+	  $(BRANCH_INPUTS) $(BRANCH_DIR)/4_place.hash
+	HOLD_FROM=5_1_cts HOLD_TO=5_cts SDC_FILES="$(BRANCH_SDC)" $(STAGE) pimc_branch 5_cts 5_cts.odb openroad flow/hold.tcl \
+	  $(BRANCH_INPUTS) $(BRANCH_DIR)/5_1_cts.hash
+	$(call branch_report,5_cts,SS)
+	$(call branch_report,5_cts,FF)
+
+branch-grt: branch-cts
+	SDC_FILES="$(BRANCH_SDC)" $(STAGE) pimc_branch 6_grt 6_grt.odb openroad flow/grt.tcl \
+	  $(BRANCH_INPUTS) $(BRANCH_DIR)/5_cts.hash
+	$(call branch_report,6_grt,FF)
+
+branch-route: branch-grt
+	SDC_FILES="$(BRANCH_SDC)" $(STAGE) pimc_branch 7_route 7_route.odb openroad flow/route.tcl \
+	  $(BRANCH_INPUTS) $(BRANCH_DIR)/6_grt.hash
+
+branch-final: branch-route
+	SDC_FILES="$(BRANCH_SDC)" $(STAGE) pimc_branch 8_final final.gds openroad flow/final.tcl \
+	  $(BRANCH_INPUTS) flow/gds.py $(BRANCH_DIR)/7_route.hash
+	$(call branch_report,final,SS)
+	$(call branch_report,final,FF)
+
+# a stage's timing and clocks at one corner
+branch_report = REPORT_STAGE=$(1) CORNER=$(2) SDC_FILES="$(BRANCH_SDC)" $(STAGE) pimc_branch $(1)_$(2) \
+	  reports/$(1)_$(2)_timing.rpt openroad flow/report.tcl $(BRANCH_INPUTS) $(BRANCH_DIR)/$(1).hash
+
+# the partition's views for the top from the final stage, one corner a session
+branch-abstract: branch-final
 	CORNER=SS SDC_FILES="$(BRANCH_SDC)" $(STAGE) pimc_branch abstract_SS pimc_branch_SS.lib openroad flow/abstract.tcl \
-	  $(BRANCH_INPUTS) $(BRANCH_DIR)/4_place.hash
+	  $(BRANCH_INPUTS) $(BRANCH_DIR)/8_final.hash
+	CORNER=TT SDC_FILES="$(BRANCH_SDC)" $(STAGE) pimc_branch abstract_TT pimc_branch_TT.lib openroad flow/abstract.tcl \
+	  $(BRANCH_INPUTS) $(BRANCH_DIR)/8_final.hash
 	CORNER=FF SDC_FILES="$(BRANCH_SDC)" $(STAGE) pimc_branch abstract_FF pimc_branch_FF.lib openroad flow/abstract.tcl \
-	  $(BRANCH_INPUTS) $(BRANCH_DIR)/4_place.hash
+	  $(BRANCH_INPUTS) $(BRANCH_DIR)/8_final.hash
 
 branch-check: branch-place
 	LEVEL_CONFIG=$(BRANCH_CONFIG) DATABASE=$(BRANCH_DIR)/4_place.odb \
@@ -78,9 +111,11 @@ TOP_DIR = $(FLOW_DIR)/pimc_top
 TOP_CONFIG = flow/pimc_top.cfg.tcl
 TOP_RTL = $(call json_files,$(TOP_JSON))
 TOP_SDC ?= constraints/pimc_top.flow.sdc
-TOP_INPUTS = $(FLOW_COMMON) $(TOP_CONFIG) $(TOP_SDC) $(BRANCH_DIR)/abstract_SS.hash $(BRANCH_DIR)/abstract_FF.hash
+TOP_INPUTS = $(FLOW_COMMON) $(TOP_CONFIG) $(TOP_SDC) $(BRANCH_DIR)/abstract_SS.hash $(BRANCH_DIR)/abstract_TT.hash \
+  $(BRANCH_DIR)/abstract_FF.hash
+TOP_CLOCK_INPUTS = $(TOP_INPUTS) flow/top_clock.tcl
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-check
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-final top-check
 
 top-synth:
 	@test -n "$(TOP_RTL)" || { echo "no RTL files in $(TOP_JSON)"; exit 1; }
@@ -99,15 +134,43 @@ top-place: top-pdn
 	SDC_FILES="$(TOP_SDC)" $(STAGE) pimc_top 4_place 4_place.odb openroad flow/place.tcl \
 	  $(TOP_INPUTS) $(TOP_DIR)/3_pdn.hash
 
+top-cts: top-place
+	SDC_FILES="$(TOP_SDC)" $(STAGE) pimc_top 5_1_cts 5_1_cts.odb openroad flow/cts.tcl \
+	  $(TOP_CLOCK_INPUTS) $(TOP_DIR)/4_place.hash
+	HOLD_FROM=5_1_cts HOLD_TO=5_cts SDC_FILES="$(TOP_SDC)" $(STAGE) pimc_top 5_cts 5_cts.odb openroad flow/hold.tcl \
+	  $(TOP_CLOCK_INPUTS) $(TOP_DIR)/5_1_cts.hash
+
+top-grt: top-cts
+	SDC_FILES="$(TOP_SDC)" $(STAGE) pimc_top 6_grt 6_grt.odb openroad flow/grt.tcl \
+	  $(TOP_CLOCK_INPUTS) $(TOP_DIR)/5_cts.hash
+
+top-route: top-grt
+	SDC_FILES="$(TOP_SDC)" $(STAGE) pimc_top 7_route 7_route.odb openroad flow/route.tcl \
+	  $(TOP_CLOCK_INPUTS) $(TOP_DIR)/6_grt.hash
+
+top-final: top-route
+	SDC_FILES="$(TOP_SDC)" $(STAGE) pimc_top 8_final final.gds openroad flow/final.tcl \
+	  $(TOP_CLOCK_INPUTS) flow/gds.py $(TOP_DIR)/7_route.hash
+
 top-check: top-place
 	LEVEL_CONFIG=$(TOP_CONFIG) DATABASE=$(TOP_DIR)/4_place.odb \
 	  openroad -no_init -threads $(THREADS) -exit scripts/check_floorplan.tcl
 
 # CI: the partition through placement, held to its floorplan
 
-.PHONY: ci-flow check-floorplan-fault
+.PHONY: ci-flow ci-scan ci-power-check check-floorplan-fault
 
-ci-flow: branch-check check-floorplan-fault
+ci-flow: branch-check check-floorplan-fault ci-scan ci-power-check
+
+# the partition's chains flushed on its placed netlist, then the broken chain
+ci-scan: branch-place
+	$(MAKE) sim-scan LEVEL=pimc_branch
+	$(MAKE) sim-scan-fault LEVEL=pimc_branch
+
+# the partition-power check on its committed case and on its bad twin
+ci-power-check:
+	$(MAKE) check-partition-power POWER_CASE=tests/cases/partition_power
+	$(MAKE) check-partition-power-fault
 
 check-floorplan-fault: branch-place
 	LEVEL_CONFIG=$(BRANCH_CONFIG) DATABASE=$(BRANCH_DIR)/4_place.odb FAULT_DIR=$(BRANCH_DIR)/fault \
@@ -131,7 +194,7 @@ ci-sims:
 ci-cases:
 	rm -rf $(CI_DIR)/cases
 	$(PYTHON) model/gen_cases.py --out $(CI_DIR)/cases
-	diff -r tests/cases $(CI_DIR)/cases
+	diff -r --exclude=partition_power tests/cases $(CI_DIR)/cases
 
 ci-signoff:
 	signoff run signoff/pimc_branch.toml --only $(CI_CHECKS) -j $(THREADS) --out $(CI_DIR)/signoff_branch
@@ -160,3 +223,126 @@ sim-scan-fault: $(SCAN_FILES)
 
 $(FLOW_DIR)/%.v: $(FLOW_DIR)/%.odb
 	DATABASE=$< NETLIST=$@ openroad -no_init -exit tests/scan/netlist.tcl
+
+# project sign-off scripts
+
+CHECK_DIR = $(BUILD)/checks
+CHECK_CORNERS = SS FF
+CHECK_MODES = func shift
+CHECK_LEVELS = pimc_branch pimc_top
+RUN_CHECK = scripts/run_check.sh
+
+# {corner} in a SPEF path stands for SS or FF
+TOP_NETLIST ?= $(TOP_DIR)/final.v
+BRANCH_NETLIST ?= $(BRANCH_DIR)/final.v
+TOP_SPEF ?= $(TOP_DIR)/final_{corner}.spef
+BRANCH_SPEF ?= $(BRANCH_DIR)/final_{corner}.spef
+TOP_DATABASE ?= $(TOP_DIR)/final.odb
+BRANCH_DATABASE ?= $(BRANCH_DIR)/final.odb
+FLAT_SDC ?= scripts/flat_func.sdc
+TOP_SIGNOFF ?= $(BUILD)/signoff/pimc_top
+BRANCH_SIGNOFF ?= $(BUILD)/signoff/pimc_branch
+POWER_CASE ?=
+
+TIMING_VIEWS = TOP_NETLIST=$(TOP_NETLIST) BRANCH_NETLIST=$(BRANCH_NETLIST) \
+  TOP_SPEF=$(TOP_SPEF) BRANCH_SPEF=$(BRANCH_SPEF) FLAT_SDC=$(FLAT_SDC)
+
+.PHONY: check-clocks check-clocks-fault check-flat check-flat-fault check-shift check-shift-fault \
+  check-slvt check-slvt-fault check-routed-floorplan check-routed-floorplan-fault \
+  check-partition-power check-partition-power-fault check-placed-views
+
+# clock insertion, skew, crossing skew and clock slew from the top's clock
+# ports, and from the partition's own clock pin for the partition alone
+check-clocks:
+	@status=0; for level in $(CHECK_LEVELS); do for mode in $(CHECK_MODES); do for corner in $(CHECK_CORNERS); do \
+	  LEVEL=$$level MODE=$$mode CORNER=$$corner $(TIMING_VIEWS) $(RUN_CHECK) $(CHECK_DIR)/clocks/$$level.$$mode.$$corner.rpt \
+	    sta -no_init -exit scripts/check_clocks.tcl || status=1; \
+	done; done; done; exit $$status
+
+check-clocks-fault:
+	BRANCH_NETLIST=$(BRANCH_NETLIST) BRANCH_SPEF=$(BRANCH_SPEF) FAULT_DIR=$(CHECK_DIR)/faults/clocks \
+	  tclsh tests/faults/clock_pin_resistance.tcl
+	BRANCH_NETLIST=$(BRANCH_NETLIST) BRANCH_SPEF=$(BRANCH_SPEF) FAULT_DIR=$(CHECK_DIR)/faults/clocks \
+	  tclsh tests/faults/clock_slew_limit.tcl
+
+# both levels flat, each partition copy with its own parasitics
+check-flat:
+	@status=0; for mode in $(CHECK_MODES); do for corner in $(CHECK_CORNERS); do \
+	  MODE=$$mode CORNER=$$corner $(TIMING_VIEWS) $(RUN_CHECK) $(CHECK_DIR)/flat/$$mode.$$corner.rpt \
+	    sta -no_init -exit scripts/check_flat.tcl || status=1; \
+	done; done; exit $$status
+
+check-flat-fault:
+	$(TIMING_VIEWS) FAULT_DIR=$(CHECK_DIR)/faults/flat tclsh tests/faults/flat_missing_clocks.tcl
+
+# shift with test_mode and scan_en free, each level
+check-shift:
+	@status=0; for level in $(CHECK_LEVELS); do for corner in $(CHECK_CORNERS); do \
+	  LEVEL=$$level CORNER=$$corner $(TIMING_VIEWS) $(RUN_CHECK) $(CHECK_DIR)/shift/$$level.$$corner.rpt \
+	    sta -no_init -exit scripts/check_shift.tcl || status=1; \
+	done; done; exit $$status
+
+check-shift-fault:
+	BRANCH_NETLIST=$(BRANCH_NETLIST) FAULT_DIR=$(CHECK_DIR)/faults/shift tclsh tests/faults/shift_unclocked.tcl
+
+check-slvt:
+	TOP_DATABASE=$(TOP_DATABASE) BRANCH_DATABASE=$(BRANCH_DATABASE) $(RUN_CHECK) $(CHECK_DIR)/slvt/slvt.rpt \
+	  openroad -no_init -threads $(THREADS) -exit scripts/check_slvt.tcl
+
+check-slvt-fault:
+	TOP_DATABASE=$(TOP_DATABASE) BRANCH_DATABASE=$(BRANCH_DATABASE) FAULT_DIR=$(CHECK_DIR)/faults/slvt \
+	  openroad -no_init -threads $(THREADS) -exit tests/faults/slvt_swap.tcl
+
+# the floorplan targets held on the routed databases
+check-routed-floorplan:
+	@status=0; \
+	LEVEL_CONFIG=$(BRANCH_CONFIG) DATABASE=$(BRANCH_DATABASE) $(RUN_CHECK) $(CHECK_DIR)/floorplan/pimc_branch.rpt \
+	  openroad -no_init -threads $(THREADS) -exit scripts/check_floorplan.tcl || status=1; \
+	LEVEL_CONFIG=$(TOP_CONFIG) DATABASE=$(TOP_DATABASE) $(RUN_CHECK) $(CHECK_DIR)/floorplan/pimc_top.rpt \
+	  openroad -no_init -threads $(THREADS) -exit scripts/check_floorplan.tcl || status=1; \
+	exit $$status
+
+check-routed-floorplan-fault:
+	LEVEL_CONFIG=$(BRANCH_CONFIG) DATABASE=$(BRANCH_DATABASE) FAULT_DIR=$(CHECK_DIR)/faults/floorplan \
+	  openroad -no_init -threads $(THREADS) -exit tests/faults/floorplan_wire_layer.tcl
+	LEVEL_CONFIG=$(TOP_CONFIG) DATABASE=$(TOP_DATABASE) FAULT_DIR=$(CHECK_DIR)/faults/floorplan \
+	  openroad -no_init -threads $(THREADS) -exit tests/faults/floorplan_keepout_wire.tcl
+
+# each partition copy and SRAM carries its power in the top's IR analysis;
+# POWER_CASE names a folder that stands in for the sign-off run and its layout
+check-partition-power:
+ifeq ($(POWER_CASE),)
+	LEVEL_CONFIG=$(TOP_CONFIG) DATABASE=$(TOP_DATABASE) MACROS=$(CHECK_DIR)/power/macros.tsv \
+	  openroad -no_init -threads $(THREADS) -exit scripts/macro_table.tcl
+	MACROS=$(CHECK_DIR)/power/macros.tsv SIGNOFF_DIR=$(TOP_SIGNOFF) BRANCH_REPORT=$(BRANCH_SIGNOFF)/report.json \
+	  $(RUN_CHECK) $(CHECK_DIR)/power/partition_power.rpt tclsh scripts/check_partition_power.tcl
+else
+	MACROS=$(POWER_CASE)/macros.tsv SIGNOFF_DIR=$(POWER_CASE) BRANCH_REPORT=$(POWER_CASE)/branch_report.json \
+	  $(RUN_CHECK) $(CHECK_DIR)/power/$(notdir $(POWER_CASE)).rpt tclsh scripts/check_partition_power.tcl
+endif
+
+check-partition-power-fault:
+	FAULT_DIR=$(CHECK_DIR)/faults/power tclsh tests/faults/partition_power_missing.tcl
+
+# netlists and SPEF estimated from the placed databases, for the timing
+# scripts until the routed views exist
+check-placed-views:
+	LEVEL_CONFIG=$(BRANCH_CONFIG) DATABASE=$(BRANCH_DIR)/4_place.odb NETLIST=$(CHECK_DIR)/views/pimc_branch.v \
+	  SPEF=$(CHECK_DIR)/views/pimc_branch.spef openroad -no_init -threads $(THREADS) -exit scripts/placed_views.tcl
+	LEVEL_CONFIG=$(TOP_CONFIG) DATABASE=$(TOP_DIR)/4_place.odb NETLIST=$(CHECK_DIR)/views/pimc_top.v \
+	  SPEF=$(CHECK_DIR)/views/pimc_top.spef openroad -no_init -threads $(THREADS) -exit scripts/placed_views.tcl
+
+# every level to GDS, the sign-off command at each level, then the
+# project's own checks; each runs even if an earlier one fails
+
+SIGNOFF_DIR = $(BUILD)/signoff
+PROJECT_CHECKS = check-clocks check-flat check-shift check-slvt check-routed-floorplan check-partition-power
+
+.PHONY: signoff
+
+signoff: top-final
+	@status=0; \
+	signoff run signoff/pimc_branch.toml -j $(THREADS) --out $(SIGNOFF_DIR)/pimc_branch || status=1; \
+	signoff run signoff/pimc_top.toml -j $(THREADS) --out $(SIGNOFF_DIR)/pimc_top || status=1; \
+	for check in $(PROJECT_CHECKS); do $(MAKE) $$check || status=1; done; \
+	exit $$status

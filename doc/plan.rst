@@ -523,4 +523,31 @@ The sign-off command judges each level in both modes. Two checks of the project'
 - Shift timing with the test pins free. The ``shift`` mode holds ``scan_en`` at 1, and the timer then passes no edge through an ICG, so neither the coefficient registers behind their gates nor anything behind the replica gate at the root of ``clk_core`` is timed in shift. A script times the final netlist of each level with its extracted parasitics at SS and FF in ``shift`` with ``scan_en`` and ``test_mode`` left free, and fails on any setup or hold violation or unclocked register.
 - Partition power at the top. The top's static IR analysis gives every partition the power of its own workload run (the command's default for a hardened block) and every SRAM 1.5 mW. The top's IR report is read to confirm that each of the four partitions and twelve SRAMs carries its power, and the check fails if any has none.
 
-Both run in ``make signoff`` on the routed levels; neither exists yet.
+Four more scripts measure what the command does not report:
+
+.. list-table:: Project checks
+   :header-rows: 1
+
+   * - Target
+     - Measures
+     - Limit
+   * - ``make check-clocks``
+     - insertion delay of each domain at the top's and the partitions' flops, skew of each domain, ``clk_core`` to divided-clock skew at every crossing register pair (worst pair listed), clock slew at every clock pin, from the top's clock ports across the hierarchy, at SS and FF in both modes, one corner a session
+     - the clock budgets above
+   * - ``make check-flat``
+     - setup and hold of both levels flat, each partition copy with its own parasitics, at SS and FF in both modes, with the worst paths across the boundary
+     - no negative slack, no unconstrained endpoint
+   * - ``make check-shift``
+     - the first item above
+     - no violation, no unclocked register
+   * - ``make check-slvt``
+     - SLVT share of cells (and of area) at each level and in all, the partition counted four times, fill, decap and taps left out
+     - 25% of cells
+   * - ``make check-routed-floorplan``
+     - the floorplan rules on the final databases: utilization, outline, channels, keep-out, pin sides, macro orientation and signal layers
+     - the floorplan above
+   * - ``make check-partition-power``
+     - the second item above
+     - every partition and SRAM within 10% of its power
+
+Each target has a ``-fault`` twin that plants a bad input and passes only if the check then fails. The flat view needs each partition copy's divided clocks, which ``scripts/flat_func.sdc`` defines on top of the sign-off constraints. All of them run in ``make signoff`` on the final databases.

@@ -6,11 +6,13 @@ source flow/common.tcl
 rename set_driving_cell set_driving_cell_kept
 proc set_driving_cell {args} {}
 set corner $::env(CORNER)
+set ::clock_tree_built 1
 read_stage $abstract_source $corner
 rename set_driving_cell {}
 rename set_driving_cell_kept set_driving_cell
+functional_clock_paths
+read_spef $level_dir/${abstract_source}_$corner.spef
 
-estimate_parasitics -placement
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${top}_$corner -cell_name $top $level_dir/${top}_$corner.lib
 if {$corner eq "SS"} {

@@ -276,3 +276,133 @@ proc save_layout {file {supplies false}} {
   save_image -width 1600 -display_option [list Nets/Power $supplies] \
     -display_option [list Nets/Ground $supplies] $file
 }
+
+# The clock muxes pass the functional clocks on A1 and the shift clock on
+# B1. Each clock is stopped at the input that test_mode never selects for
+# it, so that with test_mode free the flow times every register on the one
+# clock path that it has in each mode.
+proc functional_clock_paths {} {
+  global clock_mux_cells shift_clock
+  set muxes [get_cells -quiet $clock_mux_cells]
+  if {$muxes eq ""} {
+    utl::error FLW 20 "no clock mux matches $clock_mux_cells"
+  }
+  set functional {}
+  foreach clock [all_clocks] {
+    if {[get_name $clock] ne $shift_clock} {
+      lappend functional $clock
+    }
+  }
+  foreach mux $muxes {
+    set name [get_full_name $mux]
+    set_sense -type clock -stop_propagation -clocks $functional [get_pins $name/B1]
+    set_sense -type clock -stop_propagation -clocks [get_clocks $shift_clock] [get_pins $name/A1]
+  }
+}
+
+# latency of a clock's rising edge at a pin, the mean of early and late
+proc clock_latency {pin clock} {
+  set vertex [lindex [$pin vertices] 0]
+  set times {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> name] && $name eq $clock} {
+        lappend times [$path arrival]
+      }
+    }
+    $paths finish
+  }
+  if {$times eq {}} {
+    return ""
+  }
+  return [sta::time_sta_ui [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]]
+}
+
+# register clock pin -> {clock latency} for every register of the core
+# clocks, the divider flops that source the divided clocks left out
+proc register_latencies {} {
+  global core_clocks
+  sta::worst_slack_cmd max
+  set generators {}
+  foreach clock [all_clocks] {
+    if {[get_property $clock is_generated]} {
+      foreach start [get_fanin -to [get_property $clock sources] -startpoints_only -flat] {
+        lappend generators [get_full_name $start]
+      }
+    }
+  }
+  set latencies {}
+  foreach clock $core_clocks {
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set name [get_full_name $pin]
+      set latency [clock_latency $pin $clock]
+      if {$name ni $generators && $latency ne ""} {
+        dict set latencies $name [list $clock $latency]
+      }
+    }
+  }
+  return $latencies
+}
+
+# worst latency difference between a clk_core register and a divided-clock
+# register that exchange data, as {pairs difference divided core}
+proc crossing_skew {latencies divided} {
+  set worst {0 0.0 {} {}}
+  set pairs 0
+  dict for {pin entry} $latencies {
+    lassign $entry clock latency
+    if {$clock ne $divided} {
+      continue
+    }
+    set cell [get_full_name [get_cells -of_objects [get_pins $pin]]]
+    set others [concat [get_fanin -to [get_pins $cell/D] -startpoints_only -flat] \
+      [get_fanout -from [get_pins -of_objects [get_cells $cell] -filter "direction==output"] -endpoints_only -flat]]
+    foreach other $others {
+      set other_cell [get_cells -quiet -of_objects $other]
+      if {$other_cell eq ""} {
+        continue
+      }
+      set other_pin [get_full_name $other_cell]/CLK
+      if {![dict exists $latencies $other_pin] || [lindex [dict get $latencies $other_pin] 0] ne [lindex $::core_clocks 0]} {
+        continue
+      }
+      incr pairs
+      set difference [expr {abs($latency - [lindex [dict get $latencies $other_pin] 1])}]
+      if {$difference > [lindex $worst 1]} {
+        set worst [list 0 $difference $pin $other_pin]
+      }
+    }
+  }
+  return [lreplace $worst 0 0 $pairs]
+}
+
+proc report_clocks {file} {
+  global core_clocks
+  set latencies [register_latencies]
+  set out [open $file w]
+  puts $out [format "%-9s %6s %8s %8s %8s %8s" clock regs min mean max skew]
+  foreach clock $core_clocks {
+    set values {}
+    dict for {pin entry} $latencies {
+      if {[lindex $entry 0] eq $clock} {
+        lappend values [lindex $entry 1]
+      }
+    }
+    if {$values eq {}} {
+      utl::error FLW 21 "no register of $clock has a propagated clock"
+    }
+    set minimum [tcl::mathfunc::min {*}$values]
+    set maximum [tcl::mathfunc::max {*}$values]
+    puts $out [format "%-9s %6d %8.1f %8.1f %8.1f %8.1f" $clock [llength $values] $minimum \
+      [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] $maximum [expr {$maximum - $minimum}]]
+  }
+  puts $out ""
+  set core [lindex $core_clocks 0]
+  foreach clock [lrange $core_clocks 1 end] {
+    lassign [crossing_skew $latencies $clock] pairs difference divided partner
+    puts $out [format "crossing %s-%s pairs %d worst %.1f (%s, %s)" $core $clock $pairs $difference $divided $partner]
+  }
+  close $out
+}

@@ -42,7 +42,9 @@ if {[info exists partition_master]} {
   set sram_height [microns [$sram getHeight]]
 
   set pairs [expr {[llength $srams] / (2 * $sram_rows)}]
-  set field_width [expr {$pairs * (2 * $sram_width + $sram_pin_channel)}]
+  # pairs on the placement grid, so that neighbouring pairs never overlap
+  set pair_pitch [snap [expr {2 * $sram_width + $sram_pin_channel}] 0.054]
+  set field_width [expr {$pairs * $pair_pitch}]
   set partition_x [snap [expr {$core_margin + $field_width + $spine_channel}] $grid]
   set partition_step [snap [expr {$partition_height + $partition_channel}] $grid]
   set count [llength $partitions]
@@ -108,13 +110,13 @@ if {[info exists partition_master]} {
   foreach inst $srams {
     set row [expr {$index / $per_row}]
     set column [expr {$index % $per_row}]
-    set pair_x [expr {$core_margin + ($column / 2) * (2 * $sram_width + $sram_pin_channel)}]
+    set pair_x [expr {[snap $core_margin 0.054] + ($column / 2) * $pair_pitch}]
     set y [expr {$lower_y + ($sram_rows - 1 - $row) * $row_step}]
     if {$column % 2 == 0} {
-      set x [expr {floor($pair_x / 0.054) * 0.054}]
+      set x $pair_x
       set orientation MY
     } else {
-      set x [snap [expr {$pair_x + $sram_width + $sram_pin_channel}] 0.054]
+      set x [expr {$pair_x + [snap [expr {$sram_width + $sram_pin_channel}] 0.054]}]
       set orientation R0
     }
     place_at $inst $x $y $orientation

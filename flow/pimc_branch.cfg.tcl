@@ -32,9 +32,36 @@ set max_fanout 32
 set place_density 0.62
 set place_routability -routability_driven
 
-# views for the top, from the latest stage
-set abstract_source 4_place
+# views for the top, from the final stage with its extracted parasitics
+set abstract_source final
 
 # scan
 set scan_chain_bits {0 1 2 3}
 set scan_keep_off_end {}
+
+# clock tree
+set clock_port clk_core
+set shift_clock scan_clk
+set core_clocks {clk_core clk_div2 clk_div4}
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_delay_cell HB4xp67_ASAP7_75t_L
+set clock_entry_cells {u_core_root.* u_divider.div?_q* u_divider.u_div?_mux.*}
+set clock_tree_roots {*u_core_root.u_buf *u_divider.u_div?_mux.u_cell}
+set clock_mux_cells {*_mux.u_cell}
+set clock_trunk_stages 2
+set clock_cluster_size 20
+set clock_cluster_diameter 50
+# one BUFx4 stage at a tree's root, in ps
+set clock_balance_step 25
+set hold_cells {HB*xp67_ASAP7_75t_*}
+set hold_corner FF
+set hold_margin 10
+
+# routing
+set grt_congestion_iterations 50
+set drt_end_iteration 64
+
+# final
+set fill_cells {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
+set extraction_corners {SS TT FF}

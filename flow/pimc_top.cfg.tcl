@@ -4,9 +4,11 @@ set partition_dir $::env(FLOW_DIR)/pimc_branch
 # synthesis
 set macros [list \
   [dict create name fakeram7_256x32 lef $kit_dir/lef/fakeram7_256x32.lef \
-     libs [list SS $kit_dir/lib/NLDM/fakeram7_256x32.lib FF $kit_dir/lib/NLDM/fakeram7_256x32.lib]] \
-  [dict create name pimc_branch lef $partition_dir/pimc_branch.lef \
-     libs [list SS $partition_dir/pimc_branch_SS.lib FF $partition_dir/pimc_branch_FF.lib]]]
+     libs [list SS $kit_dir/lib/NLDM/fakeram7_256x32.lib TT $kit_dir/lib/NLDM/fakeram7_256x32.lib \
+       FF $kit_dir/lib/NLDM/fakeram7_256x32.lib]] \
+  [dict create name pimc_branch lef $partition_dir/pimc_branch.lef gds $partition_dir/final.gds \
+     libs [list SS $partition_dir/pimc_branch_SS.lib TT $partition_dir/pimc_branch_TT.lib \
+       FF $partition_dir/pimc_branch_FF.lib]]]
 set synth_blackboxes {pimc_branch}
 set synth_clock_ps 889
 
@@ -18,7 +20,10 @@ set partition_master pimc_branch
 set partition_channel 4.0
 set east_strip 6.0
 set south_strip 4.0
-set spine_channel 6.0
+# The spine channel carries the west buses of the two southern partitions
+# and the south ports' nets past the keep-out: at 6 um global routing
+# overflowed there and over the southern partition (run top-cts-1).
+set spine_channel 12.0
 set sram_master fakeram7_256x32
 set sram_rows 2
 set sram_pin_channel 4.0
@@ -69,3 +74,40 @@ set place_routability {}
 # scan: the top's own chains, next to the partitions' sixteen
 set scan_chain_bits {16 17 18 19}
 set scan_keep_off_end {*sync.u_stage1}
+
+# clock tree
+set clock_port clk_core
+set shift_clock scan_clk
+set core_clocks {clk_core clk_div2 clk_div4}
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_delay_cell HB4xp67_ASAP7_75t_L
+set clock_entry_cells {u_clock.u_clk_sel.* u_clock.u_core_root.* u_clock.u_divider.div?_q* u_clock.u_divider.u_div?_mux.*}
+set clock_tree_roots {*u_core_root.u_buf *u_divider.u_div?_mux.u_cell}
+set clock_mux_cells {*_mux.u_cell *u_clk_sel.u_cell}
+set clock_extra_ports {hclk}
+set clock_trunk_stages 2
+set clock_cluster_size 20
+set clock_cluster_diameter 50
+set clock_balance_step 25
+set hold_cells {HB*xp67_ASAP7_75t_*}
+set hold_corner FF
+set hold_margin 10
+# The registers sit mostly in the west field, and the centre of all sinks
+# falls inside a partition, so the clock entry is put in the spine channel
+# level with the top of the SRAM field, where the rows are free.
+set clock_entry_at {72.0 150.0}
+# SRAMs on the register tree, partitions on a spine of their own
+set sram_clock_pin clk
+set sram_clock clk_div2
+set partition_clock_pin clk_core
+set clock_spine_driver u_clock.u_core_root.u_buf
+set clock_spine_buffer BUFx12_ASAP7_75t_L
+
+# routing
+set grt_congestion_iterations 50
+set drt_end_iteration 64
+
+# final
+set fill_cells {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
+set extraction_corners {SS TT FF}

@@ -23,13 +23,25 @@ set targets {
 set channel_limit 12.0
 set failures 0
 
+set lines {}
+
 proc report {ok item text} {
   global failures
-  if {$ok} {
-    puts "PASS $item: $text"
-  } else {
-    puts "FAIL $item: $text"
+  if {!$ok} {
     incr failures
+  }
+  say "[expr {$ok ? "PASS" : "FAIL"}] $item: $text"
+}
+
+# each line on the console, and in REPORT where one is named
+proc say {line} {
+  lappend ::lines $line
+  puts $line
+  if {[info exists ::env(REPORT)]} {
+    file mkdir [file dirname $::env(REPORT)]
+    set stream [open $::env(REPORT) w]
+    puts $stream [join $::lines \n]
+    close $stream
   }
 }
 
@@ -80,6 +92,34 @@ proc macro_pin_side {inst} {
   return [expr {[dict size $sides] == 1 ? [lindex [dict keys $sides] 0] : "mixed"}]
 }
 
+# A routed net's wire shapes, each as {routing level, layer name, box in
+# um}; a via counts on its upper layer.
+proc wire_shapes {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set found {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $shape]} {
+      set box [$shape cget -shape]
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        set layer [expr {$via ne "NULL" ? [$via getTopLayer] : [[$box getVia] getTopLayer]}]
+      } else {
+        set layer [$box getTechLayer]
+      }
+      lappend found [list [$layer getRoutingLevel] [$layer getName] \
+        [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+    }
+  }
+  return $found
+}
+
 proc limits_value {file key} {
   set stream [open $file]
   set text [read $stream]
@@ -95,6 +135,9 @@ proc check {} {
 
   source flow/kit.tcl
   source $::env(LEVEL_CONFIG)
+  if {![file isfile $::env(DATABASE)]} {
+    error "no database $::env(DATABASE)"
+  }
   read_db $::env(DATABASE)
   set block [ord::get_db_block]
   set name [$block getName]
@@ -102,6 +145,9 @@ proc check {} {
     error "no floorplan targets for $name"
   }
   set target [dict get $targets $name]
+  set planned [limits_value signoff/$name.limits.toml top_layer]
+  set tech [ord::get_db_tech]
+  set planned_level [[$tech findLayer $planned] getRoutingLevel]
   set die [$block getDieArea]
   set core [$block getCoreArea]
   set width [microns [$die dx]]
@@ -119,6 +165,52 @@ proc check {} {
   if {[dict exists $target keepout_fraction]} {
     set side [expr {$width * [dict get $target keepout_fraction]}]
     set keepout [list 0 0 $side $side]
+  }
+
+  # routed signal wires, and the supply wires and pins inside the keep-out
+  set wires_above {}
+  set wires_inside {}
+  set routed 0
+  foreach net [$block getNets] {
+    set shapes [wire_shapes $net]
+    if {$shapes ne {}} {
+      incr routed
+    }
+    foreach shape $shapes {
+      lassign $shape level layer x0 y0 x1 y1
+      if {$level > $planned_level} {
+        lappend wires_above "[$net getName] on $layer"
+      }
+      if {$keepout ne {} && $x1 > [lindex $keepout 0] && $x0 < [lindex $keepout 2] && $y1 > [lindex $keepout 1] && $y0 < [lindex $keepout 3]} {
+        lappend wires_inside "[$net getName] on $layer"
+      }
+    }
+    if {$keepout eq {}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[overlaps $box {*}$keepout]} {
+          lappend wires_inside "[$net getName] supply"
+        }
+      }
+    }
+  }
+  if {$keepout ne {}} {
+    foreach bterm [$block getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          if {[overlaps $box {*}$keepout]} {
+            lappend wires_inside "pin [$bterm getName]"
+          }
+        }
+      }
+    }
+  }
+  set wires_inside [lsort -unique $wires_inside]
+  set wires_above [lsort -unique $wires_above]
+
+  if {$keepout ne {}} {
     set blocked 0
     foreach blockage [$block getBlockages] {
       set box [$blockage getBBox]
@@ -138,12 +230,12 @@ proc check {} {
         lappend intruders "row [$row getName]"
       }
     }
-    report [expr {$blocked && $intruders eq {}}] keepout [format "%.2f um square in the southwest corner (a fifth of %.2f um), blockage %s, %d objects inside %s" \
-      $side $width [expr {$blocked ? "present" : "missing"}] [llength $intruders] [lrange $intruders 0 4]]
+    report [expr {$blocked && $intruders eq {} && $wires_inside eq {}}] keepout [format "%.2f um square in the southwest corner (a fifth of %.2f um), blockage %s, %d objects and %d wires or pins inside %s" \
+      $side $width [expr {$blocked ? "present" : "missing"}] [llength $intruders] [llength $wires_inside] [join [lrange [concat $intruders $wires_inside] 0 4] {, }]]
   }
 
   # utilization: partition cells over core, top cells over the rows left
-  # beside macros, halos and keep-out
+  # beside macros, halos and keep-out; fill and decap cells do not count
   set cell_area 0.0
   set macro_area 0.0
   set macros {}
@@ -154,7 +246,7 @@ proc check {} {
     if {[[$inst getMaster] isBlock]} {
       set macro_area [expr {$macro_area + [box_area [$inst getBBox]]}]
       lappend macros $inst
-    } else {
+    } elseif {[[$inst getMaster] getType] ne "CORE_SPACER"} {
       set cell_area [expr {$cell_area + [box_area [$inst getBBox]]}]
     }
   }
@@ -243,7 +335,7 @@ proc check {} {
   set unpaired {}
   set srams {}
   foreach inst $macros {
-    if {[[$inst getMaster] getName] ne $::partition_master} {
+    if {[[$inst getMaster] getName] ne $partition_master} {
       lappend srams $inst
     }
   }
@@ -319,11 +411,8 @@ proc check {} {
     report [expr {$wide eq {}}] channels [format "widest %.2f um (limit %.1f um) %s" $widest $channel_limit [lrange $wide 0 2]]
   }
 
-  # routing layers: the flow's setting and every pin and supply wire
-  set planned [limits_value signoff/$name.limits.toml top_layer]
-  set tech [ord::get_db_tech]
-  set planned_level [[$tech findLayer $planned] getRoutingLevel]
-  set above {}
+  # routing layers: the flow's setting and every pin, signal and supply wire
+  set above $wires_above
   foreach bterm [$block getBTerms] {
     foreach bpin [$bterm getBPins] {
       foreach box [$bpin getBoxes] {
@@ -344,15 +433,15 @@ proc check {} {
     }
   }
   report [expr {$max_routing_layer eq $planned && $above eq {}}] routing_layer \
-    "flow top layer $max_routing_layer, planned $planned, [llength $above] shapes above it [lrange [lsort -unique $above] 0 3]"
+    "flow top layer $max_routing_layer, planned $planned, $routed nets routed, [llength [lsort -unique $above]] shapes above it [join [lrange [lsort -unique $above] 0 3] {, }]"
 }
 
 if {[catch check message]} {
-  puts "FAIL check: $message"
+  say "FAIL check: $message"
   exit 2
 }
 if {$failures > 0} {
-  puts "floorplan check: $failures failed"
+  say "FAIL floorplan: $failures failed"
   exit 1
 }
-puts "floorplan check: all passed"
+say "PASS floorplan: all passed"

@@ -48,5 +48,10 @@ module = "pimc_branch_regs"
 text = ["else if (tap_hit)"]
 reason = "unreachable by construction. pimc_cfg, the only driver of the configuration bus, selects a partition only for BCTRL, UPDATES and the tap offsets, because pimc_ahb passes on only word-aligned offsets 0x00 to 0x0C and the taps, and pimc_cfg answers DELAY_IQ and DELAY_ENV itself"
 
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "the configuration bus is a full word, and no partition register has a field above bit 27: taps are 28 bits, BCTRL uses bits 0 and 8 to 11"
+
 [power]
 workload = "test=workload"

@@ -1,0 +1,372 @@
+source flow/common.tcl
+
+read_stage 4_place
+set_dont_use $dont_use_place
+unset_dont_use $clock_buffers
+set block [ord::get_db_block]
+
+proc driver_of {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      return $pin
+    }
+  }
+  return NULL
+}
+
+proc output_of {inst} {
+  foreach pin [$inst getITerms] {
+    if {[$pin isOutputSignal]} {
+      return $pin
+    }
+  }
+  return NULL
+}
+
+proc is_clock_buffer {inst} {
+  expr {[[$inst getMaster] getName] in [concat $::clock_buffers $::clock_delay_cell]}
+}
+
+# register and gate pins below a net, through the tree's buffers
+proc tree_loads {net} {
+  set loads {}
+  foreach pin [$net getITerms] {
+    if {![$pin isInputSignal]} {
+      continue
+    }
+    set output [output_of [$pin getInst]]
+    if {$output ne "NULL" && [$output getNet] eq "NULL"} {
+      # the tree builder's dummy loads drive nothing
+      continue
+    }
+    if {[is_clock_buffer [$pin getInst]]} {
+      lappend loads {*}[tree_loads [$output getNet]]
+    } else {
+      lappend loads $pin
+    }
+  }
+  return $loads
+}
+
+proc mean_latency {pins clock} {
+  sta::worst_slack_cmd max
+  set values {}
+  foreach pin $pins {
+    set latency [clock_latency [get_pins $pin] $clock]
+    if {$latency ne ""} {
+      lappend values $latency
+    }
+  }
+  if {$values eq {}} {
+    utl::error FLW 11 "$clock reaches none of [llength $pins] pins"
+  }
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+proc pin_name {pin} {
+  return "[string map {\\ {}} [[$pin getInst] getName]]/[[$pin getMTerm] getName]"
+}
+
+proc pin_names {pins} {
+  lmap pin $pins {pin_name $pin}
+}
+
+# buffers ahead of every load of a net until the registers' mean latency
+# comes within half a step of the target
+proc delay_to {net registers clock target cell} {
+  for {set added 0} {$added < 30} {incr added} {
+    estimate_parasitics -placement
+    set latency [mean_latency $registers $clock]
+    if {$latency > $target - $::clock_balance_step / 2.0} {
+      return [list $added $latency]
+    }
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell $cell -buffer_name clock_delay_ -net_name clock_delay_net_
+  }
+  utl::error FLW 12 "[$net getName] still at [format %.0f $latency] ps against [format %.0f $target] after $added buffers"
+}
+
+# clock entry
+
+# The root replica, the divider flops, the divider muxes and the inverters
+# between them are placed together at the centre of the clock sinks, on one
+# buffered trunk from the port, so that every domain starts from the same
+# point and the trunk is a path common to all of them.
+set sum_x 0.0
+set sum_y 0.0
+# At the top the SRAMs' clock pins leave the tree builder, and the
+# partitions' clock pins go on a spine of their own from the root.
+if {[info exists partition_master]} {
+  source flow/top_clock.tcl
+  set macro_clocks [detach_clock_pins $sram_master $sram_clock_pin]
+  set root_pin [[$block findInst $clock_spine_driver] findITerm Y]
+  build_partition_spine [$root_pin getNet] $partition_clock_pin $clock_spine_buffer
+}
+
+set sinks {}
+foreach pin [all_registers -clock_pins] {
+  if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] getType] ne "BLOCK"} {
+    lappend sinks $pin
+  }
+}
+foreach pin $sinks {
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  set sum_x [expr {$sum_x + $x}]
+  set sum_y [expr {$sum_y + $y}]
+}
+set centre_x [expr {round($sum_x / [llength $sinks])}]
+set centre_y [expr {round($sum_y / [llength $sinks])}]
+if {[info exists clock_entry_at]} {
+  lassign [lmap value $clock_entry_at {ord::microns_to_dbu $value}] centre_x centre_y
+}
+
+set entry {}
+foreach pattern $clock_entry_cells {
+  set cells [get_cells -quiet $pattern]
+  if {$cells eq ""} {
+    utl::error FLW 10 "no clock entry cell matches $pattern"
+  }
+  foreach cell $cells {
+    lappend entry [sta::sta_to_db_inst $cell]
+  }
+}
+foreach inst $entry {
+  set select [$inst findITerm A1]
+  if {[string match *_mux.u_cell [$inst getName]] && $select ne "NULL"} {
+    lappend entry [[driver_of [$select getNet]] getInst]
+  }
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set slot 0
+foreach inst $entry {
+  set x [expr {$centre_x + ($slot / 3) * 1500}]
+  set y [expr {$centre_y + ($slot % 3 - 1) * $row_height}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr slot
+}
+
+set port_box [[lindex [[$block findBTerm $clock_port] getBPins] 0] getBBox]
+set port_x [microns [$port_box xCenter]]
+set port_y [microns [$port_box yCenter]]
+for {set stage [expr {$clock_trunk_stages - 1}]} {$stage >= 0} {incr stage -1} {
+  set fraction [expr {double($stage) / $clock_trunk_stages}]
+  set x [expr {$port_x + 1.0 + $fraction * ([microns $centre_x] - $port_x)}]
+  set y [expr {$port_y + $fraction * ([microns $centre_y] - $port_y)}]
+  insert_buffer -net [get_nets [[[$block findBTerm $clock_port] getNet] getName]] -buffer_cell $clock_root_buffer \
+    -location [list $x $y] -buffer_name clock_trunk_ -net_name clock_trunk_net_
+}
+
+# The divider's count registers share the entry net with the divider flops,
+# and get a branch of their own to be delayed once the trees stand.
+set entry_net NULL
+foreach inst $entry {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set entry_net [[$inst findITerm CLK] getNet]
+  }
+}
+set count_pins {}
+foreach pin [$entry_net getITerms] {
+  set inst [$pin getInst]
+  if {[$pin isInputSignal] && $inst ni $entry && [[$pin getMTerm] getSigType] eq "CLOCK"} {
+    lappend count_pins [pin_name $pin]
+  }
+}
+insert_buffer -load_pins [get_pins $count_pins] -buffer_cell [lindex $clock_buffers 0] \
+  -location [list [microns $centre_x] [microns $centre_y]] -buffer_name clock_count_ -net_name clock_count_net_
+set count_loads {}
+foreach name $count_pins {
+  lappend count_loads [sta::sta_to_db_pin [get_pins $name]]
+}
+set count_net [[lindex $count_loads 0] getNet]
+
+# A data load on a net between entry cells (the divider flop's inverted
+# output also feeds logic) gets a buffer at the entry, so that its wire does
+# not load the clock path.
+foreach inst $entry {
+  set output [output_of $inst]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  set feeds_entry 0
+  set data_loads {}
+  foreach pin [[$output getNet] getITerms] {
+    if {![$pin isInputSignal]} {
+      continue
+    }
+    if {[$pin getInst] in $entry} {
+      set feeds_entry 1
+    } elseif {[[$pin getMTerm] getSigType] ne "CLOCK"} {
+      lappend data_loads [pin_name $pin]
+    }
+  }
+  if {$feeds_entry && $data_loads ne {}} {
+    insert_buffer -load_pins [get_pins $data_loads] -buffer_cell [lindex $clock_buffers 0] \
+      -location [list [microns $centre_x] [microns $centre_y]] -buffer_name clock_entry_load_ -net_name clock_entry_load_net_
+    utl::info FLW 13 "[llength $data_loads] data loads of [$inst getName] buffered at the entry"
+  }
+}
+detailed_placement
+
+
+# trees
+
+# one tree below the root replica's buffer, each divider mux and each gate
+set roots {}
+foreach inst $entry {
+  foreach pattern $clock_tree_roots {
+    if {[string match $pattern [$inst getName]]} {
+      lappend roots [[output_of $inst] getNet]
+    }
+  }
+}
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && $inst ni $entry} {
+    lappend gates $inst
+  }
+}
+set tree_nets {}
+if {[info exists clock_extra_ports]} {
+  foreach port $clock_extra_ports {
+    lappend tree_nets [[[$block findBTerm $port] getNet] getName]
+  }
+}
+foreach net $roots {
+  lappend tree_nets [$net getName]
+}
+foreach gate $gates {
+  lappend tree_nets [[[output_of $gate] getNet] getName]
+}
+
+# the shift clock shares the port, which stops the tree builder (CTS-0114)
+delete_clock [get_clocks $shift_clock]
+clock_tree_synthesis -clk_nets [join $tree_nets " "] -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets -no_insertion_delay
+
+set ::clock_tree_built 1
+read_constraints
+functional_clock_paths
+if {[info exists macro_clocks]} {
+  attach_to_register_tree $macro_clocks $sram_clock
+}
+detailed_placement
+estimate_parasitics -placement
+report_clocks $level_dir/reports/5_1_cts_tree_clocks.rpt
+
+# balance by hand
+
+# Each gate's registers come a gate and a small tree later than the other
+# registers of its clock, so the gate is fed from a buffer higher up.
+set latencies [register_latencies]
+set gated {}
+foreach gate $gates {
+  foreach pin [tree_loads [[output_of $gate] getNet]] {
+    lappend gated {*}[pin_names [list $pin]]
+  }
+}
+foreach clock $core_clocks {
+  set values {}
+  dict for {pin value} $latencies {
+    if {[lindex $value 0] eq $clock && $pin ni $gated} {
+      lappend values [lindex $value 1]
+    }
+  }
+  set direct($clock) [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+foreach gate $gates {
+  set loads [pin_names [tree_loads [[output_of $gate] getNet]]]
+  set clock [lindex [dict get $latencies [lindex $loads 0]] 0]
+  set late [expr {[mean_latency $loads $clock] - $direct($clock)}]
+  set clock_pin [$gate findITerm CLK]
+  set net [$clock_pin getNet]
+  set start [clock_latency [get_pins [pin_name [driver_of $net]]] $clock]
+  set best $net
+  set best_error $late
+  while {[is_clock_buffer [[driver_of $net] getInst]]} {
+    set buffer [[driver_of $net] getInst]
+    foreach pin [$buffer getITerms] {
+      if {[$pin isInputSignal]} {
+        set net [$pin getNet]
+      }
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set saved [expr {$start - [clock_latency [get_pins [pin_name $driver]] $clock]}]
+    if {abs($late - $saved) < abs($best_error)} {
+      set best $net
+      set best_error [expr {$late - $saved}]
+    }
+  }
+  if {$best ne [$clock_pin getNet]} {
+    $clock_pin disconnect
+    $clock_pin connect $best
+  }
+  puts [format "%s: %.0f ps late, fed from %s, %.0f ps left" [$gate getName] $late [$best getName] $best_error]
+}
+
+estimate_parasitics -placement
+
+# The smaller trees are delayed at their roots to the latest one, and the
+# divider's count registers to the clk_core registers.
+set latencies [register_latencies]
+set latest 0.0
+foreach net $roots {
+  set clock ""
+  foreach pin [pin_names [tree_loads $net]] {
+    if {[dict exists $latencies $pin]} {
+      set clock [lindex [dict get $latencies $pin] 0]
+      break
+    }
+  }
+  set registers {}
+  dict for {pin value} $latencies {
+    if {[lindex $value 0] eq $clock && $pin ni $count_pins} {
+      lappend registers $pin
+    }
+  }
+  set root_clock($net) $clock
+  set root_registers($net) $registers
+  set latest [expr {max($latest, [mean_latency $registers $clock])}]
+}
+foreach net $roots {
+  lassign [delay_to $net $root_registers($net) $root_clock($net) $latest [lindex $clock_buffers 0]] added latency
+  puts [format "%s: %d buffers at the root, mean %.0f ps against %.0f" [$net getName] $added $latency $latest]
+}
+lassign [delay_to $count_net $count_pins [lindex $core_clocks 0] $latest $clock_delay_cell] added latency
+puts [format "count registers: %d delay cells, mean %.0f ps against %.0f" $added $latency $latest]
+
+detailed_placement
+estimate_parasitics -placement
+report_clocks $level_dir/reports/5_1_cts_balanced_clocks.rpt
+
+# timing repair
+
+# Timing repair after the tree would otherwise clone or resize the divider's
+# muxes (a clone of the clk_div4 mux landed in the east strip at the top).
+foreach inst $entry {
+  $inst setDoNotTouch 1
+}
+repair_timing -setup -verbose
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -verbose
+set_dont_use $hold_cells
+foreach inst $entry {
+  $inst setDoNotTouch 0
+}
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+check_supply_pins
+estimate_parasitics -placement
+
+report_cells $level_dir/reports/5_1_cts_area.rpt
+report_timing $level_dir/reports/5_1_cts_timing.rpt
+report_clocks $level_dir/reports/5_1_cts_clocks.rpt
+report_cts -out_file $level_dir/reports/5_1_cts_tree.rpt
+save_layout $level_dir/reports/5_1_cts.png
+write_db $level_dir/5_1_cts.odb

@@ -1,0 +1,131 @@
+# clock spine to the partitions, and SRAM clock pins on the register tree
+
+proc pin_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    utl::error FLW 40 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no shape"
+  }
+  return [list $x $y]
+}
+
+proc place_buffer_at {inst x y} {
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+}
+
+# A matched two-level tree from the root net to the partitions' clock pins:
+# one buffer at the centre of the stack, one between each pair of
+# partitions, each driving two pins. The tree builder is never given these
+# nets, so the partitions get their clock as early as the root allows.
+proc build_partition_spine {root_net pin_name cell} {
+  global partition_master
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  set partitions [lsort -command {apply {{a b} {
+    expr {[[$b getBBox] yMin] - [[$a getBBox] yMin]}
+  }}} [macro_insts $partition_master]]
+  if {[llength $partitions] != 4} {
+    utl::error FLW 41 "expected four partitions, found [llength $partitions]"
+  }
+  lassign [spine_channel] west east
+  set x [ord::microns_to_dbu [expr {($west + $east) / 2.0}]]
+
+  set pins {}
+  foreach inst $partitions {
+    set pin [$inst findITerm $pin_name]
+    if {[$pin getNet] ne $root_net} {
+      utl::error FLW 42 "[$inst getName]/$pin_name is not on [$root_net getName]"
+    }
+    $pin disconnect
+    lappend pins $pin
+  }
+
+  set trunk_net [odb::dbNet_create $block clock_spine]
+  $trunk_net setSigType CLOCK
+  set trunk [odb::dbInst_create $block $master clock_spine_root]
+  [$trunk findITerm A] connect $root_net
+  [$trunk findITerm Y] connect $trunk_net
+  set ys {}
+  foreach pin $pins {
+    lappend ys [lindex [pin_xy $pin] 1]
+  }
+  place_buffer_at $trunk $x [expr {([tcl::mathop::+ {*}$ys]) / 4.0}]
+
+  foreach side {north south} first {0 2} {
+    set net [odb::dbNet_create $block clock_spine_$side]
+    $net setSigType CLOCK
+    set buffer [odb::dbInst_create $block $master clock_spine_$side]
+    [$buffer findITerm A] connect $trunk_net
+    [$buffer findITerm Y] connect $net
+    set pair [lrange $pins $first [expr {$first + 1}]]
+    foreach pin $pair {
+      $pin connect $net
+    }
+    set y [expr {([lindex [pin_xy [lindex $pair 0]] 1] + [lindex [pin_xy [lindex $pair 1]] 1]) / 2.0}]
+    place_buffer_at $buffer $x $y
+  }
+  return [list clock_spine clock_spine_north clock_spine_south]
+}
+
+# The tree builder puts macros on a tree of their own, which clocks them well
+# before the registers, so their clock pins are taken off before it runs.
+proc detach_clock_pins {master_name pin_name} {
+  set detached {}
+  foreach inst [macro_insts $master_name] {
+    set pin [$inst findITerm $pin_name]
+    set net [$pin getNet]
+    if {$net eq "NULL"} {
+      utl::error FLW 43 "[$inst getName]/$pin_name has no net"
+    }
+    lappend detached [list $pin $net]
+    $pin disconnect
+  }
+  return $detached
+}
+
+# Each detached pin joins the leaf net of the nearest register that its old
+# net's clock reaches.
+proc attach_to_register_tree {detached clock} {
+  set registers {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
+      continue
+    }
+    lappend registers $iterm
+  }
+  if {$registers eq {}} {
+    utl::error FLW 44 "no register of $clock to hang the macro clock pins on"
+  }
+  foreach entry $detached {
+    set pin [lindex $entry 0]
+    lassign [pin_xy $pin] x y
+    set best NULL
+    set best_distance Inf
+    foreach register $registers {
+      lassign [pin_xy $register] rx ry
+      set distance [expr {abs($rx - $x) + abs($ry - $y)}]
+      if {$distance < $best_distance} {
+        set best $register
+        set best_distance $distance
+      }
+    }
+    $pin connect [$best getNet]
+    utl::info FLW 45 [format "%s on %s, %.1f um from %s" [[$pin getInst] getName] \
+      [[$best getNet] getName] [ord::dbu_to_microns $best_distance] [[$best getInst] getName]]
+  }
+}
+
+# The partitions' clock pins are on the spine, not on the trees that the
+# clock stage balances, so they are left out of the register latencies.
+rename register_latencies register_latencies_with_blocks
+proc register_latencies {} {
+  set latencies {}
+  dict for {name entry} [register_latencies_with_blocks] {
+    set inst [[sta::sta_to_db_pin [get_pins $name]] getInst]
+    if {[[$inst getMaster] getType] ne "BLOCK"} {
+      dict set latencies $name $entry
+    }
+  }
+  return $latencies
+}

@@ -1,0 +1,287 @@
+source scripts/timing_views.tcl
+
+# Clock budgets from the top's clock port, in ps: insertion at the top's
+# flops, at the partitions' flops, and skew at each. Where a clock has no
+# insertion limit it is measured and listed only.
+set budgets {
+  clk_core {top 350 partition 595 top_skew 80 partition_skew 100}
+  clk_div2 {top 420 partition 714 top_skew 80 partition_skew 100}
+  clk_div4 {top 420 partition 714 top_skew 80 partition_skew 100}
+  hclk     {top {} partition {} top_skew 80 partition_skew 100}
+  scan_clk {top {} partition {} top_skew 80 partition_skew 100}
+}
+set crossing_limit 100.0
+set core_family {clk_core clk_div2 clk_div4}
+
+# The top's spine to the partition pins is budgeted at 150 ps, so a
+# partition timed alone from its own clock pin has the rest.
+set spine 150.0
+
+set failures 0
+set lines {}
+
+proc emit {text} {
+  lappend ::lines $text
+}
+
+proc judge {ok} {
+  if {!$ok} {
+    incr ::failures
+  }
+  return [expr {$ok ? "pass" : "FAIL"}]
+}
+
+proc number {value} {
+  if {![string is double -strict $value]} {
+    error "not a number: '$value'"
+  }
+  return $value
+}
+
+proc active_edge {pin} {
+  set cell [get_property [get_cells -of_objects $pin] ref_name]
+  if {[regexp {^(DFFL|SDFL)} $cell]} {
+    return fall
+  }
+  if {[regexp {^(DFFH|SDFH|DFFASRH)} $cell]} {
+    return rise
+  }
+  error "[get_full_name $pin]: no known active edge for $cell"
+}
+
+# Insertion delay of a clock pin: the late arrival of its active edge less
+# the edge's time at the source.
+proc insertion {pin clock} {
+  set edge [active_edge $pin]
+  set arrival [number [get_property $pin arrival_max_$edge]]
+  return [expr {$arrival - [sta::time_sta_ui [$clock time $edge]]}]
+}
+
+proc check {} {
+  global budgets crossing_limit core_family spine
+  set level [setting LEVEL]
+  set corner [setting CORNER]
+  set mode [setting MODE]
+  read_design $level $corner
+  read_mode $level $mode
+
+  emit "clock report: $level, mode $mode, corner $corner, from the clock ports of $level"
+  emit [parasitics_line]
+  emit ""
+
+  # every register's clock and insertion delay
+  set unclocked {}
+  set latency [dict create]
+  set domain_of [dict create]
+  set macro_masters [lmap macro $::macros {dict get $macro name}]
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] in $macro_masters} {
+      continue
+    }
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1} {
+      lappend unclocked "[get_full_name $pin] ([llength $clocks] clocks)"
+      continue
+    }
+    set clock [lindex $clocks 0]
+    set name [domain $clock]
+    if {![dict exists $budgets $name]} {
+      error "clock $name has no budget"
+    }
+    set value [insertion $pin $clock]
+    dict set latency $pin $value
+    dict set domain_of $pin $name
+    dict lappend groups [list $name [location $pin]] $value $pin
+  }
+  if {$unclocked ne {}} {
+    error "[llength $unclocked] registers without exactly one clock: [lrange $unclocked 0 4]"
+  }
+  if {![info exists groups]} {
+    error "no clocked register"
+  }
+
+  emit [format "%-9s %-10s %6s %9s %9s %9s %9s %9s %s" domain at count min_ps max_ps limit_ps skew_ps limit_ps result]
+  foreach name [dict keys $budgets] {
+    foreach where {top partition} {
+      set key [list $name $where]
+      if {![dict exists $groups $key]} {
+        continue
+      }
+      set low Inf
+      set high -Inf
+      foreach {value pin} [dict get $groups $key] {
+        if {$value < $low} {
+          set low $value
+          set earliest $pin
+        }
+        if {$value > $high} {
+          set high $value
+          set latest $pin
+        }
+      }
+      set limit [dict get $budgets $name $where]
+      set skew_limit [dict get $budgets $name ${where}_skew]
+      if {$level eq "pimc_branch" && $limit ne {}} {
+        set limit [expr {$limit - $spine}]
+      }
+      set skew [expr {$high - $low}]
+      set ok [expr {($limit eq {} || $high <= $limit) && $skew <= $skew_limit}]
+      emit [format "%-9s %-10s %6d %9.1f %9.1f %9s %9.1f %9.1f %s" $name $where [expr {[llength [dict get $groups $key]] / 2}] \
+        $low $high [expr {$limit eq {} ? "none" : [format %.1f $limit]}] $skew $skew_limit [judge $ok]]
+      emit "          earliest [get_full_name $earliest], latest [get_full_name $latest]"
+    }
+  }
+
+  # SRAM clock pins, listed beside the flops
+  foreach cell [get_cells -quiet -hierarchical -filter "ref_name == fakeram7_256x32" *] {
+    set pin [get_pins [get_full_name $cell]/clk]
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1} {
+      error "[get_full_name $pin] has [llength $clocks] clocks"
+    }
+    lappend sram_latency [expr {[number [get_property $pin arrival_max_rise]] - [sta::time_sta_ui [[lindex $clocks 0] time rise]]}]
+    set sram_clock [domain [lindex $clocks 0]]
+  }
+  if {[info exists sram_latency]} {
+    emit [format "%-9s %-10s %6d %9.1f %9.1f %9s (not judged: the budgets name flops)" $sram_clock sram [llength $sram_latency] \
+      [tcl::mathfunc::min {*}$sram_latency] [tcl::mathfunc::max {*}$sram_latency] none]
+  }
+  emit ""
+
+  # crossing register pairs among the core clocks
+  set captures [dict create]
+  foreach clock [all_clocks] {
+    set launch [domain $clock]
+    if {$launch ni $core_family} {
+      continue
+    }
+    set outputs [all_registers -clock $clock -output_pins]
+    if {$outputs eq {}} {
+      continue
+    }
+    foreach end [get_fanout -from $outputs -endpoints_only -flat -trace_arcs enabled] {
+      if {[get_property $end is_port] || [get_property $end lib_pin_name] ne "D"} {
+        continue
+      }
+      set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects $end]]/CLK]
+      if {$clock_pin eq {} || ![dict exists $domain_of $clock_pin]} {
+        continue
+      }
+      set capture [dict get $domain_of $clock_pin]
+      if {$capture ne $launch && $capture in $core_family} {
+        dict set captures $end $clock_pin
+      }
+    }
+  }
+  set pairs {}
+  set boundary {}
+  dict for {end capture_pin} $captures {
+    set capture [dict get $domain_of $capture_pin]
+    foreach start [get_fanin -to $end -startpoints_only -flat -trace_arcs enabled] {
+      if {[sta::object_type $start] ne "Pin" || ![dict exists $domain_of $start]} {
+        continue
+      }
+      set launch_pin $start
+      set launch [dict get $domain_of $launch_pin]
+      if {$launch eq $capture || $launch ni $core_family} {
+        continue
+      }
+      set skew [expr {[dict get $latency $capture_pin] - [dict get $latency $launch_pin]}]
+      lappend pairs [list [expr {abs($skew)}] $skew $launch $capture [get_full_name $launch_pin] [get_full_name $capture_pin]]
+      if {[owner $launch_pin] ne [owner $capture_pin]} {
+        lappend boundary [lindex $pairs end]
+      }
+    }
+  }
+  set pairs [lsort -real -decreasing -index 0 $pairs]
+  set table [file rootname [setting REPORT]].pairs.tsv
+  set stream [open $table w]
+  puts $stream "skew_ps\tlaunch_clock\tcapture_clock\tlaunch\tcapture"
+  foreach pair $pairs {
+    puts $stream [format "%.1f\t%s\t%s\t%s\t%s" {*}[lrange $pair 1 end]]
+  }
+  close $stream
+  if {$pairs eq {}} {
+    emit "crossing pairs: none found between [join $core_family {, }]"
+    if {$mode eq "func"} {
+      error "no crossing register pair among the core clocks in func"
+    }
+  } else {
+    set worst [lindex $pairs 0]
+    emit [format "crossing pairs: %d (capture minus launch, every pair in %s)" [llength $pairs] [file tail $table]]
+    emit [format "  worst %.1f ps (limit %.1f) %s" [lindex $worst 1] $crossing_limit [judge [expr {[lindex $worst 0] <= $crossing_limit}]]]
+    emit "  launch  [lindex $worst 2] [lindex $worst 4]"
+    emit "  capture [lindex $worst 3] [lindex $worst 5]"
+    foreach name $core_family {
+      foreach other $core_family {
+        set worst_here {}
+        foreach pair $pairs {
+          if {[lindex $pair 2] eq $name && [lindex $pair 3] eq $other} {
+            set worst_here $pair
+            break
+          }
+        }
+        if {$worst_here ne {}} {
+          emit [format "  %-8s to %-8s worst %7.1f ps" $name $other [lindex $worst_here 1]]
+        }
+      }
+    }
+  }
+  emit [format "  pairs of unlike clocks across a level or partition boundary: %d %s" [llength $boundary] [judge [expr {$boundary eq {}}]]]
+  foreach pair [lrange $boundary 0 4] {
+    emit "    [lindex $pair 4] -> [lindex $pair 5]"
+  }
+  emit ""
+
+  # slew on the clock network, judged where the constraints set a limit
+  set worst_slew [dict create]
+  set over {}
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin is_hierarchical] || ![sta::is_clock $pin]} {
+      continue
+    }
+    set slew [number [get_property $pin slew_max]]
+    set clocks [get_property $pin clocks]
+    foreach clock $clocks {
+      set name [domain $clock]
+      if {![dict exists $worst_slew $name] || $slew > [lindex [dict get $worst_slew $name] 0]} {
+        dict set worst_slew $name [list $slew [get_full_name $pin]]
+      }
+    }
+    foreach limit $::clock_slew_limits {
+      lassign $limit value objects
+      foreach clock $clocks {
+        if {$clock in $objects && $slew > $value} {
+          lappend over [format "%s %.1f ps (limit %s)" [get_full_name $pin] $slew $value]
+          break
+        }
+      }
+    }
+  }
+  if {$::clock_slew_limits eq {}} {
+    emit "clock slew: the constraints set no clock slew limit, so the worst slews are listed only"
+  } else {
+    emit "clock slew: limits [lmap limit $::clock_slew_limits {lindex $limit 0}] ps, [llength $over] pins over [judge [expr {$over eq {}}]]"
+    foreach line [lrange $over 0 9] {
+      emit "  $line"
+    }
+  }
+  dict for {name worst} $worst_slew {
+    emit [format "  %-9s worst %.1f ps at %s" $name {*}$worst]
+  }
+  emit ""
+}
+
+if {[catch check message]} {
+  emit "FAIL clocks: $message"
+  catch {write_report $lines}
+  puts "FAIL clocks: $message"
+  exit 2
+}
+if {$failures > 0} {
+  emit "FAIL clocks: $failures rows over their limits"
+  write_report $lines
+  exit 1
+}
+emit "PASS clocks: every limit met"
+write_report $lines
