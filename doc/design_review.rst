@@ -113,12 +113,12 @@ Second round
      - Sign-off holds ``scan_en`` at 1 in ``shift``, so no register behind a clock gate, and nothing behind the ICG at the root of each ``clk_core`` tree, is timed there. A 15 ps hold miss on a shift path from ``clk_div2`` to ``clk_core`` would pass sign-off and a zero-delay shift simulation.
      - serious
      - An own timing check on the final netlist and parasitics of each level, at SS and FF, in ``shift`` with ``scan_en`` and ``test_mode`` free, failing on any violation or unclocked register.
-     - own shift timing check in ``make signoff`` (first full pass; not built yet)
+     - ``make check-shift`` and its fault ``make check-shift-fault``, in ``make signoff``; run on placed views only so far. Sign-off's own ``shift`` hold already fails on the routed partition by up to 26 ps (run branch-route-1)
    * - S2
      - The top's static IR check knew only the SRAMs' power, while the partitions draw most of the current through the top's straps.
      - serious
      - Each partition is given its own run's workload power at the top (sign-off's default for a hardened block), and the top's IR report is read to confirm every partition and SRAM carries power.
-     - sign-off ``ir`` at the top (first full pass; not built yet)
+     - sign-off ``ir`` at the top and ``make check-partition-power`` with its fault, in ``make signoff``; run on a committed case only, since the top has no sign-off run yet
    * - S3
      - With separate valids, a one-period gap in ``env_valid`` alone would shift the supply history against the IQ history until the next reset.
      - serious

@@ -513,7 +513,7 @@ Floorplan
 
 The partition is planned at 25,000 cells of about 0.17 um2 after scan, 4,250 um2, in a core of 7,300 um2 at 58%, 187 x 39 um. The top has about 12,000 cells, about 2,100 um2, placed in about 3,900 um2 at 53%. Four partitions stacked north to south with three 4 um channels set the height at 168 um, and an outline of 1.5:1 gives about 255 x 170 um. Both levels are recomputed from the first synthesis in the trial-synthesis record.
 
-The first synthesis at ``TAPS`` = 3 gave 46,670 cells and 6,170 um2 for the partition, 1.45 times the planned area, because the FIR keeps three complex multipliers for three and four taps and the NLMS needs four multipliers at ``clk_div2`` whatever ``TAPS`` is. At 58% with room for the growth of the tree and repair, the partition's core is 250 x 50.5 um (12,624 um2); placed, it holds 6,891 um2 of cells, 54.6%. Four partitions with 4 um channels and a 4 um strip below the stack give a core 219 um high, and 1.5:1 gives a die of 327 x 222 um. The top's cells, about 2,280 um2 after synthesis, fill only a small share of their rows against the plan's 53%, because the outline ratio and the stacked partitions fix the die and the west strip above the SRAM field is left largely empty. Placed (run top-place-1), the top holds 2,327 um2 of cells in 8,645 um2 of rows, 26.9%; the rows beside the PLL keep-out start at its east edge, so the keep-out holds no row.
+The first synthesis at ``TAPS`` = 3 gave 46,670 cells and 6,170 um2 for the partition, 1.45 times the planned area, because the FIR keeps three complex multipliers for three and four taps and the NLMS needs four multipliers at ``clk_div2`` whatever ``TAPS`` is. At 58% with room for the growth of the tree and repair, the partition's core is 250 x 50.5 um (12,624 um2); placed, it holds 6,891 um2 of cells, 54.6%. Four partitions with 4 um channels and a 4 um strip below the stack give a core 219 um high, and 1.5:1 gives a die of 327 x 222 um. The top's cells, about 2,280 um2 after synthesis, fill only a small share of their rows against the plan's 53%, because the outline ratio and the stacked partitions fix the die and the west strip above the SRAM field is left largely empty. Placed (run top-place-1), the top holds 2,327 um2 of cells in 8,645 um2 of rows, 26.9%; the rows beside the PLL keep-out start at its east edge, so the keep-out holds no row. The spine channel between the SRAM field and the partitions carries the two southern partitions' west buses and the south ports' nets past the keep-out. At 6 um it overflowed in global routing (run top-cts-1), so it is set to 11.7 um, which the partitions' snap to the grid takes to 11.8 um, under the 12 um limit of a channel. The die is then about 333 x 225.5 um.
 
 Sign-off checks of the project
 ==============================

@@ -22,8 +22,10 @@ set east_strip 6.0
 set south_strip 4.0
 # The spine channel carries the west buses of the two southern partitions
 # and the south ports' nets past the keep-out: at 6 um global routing
-# overflowed there and over the southern partition (run top-cts-1).
-set spine_channel 12.0
+# overflowed there and over the southern partition (run top-cts-1). With the
+# partitions' snap to the grid it comes out at 11.8 um, under the 12 um
+# that a channel may take.
+set spine_channel 11.7
 set sram_master fakeram7_256x32
 set sram_rows 2
 set sram_pin_channel 4.0

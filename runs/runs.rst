@@ -2,7 +2,7 @@
 Runs
 ====
 
-Every run that decided something, in order. WNS and TNS are setup at SS with the flow's constraints (ideal clocks before the clock tree), hold is the worst hold slack, area is the standard-cell area. Figures are for the partition ``pimc_branch`` unless the level says otherwise.
+Every run that decided something, in order. WNS and TNS are setup at SS with the flow's constraints (ideal clocks before the clock tree, propagated after it), or the sign-off command's figures where the run reached it, hold is the worst hold slack, area is the standard-cell area. Figures are for the partition ``pimc_branch`` unless the level says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -77,3 +77,33 @@ Every run that decided something, in order. WNS and TNS are setup at SS with the
      - not routed
      - 7,012 / 2,324
      - `First scan insertion <scan-1.rst>`_
+   * - top-cts-1
+     - pimc_top
+     - clock trees and global routing
+     - -199
+     - -24.8
+     - -70.6
+     - 15,416
+     - not routed
+     - 2,626
+     - `First top clock tree and global route <top-cts-1.rst>`_
+   * - top-cts-2
+     - pimc_top
+     - clock trees and global routing
+     - -141
+     - -6.7
+     - -16
+     - 0
+     - not routed
+     - 2,623
+     - `Second top clock tree and global route <top-cts-2.rst>`_
+   * - branch-route-1
+     - pimc_branch
+     - GDS and sign-off (SIGNOFF FAIL, 3 checks)
+     - +2.4
+     - 0
+     - -25.6
+     - 0
+     - 0
+     - 7,175
+     - `First partition to GDS <branch-route-1.rst>`_

@@ -2,52 +2,67 @@
 
 Burlap-PIMC is an envelope-tracking-aware passive-intermodulation canceller for a four-branch FDD radio unit, built in ASAP7 at 1.125 GHz. For each branch it keeps 512 samples of transmit IQ and supply history in SRAM, builds the basis terms x|x|², x·e and x|x|²·e, filters them with adaptive complex taps on time-shared multipliers, subtracts the estimate from the received samples and adapts the taps by NLMS on the cancelled output. The top level `pimc_top` holds the histories (twelve `fakeram7_256x32` macros), the AHB-Lite slave and the clocking; the hardened partition `pimc_branch` is placed four times.
 
-![pimc_branch after placement, run branch-place-3](runs/img/branch-place-3.png)
+![pimc_branch routed, run branch-route-1](runs/img/branch-route-1.png)
 
-The specification is in `doc/plan.rst` (function, pipelines, clocks, resets, floorplan) and `doc/interface.rst` (ports, registers, contention outcomes); `doc/design_review.rst` holds the review table.
+The specification is in `doc/plan.rst` (function, pipelines, clocks, resets, test, floorplan, the project's own checks) and `doc/interface.rst` (ports, registers, contention outcomes); `doc/design_review.rst` holds the review table.
 
 ## Status
 
-The design is not signed off. This release has the specification, the reference model, the full-size RTL at `TAPS` = 3, the self-checking testbench, the constraints of both levels and modes, the sign-off configurations, and the flow through placement. All twelve bench runs pass on the RTL and on the design as Yosys reads it, and both mutant draws pass at both levels. The partition is placed with positive setup slack at SS; the top level is synthesized and floorplanned but its power grid does not yet reach the rows beside the PLL keep-out, so it is not placed. Clock trees, routing, GDS and every layout and timing check of the sign-off command are not reached yet.
+The design is not signed off. The partition `pimc_branch` is routed to GDS and has a complete sign-off run: 23 checks pass, among them DRC, LVS, IR drop, power, equivalence, gate-level simulation, coverage and mutants, and three fail by small margins (shift hold, clock slew at TT, five data pins over the slew limit at SS), each listed in `signoff/pending` with its cause (run branch-route-1). The top level `pimc_top` is placed with positive setup slack on the partition's views and globally routed without overflow, but its clock trees miss every insertion budget (run top-cts-2), so it is not routed and has no GDS or sign-off run yet.
 
-Open items, each in `signoff/pending` where the command judges it:
+Open items:
 
-- The partition is about 50,000 cells against the plan's estimate of 25,000, at the value of `TAPS` that comes nearest (run trial-synthesis), so both floorplans are larger than planned, and the top's own cells fill only about 19% of its rows against 53%.
-- Coverage is not measured yet, and RTL freeze is not declared.
-- The early check of the partition lists exceptions on the scan ports that match no path until the chains are stitched (`signoff/pending`).
-- An access to a partition register does not complete in test mode (the plan's Test section states it as unsupported).
+- The top's clock trees: the tree builder clones the `clk_div4` mux into the east strip, and every domain ends near 890 ps against 350 ps (run top-cts-2). The east strip needs a branch of its own from the clock entry.
+- The partition's clock insertion at SS is 438 ps on its own, so with the top's replica and spine ahead of it the partitions' flops will exceed the 595 ps budget from the top's port unless the partitions take their clock ahead of the top's replica.
+- The partition's three failing checks, for an ECO round on the routed database.
+- The project's own checks (`make check-clocks`, `check-flat`, `check-shift`, `check-slvt`, `check-routed-floorplan`, `check-partition-power`) exist with their faults, but have not been run on final views of both levels, since the top has none.
+- RTL freeze is not declared, because the top's clock budget may still need an RTL change.
+- The partition is about 50,000 cells against the plan's 25,000, at the value of `TAPS` that comes nearest (run trial-synthesis), so both floorplans are larger than planned.
+- A write to a partition register in test mode ends with OKAY whether or not it lands, and a read may not complete; test mode does not support such accesses (interface specification, Bus responses).
 
 ## Targets and results
 
-Figures are from the commit that carries this README; each names its run (`runs/`).
+Each figure names its run (`runs/`).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Samples per `clk_div4` cycle, each branch | at least 1.0 | 1.0000 | bench `test=workload`, sign-off bench check |
 | Tap updates per sample | at least 2.0 | 2.0000 | bench `test=workload`, sign-off bench check |
-| Bench runs passing on the RTL | all | 12 of 12 | sign-off bench check, both levels |
+| Bench runs passing on the RTL | all | 12 of 12, both levels | sign-off bench check |
+| Coverage of lines and branches | 90% | 100% and 100%, both levels | sign-off coverage check |
+| Mutants caught, partition | 85% and 70% | 90% and 75% | branch-route-1 |
+| Mutants caught, top | 85% and 70% | 90% and 80% | sign-off mutants check |
 | NLMS update latency | at most 8 `clk_div2` cycles | 6.5 to 8, asserted in every run | bench, latency assertion |
-| Divider phase after reset and `sync`, no runt pulse | in phase | in phase, stretches of 0 to 3 core cycles, faults caught | `make sim-divider`, `make sim-divider-fault` |
-| Partition cells | estimate 25,000; bar 75,000 | 49,680 synthesized | branch-place-3 (46,670 in trial-synthesis) |
-| Partition utilization | 58% | 55.5% placed (250 x 50.5 um core) | branch-place-3 |
-| Top utilization, cells over placeable rows | 53% | about 19% estimated from the floorplan (327 x 222 um die) | top floorplan, not placed |
-| Partition setup WNS at SS, placed | -45 ps or better | +17 ps, TNS 0 | branch-place-3 |
-| Partition SLVT share | at most 25% | 13.1% placed | branch-place-3 |
-| Mutants caught, partition | 85% and 70% | 27 of 30 and 15 of 20 | sign-off mutants check |
-| Mutants caught, top | 85% and 70% | 27 of 30 and 16 of 20 | sign-off mutants check |
-| Top placement, clock trees, routing, IR, DRC, LVS, signoff | SIGNOFF PASS | not reached | |
+| Divider phase after reset and `sync`, no runt pulse | in phase | in phase, faults caught | `make sim-divider`, `make sim-divider-fault` |
+| Scan chains flushed | every chain | 4 x 1,156 partition, 4 x 654 top, all 20 at the top's ports | scan-1 |
+| Partition cells | bar 75,000 | 49,680 synthesized, 52,326 placed | branch-route-1 |
+| Partition utilization | 58% | 57.1% after global routing | branch-route-1 |
+| Top utilization, cells over rows | 53% | 26.9% placed | top-place-1 |
+| Partition setup / hold at sign-off | 0 or better | +2.4 ps / -25.6 ps (shift, FF) | branch-route-1 |
+| Top setup at placement, SS | -45 ps or better | +72 ps | scan-1 |
+| Partition clock slew at TT | 60 ps | 86.6 ps | branch-route-1 |
+| `clk_core` to divided-clock skew at crossings, partition | 100 ps | 60.5 ps | branch-route-1 |
+| Top clock insertion at its flops | 350 ps | about 890 ps | top-cts-2 |
+| Partition IR drop | 1.5% | 0.25% | branch-route-1 |
+| Partition power, workload | | 17.6 mW | branch-route-1 |
+| SLVT share of cells | at most 25% | 12.7% partition, 8.0% top | branch-route-1, top-cts-2 |
+| Partition DRC and LVS | clean | clean | branch-route-1 |
+| Top routing, GDS, sign-off | SIGNOFF PASS | not reached | |
 
 ## Tools
 
-The project needs the machine's sign-off command `signoff` (its checks are the project's sign-off; only `SIGNOFF PASS` is signed off), OpenROAD with OpenSTA, Yosys with `read_slang`, Verilator, Icarus Verilog, Python 3 with NumPy, and the ORFS ASAP7 platform under `$FLOW_HOME/platforms/asap7`.
+The project needs the machine's sign-off command `signoff` (its checks are the project's sign-off; only `SIGNOFF PASS` is signed off), OpenROAD with OpenSTA, Yosys with `read_slang`, Verilator, Icarus Verilog, Python 3 with NumPy, KLayout's Python module (`$PYTHON_EXE`) for the GDS merge, and the ORFS ASAP7 platform under `$FLOW_HOME/platforms/asap7`.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: reference vectors regenerated and compared, divider simulation and its faults, `signoff run --only lock,design,bench,mutants` at both levels, the partition through global placement with its floorplan check and fault, `signoff run --early` on both levels |
+| `make ci` | the test command: reference vectors regenerated and compared, divider simulation and its faults, `signoff run --only lock,design,bench,mutants` at both levels, the partition through placement with its floorplan check and fault, the partition's scan flush and its fault, the partition-power check on its committed case and its fault, `signoff run --early` on both levels |
 | `make branch-place`, `make top-place` | the flow of each level through placement, each stage saved as a database under `build/flow/<level>/` |
-| `make branch-abstract` | the partition's LEF and Liberty views for the top, one corner a session |
+| `make branch-final`, `make top-final` | each level through clock trees, routing, fill, extraction and GDS (the top needs the routed partition's views; `make top-final` has not yet been run to its end) |
+| `make branch-abstract` | the partition's LEF and Liberty views for the top from its final stage, one corner a session |
+| `make signoff` | both levels to GDS, `signoff run` at each level, then the project's own checks |
+| `make sim-scan LEVEL=...` | the scan flush of a level's netlist, and `sim-scan-fault` its broken chain |
 | `make sim-divider`, `make sim-xprop` | the divider phase simulation and the four-state run on both synthesized netlists |
 | `python3 model/gen_cases.py` | rewrites the bench vectors in `tests/cases/` from the reference model |
 
