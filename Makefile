@@ -412,3 +412,6 @@ signoff: top-final
 	signoff run signoff/pimc_top.toml -j $(THREADS) --out $(SIGNOFF_DIR)/pimc_top || status=1; \
 	for check in $(PROJECT_CHECKS); do $(MAKE) $$check || status=1; done; \
 	exit $$status
+
+# deliverables and hand-off views, one file each
+include $(wildcard mk/*.mk)

@@ -40,6 +40,67 @@ if {[llength [all_clocks]] > 1} {
 set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
 set_global_routing_layer_adjustment M2-$max_routing_layer 0.25
 
+# The twin of a cell at the next lower threshold voltage, or nothing.
+proc faster_twin {master} {
+  foreach {from to} {_75t_R _75t_L _75t_L _75t_SL} {
+    if {[string match *$from $master]} {
+      set twin [[ord::get_db] findMaster [string range $master 0 end-[string length $from]]$to]
+      if {$twin ne "NULL"} {
+        return $twin
+      }
+    }
+  }
+  return NULL
+}
+
+# Setup by swaps to a lower threshold voltage along the worst failing path,
+# one cell a step: a regular-threshold cell before a low-threshold one, and
+# among those a hold cell first, since hold cells are the slowest stages.
+# Each swap keeps the footprint and the wires. It stops when no endpoint is
+# within the margin, or when the worst path has no cell left to swap.
+proc swap_for_setup {margin} {
+  set block [ord::get_db_block]
+  set swaps 0
+  for {set step 0} {$step < 500} {incr step} {
+    set ends [find_timing_paths -path_delay max -group_path_count 1 -endpoint_path_count 1 -slack_max $margin -sort_by_slack]
+    if {$ends eq {}} {
+      break
+    }
+    set end [lindex $ends 0]
+    set best NULL
+    set best_rank -1
+    foreach pin [[$end path] pins] {
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      if {$inst eq "NULL" || [[$inst getMaster] isSequential] || [[$inst getMaster] getType] eq "BLOCK"} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if {[faster_twin $master] eq "NULL"} {
+        continue
+      }
+      set rank [expr {([string match *_75t_R $master] ? 2 : 0) + ([string match HB* $master] ? 1 : 0)}]
+      if {$rank > $best_rank} {
+        set best $inst
+        set best_rank $rank
+      }
+    }
+    if {$best eq "NULL"} {
+      utl::warn FLW 61 [format "no cell left to swap on the path to %s, slack %.1f ps" \
+        [get_full_name [$end pin]] [expr {[$end slack] * 1e12}]]
+      break
+    }
+    set from [[$best getMaster] getName]
+    $best swapMaster [faster_twin $from]
+    incr swaps
+    utl::info FLW 62 [format "%s %s -> %s for %s, slack was %.1f ps" [$best getName] $from \
+      [[$best getMaster] getName] [get_full_name [$end pin]] [expr {[$end slack] * 1e12}]]
+  }
+  utl::info FLW 63 "$swaps cells swapped for setup"
+}
+
 set routed_masters {}
 foreach inst [$block getInsts] {
   dict set routed_masters [$inst getName] [[$inst getMaster] getName]
@@ -74,6 +135,9 @@ if {$eco_repair eq "hold"} {
   if {[info exists eco_setup_margin]} {
     repair_timing -setup -setup_margin $eco_setup_margin -match_cell_footprint -skip_buffering -skip_gate_cloning \
       -skip_pin_swap -skip_size_down -verbose
+  }
+  if {[info exists eco_swap_margin]} {
+    swap_for_setup $eco_swap_margin
   }
   global_route -start_incremental
   repair_design -slew_margin $eco_design_margin -cap_margin $eco_design_margin -verbose

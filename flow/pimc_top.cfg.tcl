@@ -99,7 +99,9 @@ set clock_tree_roots {*u_core_root.u_buf *u_divider.u_div?_mux.u_cell}
 set clock_mux_cells {*_mux.u_cell *u_clk_sel.u_cell}
 set clock_extra_ports {hclk}
 set clock_matched_ports {hclk}
-set clock_trunk_stages 2
+# one port buffer, at the entry: the second, halfway from the port, added
+# about 35 ps at SS to every clock for 65 um of wire (run top-route-5)
+set clock_trunk_stages 1
 set clock_cluster_size 12
 set clock_cluster_diameter 30
 set clock_balance_step 25
@@ -140,6 +142,11 @@ set grt_congestion_iterations 50
 set drt_end_iteration 64
 # slew and load margin of the routed design round, in percent
 set eco_design_margin 10
+# setup of the routed design round, in ps, by the flow's own swaps to a
+# lower threshold voltage along each failing path, since repair_timing
+# crashed on the top's routed database; hold cells placed at FF for short
+# paths stood on a carry chain that missed by 93 ps at SS (run top-route-5)
+set eco_swap_margin 20
 
 # final
 set fill_cells {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}

@@ -14,11 +14,15 @@ proc place_buffer_at {inst x y} {
 }
 
 # A matched two-level tree from the root net to the partitions' clock pins:
-# one buffer at the centre of the stack, one between each pair of
+# one buffer in the spine beside the clock select, one between each pair of
 # partitions, each driving two pins. The tree builder is never given these
-# nets, so the partitions get their clock as early as the root allows.
+# nets, so the partitions get their clock as early as the root allows. With
+# the root buffer at the stack's centre, the select drove 40 um of wire to
+# it besides the clock-generation group, whose flops then saw 77 ps of
+# clock slew at TT (run top-route-5); beside the select, the root buffer
+# drives that wire instead.
 proc build_partition_spine {root_net pin_name cell} {
-  global partition_master
+  global partition_master clock_entry_at
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell]
   set partitions [lsort -command {apply {{a b} {
@@ -49,7 +53,11 @@ proc build_partition_spine {root_net pin_name cell} {
   foreach pin $pins {
     lappend ys [lindex [pin_xy $pin] 1]
   }
-  place_buffer_at $trunk $x [expr {([tcl::mathop::+ {*}$ys]) / 4.0}]
+  if {[info exists clock_entry_at]} {
+    place_buffer_at $trunk $x [ord::microns_to_dbu [lindex $clock_entry_at 1]]
+  } else {
+    place_buffer_at $trunk $x [expr {([tcl::mathop::+ {*}$ys]) / 4.0}]
+  }
 
   foreach side {north south} first {0 2} {
     set net [odb::dbNet_create $block clock_spine_$side]
