@@ -93,7 +93,10 @@ proc swap_for_setup {margin} {
       break
     }
     set from [[$best getMaster] getName]
+    set kept [$best isDoNotTouch]
+    $best setDoNotTouch 0
     $best swapMaster [faster_twin $from]
+    $best setDoNotTouch $kept
     incr swaps
     utl::info FLW 62 [format "%s %s -> %s for %s, slack was %.1f ps" [$best getName] $from \
       [[$best getMaster] getName] [get_full_name [$end pin]] [expr {[$end slack] * 1e12}]]
