@@ -258,7 +258,7 @@ Every clock mux (``pimc_clock_mux``) is an ``AO22x2`` with an ``INVx1`` on the s
 Dividers
 --------
 
-Each level divides ``clk_core`` in a clock-generation group at its clock entry, clocked from the root ahead of the replica and the trees (``clk_selected`` in ``pimc_clock`` at the top, the ``clk_core`` pin in the partition). The group is the divider ``u_divider``: its own phase count ``u_count``, the divided-clock flops ``div2_q`` and ``div4_q``, and the test muxes ``u_div2_mux`` and ``u_div4_mux``, which select the undivided clock when ``test_mode`` is high. ``clk_div4`` is high in phases 0 and 1 and ``clk_div2`` in phases 0 and 2, so the divided clocks rise with ``clk_core`` at the start of each period.
+Each level divides ``clk_core`` in a clock-generation group at its clock entry, clocked from the root ahead of the replica and the trees (``clk_selected`` in ``pimc_clock`` at the top, the ``clk_core`` pin in the partition). Its divider ``u_divider`` holds its own phase count ``u_count``, the divided-clock flops ``div2_q`` and ``div4_q``, and the test muxes ``u_div2_mux`` and ``u_div4_mux``, which select the undivided clock when ``test_mode`` is high. ``clk_div4`` is high in phases 0 and 1 and ``clk_div2`` in phases 0 and 2, so the divided clocks rise with ``clk_core`` at the start of each period.
 
 The phase count (``pimc_phase_counter``) is placed twice at each level. The copy on the ``clk_core`` tree gives the phase to the datapath: the FIR's operand select, accumulate enable and estimate dump, the canceller's stages, the boundary capture and launch enables, the history slots, the configuration bus, the logic reset and ``sample_phase``. Both copies take the same ``load`` and ``align`` on the same edge, so they run in lockstep, and the divider simulation checks in every core cycle that each level's tree count equals the phase of its divided clocks.
 
@@ -370,22 +370,22 @@ Clock-generation group
 
 Each level's divider flops, their own count and align logic, the divider muxes, the replica and, at the top, the clock select form one clock-generation group at the level's clock entry. The group is clocked from the root, ahead of every tree: at the top from the clock select's output, in the partition from its ``clk_core`` pin. It takes only control from tree registers, the ``load`` and ``align`` requests. Those paths run from a late clock into an early one, so they lose the tree's latency (about 300 ps of the 889 ps period) and cannot miss hold, which leaves room for one level of load and align logic. No register on a tree reads a flop of the group.
 
-Every datapath use of the sample phase (the FIR's operand select, ``sample_phase``, the receive launch and capture enables, the history slots, the reset control) comes from the phase counter ``u_phase`` on the ``clk_core`` tree, the same count logic as the group's, loaded and aligned by the same requests on the same edge. The testbench asserts in every run that it equals the divided clocks' phase at each level. The flow places the group's flops and the logic between them together at the entry, and stops with an error if any other register hangs on the entry net or a group flop on another. The clock check lists the group's flops apart and leaves them out of the domains' insertion and skew, because they are clocked ahead of every tree and no tree register reads them. It fails if a level's group flops spread over more than 50 ps.
+Every datapath use of the sample phase (the FIR's operand select, ``sample_phase``, the receive launch and capture enables, the history slots, the reset control) comes from the phase counter ``u_phase`` on the ``clk_core`` tree, the same count logic as the group's, loaded and aligned by the same requests on the same edge. An assertion at each level checks in every RTL run that it equals the divided clocks' phase. The flow places the group's flops and the logic between them together at the entry, and stops with an error if any other register hangs on the entry net or a group flop on another. The clock check lists the group's flops apart and leaves them out of the domains' insertion and skew, because they are clocked ahead of every tree and no tree register reads them. It fails if a level's group flops spread over more than 50 ps.
 
 Clock trees
 -----------
 
-Below the group the trees are designed. Each tree root (the replica's buffer and each divider mux) drives a trunk: one ``BUFx24`` at the entry on a wire of double width and spacing, and a ``BUFx12f`` tap at each point along it, which takes the registers and clock gates nearest to it. The three trunks of a level start at one point and run along one path, so the crossing registers see the same structure on both clocks. The tree builder is given only the tap nets and the clock gates' outputs and makes the leaf trees below them. Delay cells and buffers ahead of the earlier taps then match every tap of a trunk to its latest one, and the trees are matched at their roots as described below.
+Below the group the trees are designed. Each tree root (the replica's buffer and each divider mux) drives a trunk: one ``BUFx24`` at the entry on a wire of minimum width and double spacing (the kit's width tables allow no double width), and a ``BUFx12f`` tap at each point along it, which takes the registers and clock gates nearest to it. The three trunks of a level start at one point and run along one path, so the crossing registers see the same structure on both clocks. The tree builder is given only the tap nets and the clock gates' outputs and makes the leaf trees below them. Delay cells and buffers ahead of the earlier taps then match every tap of a trunk to its latest one, and the trees are matched at their roots as described below.
 
 In the partition the group sits 3 um from the clock pin at the middle of the west edge, and the taps stand at 30, 90, 150 and 210 um along the partition's middle, each serving a region 60 um wide.
 
-At the top the group sits in the spine's mouth beside the clock port, south of the partition stack. The partitions' ``clk_core`` pins hang on a spine of their own from the clock select, ahead of the top's replica: one buffer at the middle of the stack and one between each pair of partitions, each driving two pins. The top's own trunks run north up the spine to the SRAM field and the AHB slave, and east through the channel between branches 1 and 2 to the east strip, with a buffer about every 60 um on the east branch.
+At the top the group sits in the spine just above the keep-out, eight rows high and about 67 um north of the clock port, nearer the channel to the east strip than the port. One port buffer at the group drives the clock select. The partitions' ``clk_core`` pins hang on a spine of their own from the clock select, ahead of the top's replica: one root buffer in the spine beside the select, so that the select drives only the group and that buffer, and one buffer between each pair of partitions, each driving two pins. The top's own trunks run north up the spine to four taps, two above the SRAM field and two along its east side. The registers of the east strip hang on a branch of five buffers, about 60 um apart, that runs east from the spine through the channel between branches 1 and 2.
 
 The SRAMs' clock pins are taken off before the tree builder runs and joined after it, through one buffer for each leaf, to the leaf net of the nearest ``clk_div2`` register, because the tree builder puts macros on a tree of their own that runs well ahead of the registers. A leaf whose registers lie more than 40 um from its buffer gets a buffer for each far group, north, south, east or west of it, since the tree builder made leaves that spanned the east strip and broke the clock slew limit at their ends (run top-route-3).
 
 The trees are then balanced in this order. A clock gate is fed from a buffer higher up its tree by the gate's own delay. The taps of each trunk are matched to its latest tap, and at the top the east branch to the entry taps. The trees below the roots are matched to the slowest by buffers at their roots, which holds in both modes. The sources of the trees (port to mux output) differ only on the muxes' functional inputs, the replica's gate against the divider flop and its inverter, so buffers on the faster functional input match them in ``func``, while the test bypasses, which skip both, stay matched in ``shift``. Last, the top's ``hclk`` tree is delayed at its root to the ``clk_core`` registers' latency in ``shift``. The tester drives ``scan_clk`` on ``hclk`` too, and that tree is otherwise about 500 ps shorter than the core trees, so every scan hop from an ``hclk`` register into a core tree missed hold by the difference (run top-route-2).
 
-Every signal that crosses the partition boundary is launched and captured by ``clk_core`` registers, enabled at a fixed phase where the data belong to a divided clock: the launching side is enabled on phase 1 (the first core edge after a ``clk_div4`` edge) and the capturing side on phase 2. Each level changes between ``clk_core`` and its divided clocks inside itself, so no pair of a ``clk_core`` and a divided-clock register crosses the boundary. The partitions' flops are about 250 ps later than the top's, so the boundary paths need about 90 ps of hold padding each.
+Every signal that crosses the partition boundary is launched and captured by ``clk_core`` registers, enabled at a fixed phase where the data belong to a divided clock: the launching side is enabled on phase 1 (the first core edge after a ``clk_div4`` edge) and the capturing side on phase 2. Each level changes between ``clk_core`` and its divided clocks inside itself, so no pair of a ``clk_core`` and a divided-clock register crosses the boundary. The partitions' flops are about 100 ps later than the top's at SS (latest ``clk_core`` flop 735 against 637 ps in run top-route-5), and the flow's hold repair pads the boundary paths at FF and in test mode.
 
 Crossings among ``clk_core``, ``clk_div2`` and ``clk_div4`` are ordinary synchronous paths timed at one core period. ``hclk`` crosses only in the top, through one request and acknowledge handshake between ``hclk`` and the top's ``clk_div4``.
 
@@ -490,12 +490,12 @@ Right after the synthesized netlist is read, the flow replaces every flip-flop b
      - Chain length
    * - ``pimc_branch``
      - ``scan_in[3:0]`` to ``scan_out[3:0]``
-     - 4,623
-     - 1,155 or 1,156
+     - 4,628
+     - 1,157
    * - ``pimc_top``, its own
      - ``scan_in[19:16]`` to ``scan_out[19:16]``
-     - 2,616
-     - 654
+     - 2,621
+     - 655 or 656
    * - ``pimc_top``, through ``u_branch_b``
      - ``scan_in[4b+3:4b]`` to ``scan_out[4b+3:4b]``
      - the partition's
@@ -505,7 +505,7 @@ The scan flip-flop has only the inverted output ``QN``, so each flop inverts the
 
 The two flops of the reset synchronizer (``u_clock.u_reset_sync``, ``DFFASRHQNx1``) stay out of the chains, because the kit has no scan flip-flop with an asynchronous set or reset. ``test_mode`` bypasses the synchronizer, so no captured value depends on them. The first stage of each other synchronizer at the top (``u_req_sync``, ``u_ack_sync``, ``u_status_sync``) is stitched directly ahead of its second stage, so that its output reaches no other flop in shift either, and no chain ends on it.
 
-No lockup latches are used. In shift every scan flop of a level is clocked by ``scan_clk``: in a partition through its ``clk_core`` pin, the dividers' test muxes and the clock gates, and at the top through ``u_clk_sel``, except for the ``hclk`` registers, which the tester clocks from the ``hclk`` port with the same clock. A chain therefore never changes clock. The flow's constraints define ``scan_clk`` as one clock on every port that carries it and leave ``scan_en`` free, so skew between branches of the trees is repaired as hold on the shift paths. Those constraints still define the divided clocks at the dividers' muxes, and a clock defined on a pin stops every other clock there, so the top's divided-clock registers never see ``scan_clk`` in the flow. The top therefore gets two more hold passes after the tree, at SS and at FF, each in a session of its own with the sign-off constraints of ``shift``, where ``scan_clk`` is the only clock, and its routed ECO stage a second hold round with them. The top has no clock gate on ``scan_en``, so holding it high there hides no register. A partition's chains leave it at its own ports, so no chain crosses a level.
+No lockup latches are used. In shift every scan flop of a level is clocked by ``scan_clk``: in a partition through its ``clk_core`` pin, the dividers' test muxes and the clock gates, and at the top through ``u_clk_sel``, except for the ``hclk`` registers, which the tester clocks from the ``hclk`` port with the same clock. A chain therefore never changes clock. The flow's constraints define ``scan_clk`` as one clock on every port that carries it and leave ``scan_en`` free, so skew between branches of the trees is repaired as hold on the shift paths. Those constraints still define the divided clocks at the dividers' muxes, and a clock defined on a pin stops every other clock there, so the top's divided-clock registers never see ``scan_clk`` in the flow. Each level therefore gets two more hold passes after the tree, at SS and at FF, each in a session of its own with the level's test constraints (``test_mode`` held at 1, ``scan_en`` free), where ``scan_clk`` is the only clock, and the top's routed ECO stage a second hold round with them. A partition's chains leave it at its own ports, so no chain crosses a level.
 
 Scan flush
 ----------
@@ -530,7 +530,7 @@ Each level has one constraint file for each sign-off mode, one for test mode and
      - sign-off, ``shift``
      - ``scan_clk`` on ``scan_clk`` and ``hclk``, case analysis 1, 4.0 ns on every other port
    * - ``pimc_top.test.sdc``
-     - ``make check-shift``
+     - ``make check-shift``, the flow's hold passes after the tree and the second routed hold round
      - ``scan_clk`` on ``scan_clk`` and ``hclk``, ``test_mode`` at 1 and ``scan_en`` free, 4.0 ns on the scan, sample, bus and south ports
    * - ``pimc_top.flow.sdc``
      - flow
@@ -542,7 +542,7 @@ Each level has one constraint file for each sign-off mode, one for test mode and
      - sign-off, ``shift``
      - ``scan_clk`` on the ``clk_core`` pin, case analysis 1, 4.0 ns on every other port
    * - ``pimc_branch.test.sdc``
-     - ``make check-shift``
+     - ``make check-shift``, the flow's hold passes after the tree
      - ``scan_clk`` on the ``clk_core`` pin, ``test_mode`` at 1 and ``scan_en`` free, 4.0 ns on the scan and boundary ports
    * - ``pimc_branch.flow.sdc``
      - flow
@@ -588,7 +588,7 @@ No multicycle path is used.
 Floorplan
 =========
 
-The outline follows from the utilization targets and the design's sizes. At ``TAPS`` = 3 the partition synthesizes to 49,680 cells and 6,170 um2 and carries 7,230 um2 of cells after closure, and the top has 14,700 synthesized cells and about 2,580 um2 placed (runs branch-route-2 and top-route-4).
+The outline follows from the utilization targets and the design's sizes. At ``TAPS`` = 3 the partition synthesizes to 49,680 cells and 6,170 um2 and carries 7,230 um2 of cells after closure, and the top has 14,700 synthesized cells and about 2,580 um2 placed (runs branch-route-2 and top-route-4). As built, the partition has 48,352 synthesized cells and 7,095 um2 of cells (57.2%), and the top 14,565 and 2,505 um2 (runs branch-route-3 and top-route-5).
 
 .. list-table:: Outlines
    :header-rows: 1
@@ -606,11 +606,11 @@ The outline follows from the utilization targets and the design's sizes. At ``TA
      - 320.98 x 217.73 um, 69,885 um2, with a 5.4 um spine (run top-floor-2)
      - at most 67,300 um2
 
-The partition is taller and narrower than in the first pass, so that the stack, the spine and a 5 um east strip fit east of the keep-out column. Its pins stay on the west edge (clock, reset, sync, test, scan, histories and configuration) and the east edge (receive).
+The partition is taller and narrower than in the first pass, so that the stack, the spine and a 5 um east strip (5.4 um as placed on the grid) fit east of the keep-out column. Its pins stay on the west edge (clock, reset, sync, test, scan, histories and configuration) and the east edge (receive).
 
-At the top the four partitions abut north to south from the south core edge, branch 0 at the north, except for one channel of 4.32 um between branches 1 and 2. That channel is the only east-west route to the east strip, because the partitions block M1 to M6 and the top's M7 runs north to south, and the strip's clocks, resets, enables and scan chain pass there. The spine runs beside the PLL keep-out between the keep-out column and the stack. It is only as wide as branch 3's west buses need where they pass the keep-out: placed and globally routed without a tree, it had no overflow at 8.2 and 5.4 um and 2,435 overflows at 3.2 um (runs top-floor-1 to top-floor-3), so it is 5.4 um. The keep-out is a fifth of the die's width, so the width follows from the spine, the partition and the strip by iteration. The SRAM field (two rows of three mirrored pairs facing shared pin channels) sits on the keep-out, and the top's logic fills the rest of the column above it, with the AHB slave under the north pins. The receive registers sit in a narrow east strip. Transmit and supply samples enter on the west edge into the SRAM field, the histories run east into the partitions' west pins, and receive runs east. Only the clock, ``sync``, reset and test pins enter from the south, in the spine's mouth beside the keep-out, and the scan buses join the sample ports on the west edge above the keep-out, since the chains are stitched by location from a west or south edge.
+At the top the four partitions abut north to south from the south core edge, branch 0 at the north, except for one channel of 4.32 um between branches 1 and 2. The partition's 52.38 um height is not a multiple of the 0.432 um placement grid, so abutted partitions stand 0.32 um apart and the channel is 4.64 um as placed. That channel is the only east-west route to the east strip, because the partitions block M1 to M6 and the top's M7 runs north to south, and the strip's clocks, resets, enables and scan chain pass there. The spine runs beside the PLL keep-out between the keep-out column and the stack. It is only as wide as branch 3's west buses need where they pass the keep-out: placed and globally routed without a tree, it had no overflow at 8.2 and 5.4 um and 2,435 overflows at 3.2 um (runs top-floor-1 to top-floor-3), so it is 5.4 um. The keep-out is a fifth of the die's width, so the width follows from the spine, the partition and the strip by iteration. The SRAM field (two rows of three mirrored pairs facing shared pin channels) sits on the keep-out, and the top's logic fills the rest of the column above it, with the AHB slave under the north pins. The receive registers sit in a narrow east strip, and each branch's receive pins sit on the east edge beside its own partition, because the strip's registers follow the pins and all 264 pins otherwise clumped at the channel's mouth. Transmit and supply samples enter on the west edge into the SRAM field, the histories run east into the partitions' west pins, and receive runs east. Only the clock, ``sync``, ``sample_phase``, reset and test pins enter from the south, in the spine's mouth beside the keep-out, and the scan buses join the sample ports on the west edge above the keep-out, since the chains are stitched by location from a west or south edge.
 
-The outline and the top's 53% do not hold together. A spine that routes and the east-west channel put the smallest outline near 69,000 to 70,000 um2 at 1.5:1, with the top's rows near 40% full, because the keep-out column is a fifth of the width at any size and holds more area above the keep-out than the SRAM field and the top's logic need. Three floorplans were judged at placement (utilization, global-routing overflow, setup), and the smallest that routes is kept: 69,885 um2 with the top's cells filling 32.9% of its 7,043 um2 of rows (run top-floor-2).
+The outline and the top's 53% do not hold together. A spine that routes and the east-west channel put the smallest outline near 69,000 to 70,000 um2 at 1.5:1, with the top's rows near 40% full, because the keep-out column is a fifth of the width at any size and holds more area above the keep-out than the SRAM field and the top's logic need. Three floorplans were judged at placement (utilization, global-routing overflow, setup), and the smallest that routes is kept: 69,885 um2 with the top's cells filling 32.9% of its 7,043 um2 of rows (run top-floor-2), and 37.8% after routing (run top-route-5).
 
 Sign-off checks of the project
 ==============================
