@@ -58,7 +58,7 @@ Top-level ports
      - output 1.42 ns
      - ``rx_out_<b>`` holds a sample this period
 
-Each input is sampled at the ``clk_div4`` rising edge that starts a sample period, and each output changes at that edge. The sources find that edge from ``sample_phase``.
+Each input is sampled at the ``clk_div4`` rising edge that starts a sample period, and each output changes at that edge. The sources find that edge from ``sample_phase``. The west ports lie above the PLL keep-out, and each branch's receive ports lie on the east edge beside its own partition.
 
 .. list-table:: Clock, reset and sync ports (timed against ``clk_core``)
    :header-rows: 1
@@ -108,23 +108,28 @@ Each input is sampled at the ``clk_div4`` rising edge that starts a sample perio
      - out
      - AHB-Lite slave outputs
 
-.. list-table:: Test ports (timed against ``scan_clk`` in shift, south edge, 4.0 ns in and out)
+.. list-table:: Test ports (timed against ``scan_clk`` in shift, 4.0 ns in and out)
    :header-rows: 1
 
    * - Port
      - Dir
+     - Edge
      - Function
    * - ``scan_clk``
      - in
+     - south
      - 100 MHz shift clock, replaces ``clk_core`` everywhere while ``test_mode`` is high
    * - ``test_mode``
      - in
+     - south
      - bypasses the dividers and the reset synchronizer, holds the SRAMs disabled
    * - ``scan_en``
      - in
+     - south
      - scan shift enable, and test enable of every clock gate
    * - ``scan_in[19:0]``, ``scan_out[19:0]``
      - in, out
+     - west
      - chains 0 to 15 are the partitions' (four each, branch ``b`` on ``4b`` to ``4b + 3``), 16 to 19 the top's own
 
 ``test_mode`` and ``scan_en`` are low in functional operation.
