@@ -51,7 +51,7 @@ The top registers ``sync`` on ``clk_core`` and detects its rising edge. The one-
 Phase counter on the tree
 =========================
 
-The datapath does not read the group. Each level has a second copy of the same count logic, ``u_phase`` (``pimc_phase_counter``), clocked by the ``clk_core`` tree (``u_clock.clk_root`` at the top, ``clk`` in the partition) and loaded and aligned by the same ``load`` and ``align`` on the same edge. Every datapath use of the sample phase comes from it: the FIR's operand select, accumulate enable and estimate dump, the canceller's stages, the boundary launch and capture enables, the history slots, the configuration bus, the logic reset and ``sample_phase``. A path from the group into a tree register would start several hundred picoseconds ahead of its capturing clock, and the reverse paths, from count registers on the tree into the divider flops, missed setup by that much in run top-route-4, so the datapath keeps a count of its own.
+The datapath does not read the group. Each level has a second copy of the same count logic, ``u_phase`` (``pimc_phase_counter``), clocked by the ``clk_core`` tree (``u_clock.clk_root`` at the top, ``clk`` in the partition) and loaded and aligned by the same ``load`` and ``align`` on the same edge. Every datapath use of the sample phase comes from it: the FIR's operand select, accumulate enable and estimate dump, the canceller's stages, the boundary launch and capture enables, the history slots, the configuration bus, the logic reset and ``sample_phase``. With two copies, only the two requests cross between the group and the tree. In run top-route-4, before the split, the divider's count sat on the tree and fed the divider flops, which are clocked about 440 ps earlier, and those paths missed setup.
 
 The two copies must agree. An assertion in ``pimc_clock`` and one in ``pimc_branch`` compare the tree count with the phase that the level's divided clocks show (``phase == ~{clk_div4, clk_div2}``) at every falling edge of ``clk_core``, half a period after the divided clocks change. Each starts at its level's first ``load``, because the counts are arbitrary before it, and stops while ``test_mode`` is high. The assertions live in the RTL, so they run in every RTL simulation of the testbench and the divider simulation, and not in netlist or mutant runs.
 
@@ -145,4 +145,4 @@ Results
      - 101.9 ps, missed
      - ``make check-clocks``, run top-route-5
 
-The divider simulation is a zero-delay RTL run and shows the logic of the scheme, not its skew, which the clock check and the crossing skew report measure on the routed views. The clock slew at the top's group comes from the clock select driving the group together with the partitions' spine buffer. The flow now places the spine's root buffer beside the select, so that the select drives only the group, and no recorded run has built that yet. The clock check's crossing figure at FF and its figures for the partition alone are not in the run records.
+The simulation figures come from ``make sim-divider`` and ``make sim-divider-fault`` on the RTL that runs branch-route-3 and top-route-5 built. The divider simulation is a zero-delay RTL run and shows the logic of the scheme, not its skew, which the clock check and the crossing skew report measure on the routed views. The clock slew at the top's group comes from the clock select driving the group together with the partitions' spine buffer. The flow now places the spine's root buffer beside the select, so that the select drives only the group, and no recorded run has built that yet. The clock check's crossing figure at FF and its figures for the partition alone are not in the run records.
