@@ -96,7 +96,7 @@ Clocks
 
 The arrivals are those of the sign-off run on the views of run top-route-5. ``clk_core`` enters at the south edge beside the keep-out and runs about 67 um up the spine to the clock-generation group, which stands just above the keep-out. There a port buffer drives the clock select ``u_clk_sel``, which passes ``clk_core``, or ``scan_clk`` while ``test_mode`` is high. The select clocks the top's divider, the replica root of the top's trees and a spine of its own to the four partitions' ``clk_core`` pins, and each partition divides again at its pin. The scheme is described in the Burlap-PIMC divider scheme.
 
-``clk_core`` must run whenever ``rst_core_n`` is asserted. In test mode the chip drives ``scan_clk`` on both ``scan_clk`` and ``hclk``, because the AHB registers shift and capture with the rest.
+In test mode the chip drives ``scan_clk`` on both ``scan_clk`` and ``hclk``, because the AHB registers shift and capture with the rest.
 
 Sync and sample phase
 =====================
