@@ -17,10 +17,8 @@ set core_family {clk_core clk_div2 clk_div4}
 # partition timed alone from its own clock pin has the rest.
 set spine 130.0
 
-# The clock-generation group (divider flops and their count) is clocked at
-# each level's clock entry ahead of the trees, and no tree register reads
-# it, so its flops are listed apart and left out of the domains.
-set group_pattern {*u_divider.*}
+# The clock-generation group's flops are listed apart and left out of the
+# domains.
 set group_spread 50.0
 
 set failures 0
@@ -37,32 +35,6 @@ proc judge {ok} {
   return [expr {$ok ? "pass" : "FAIL"}]
 }
 
-proc number {value} {
-  if {![string is double -strict $value]} {
-    error "not a number: '$value'"
-  }
-  return $value
-}
-
-proc active_edge {pin} {
-  set cell [get_property [get_cells -of_objects $pin] ref_name]
-  if {[regexp {^(DFFL|SDFL)} $cell]} {
-    return fall
-  }
-  if {[regexp {^(DFFH|SDFH|DFFASRH)} $cell]} {
-    return rise
-  }
-  error "[get_full_name $pin]: no known active edge for $cell"
-}
-
-# Insertion delay of a clock pin: the late arrival of its active edge less
-# the edge's time at the source.
-proc insertion {pin clock} {
-  set edge [active_edge $pin]
-  set arrival [number [get_property $pin arrival_max_$edge]]
-  return [expr {$arrival - [sta::time_sta_ui [$clock time $edge]]}]
-}
-
 proc check {} {
   global budgets crossing_limit core_family spine
   set level [setting LEVEL]
@@ -76,39 +48,16 @@ proc check {} {
   emit ""
 
   # every register's clock and insertion delay
-  set unclocked {}
-  set latency [dict create]
-  set domain_of [dict create]
-  set macro_masters [lmap macro $::macros {dict get $macro name}]
-  foreach pin [all_registers -edge_triggered -clock_pins] {
-    if {[get_property [get_cells -of_objects $pin] ref_name] in $macro_masters} {
-      continue
-    }
-    set clocks [get_property $pin clocks]
-    if {[llength $clocks] != 1} {
-      lappend unclocked "[get_full_name $pin] ([llength $clocks] clocks)"
-      continue
-    }
-    set clock [lindex $clocks 0]
-    set name [domain $clock]
+  set registers [register_clocks]
+  set latency [dict get $registers latency]
+  set domain_of [dict get $registers domain]
+  dict for {pin name} $domain_of {
     if {![dict exists $budgets $name]} {
       error "clock $name has no budget"
     }
-    set value [insertion $pin $clock]
-    if {[string match $::group_pattern [get_full_name $pin]]} {
-      dict lappend group_flops [owner $pin] $value
-      continue
-    }
-    dict set latency $pin $value
-    dict set domain_of $pin $name
-    dict lappend groups [list $name [location $pin]] $value $pin
+    dict lappend groups [list $name [location $pin]] [dict get $latency $pin] $pin
   }
-  if {$unclocked ne {}} {
-    error "[llength $unclocked] registers without exactly one clock: [lrange $unclocked 0 4]"
-  }
-  if {![info exists groups]} {
-    error "no clocked register"
-  }
+  set group_flops [dict get $registers group]
 
   emit [format "%-9s %-10s %6s %9s %9s %9s %9s %9s %s" domain at count min_ps max_ps limit_ps skew_ps limit_ps result]
   foreach name [dict keys $budgets] {
@@ -144,7 +93,7 @@ proc check {} {
 
   # The group's flops must stand together at the entry: one left on a tree
   # leaf would be clocked far later than the rest.
-  if {[info exists group_flops]} {
+  if {[dict size $group_flops] > 0} {
     dict for {where values} $group_flops {
       set low [tcl::mathfunc::min {*}$values]
       set high [tcl::mathfunc::max {*}$values]
@@ -171,56 +120,18 @@ proc check {} {
   emit ""
 
   # crossing register pairs among the core clocks
-  set captures [dict create]
-  foreach clock [all_clocks] {
-    set launch [domain $clock]
-    if {$launch ni $core_family} {
-      continue
-    }
-    set outputs [all_registers -clock $clock -output_pins]
-    if {$outputs eq {}} {
-      continue
-    }
-    foreach end [get_fanout -from $outputs -endpoints_only -flat -trace_arcs enabled] {
-      if {[get_property $end is_port] || [get_property $end lib_pin_name] ne "D"} {
-        continue
-      }
-      set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects $end]]/CLK]
-      if {$clock_pin eq {} || ![dict exists $domain_of $clock_pin]} {
-        continue
-      }
-      set capture [dict get $domain_of $clock_pin]
-      if {$capture ne $launch && $capture in $core_family} {
-        dict set captures $end $clock_pin
-      }
-    }
-  }
-  set pairs {}
+  set pairs [crossing_pairs $registers $core_family]
   set boundary {}
-  dict for {end capture_pin} $captures {
-    set capture [dict get $domain_of $capture_pin]
-    foreach start [get_fanin -to $end -startpoints_only -flat -trace_arcs enabled] {
-      if {[sta::object_type $start] ne "Pin" || ![dict exists $domain_of $start]} {
-        continue
-      }
-      set launch_pin $start
-      set launch [dict get $domain_of $launch_pin]
-      if {$launch eq $capture || $launch ni $core_family} {
-        continue
-      }
-      set skew [expr {[dict get $latency $capture_pin] - [dict get $latency $launch_pin]}]
-      lappend pairs [list [expr {abs($skew)}] $skew $launch $capture [get_full_name $launch_pin] [get_full_name $capture_pin]]
-      if {[owner $launch_pin] ne [owner $capture_pin]} {
-        lappend boundary [lindex $pairs end]
-      }
+  foreach pair $pairs {
+    if {[owner [lindex $pair 6]] ne [owner [lindex $pair 7]]} {
+      lappend boundary $pair
     }
   }
-  set pairs [lsort -real -decreasing -index 0 $pairs]
   set table [file rootname [setting REPORT]].pairs.tsv
   set stream [open $table w]
   puts $stream "skew_ps\tlaunch_clock\tcapture_clock\tlaunch\tcapture"
   foreach pair $pairs {
-    puts $stream [format "%.1f\t%s\t%s\t%s\t%s" {*}[lrange $pair 1 end]]
+    puts $stream [format "%.1f\t%s\t%s\t%s\t%s" {*}[lrange $pair 1 5]]
   }
   close $stream
   if {$pairs eq {}} {

@@ -338,3 +338,123 @@ proc unclocked_registers {} {
   }
   return $found
 }
+
+# register clocks and crossing pairs
+
+proc number {value} {
+  if {![string is double -strict $value]} {
+    error "not a number: '$value'"
+  }
+  return $value
+}
+
+proc active_edge {pin} {
+  set cell [get_property [get_cells -of_objects $pin] ref_name]
+  if {[regexp {^(DFFL|SDFL)} $cell]} {
+    return fall
+  }
+  if {[regexp {^(DFFH|SDFH|DFFASRH)} $cell]} {
+    return rise
+  }
+  error "[get_full_name $pin]: no known active edge for $cell"
+}
+
+# Insertion delay of a clock pin: the late arrival of its active edge less
+# the edge's time at the source.
+proc insertion {pin clock} {
+  set edge [active_edge $pin]
+  set arrival [number [get_property $pin arrival_max_$edge]]
+  return [expr {$arrival - [sta::time_sta_ui [$clock time $edge]]}]
+}
+
+# The clock-generation group (divider flops and their count) is clocked at
+# each level's clock entry ahead of the trees, and no tree register reads
+# it, so its flops are kept apart from the domains.
+set group_pattern {*u_divider.*}
+
+# Every flop's clock pin, the SRAMs left out, as a dict: latency (pin to
+# insertion delay), domain (pin to clock domain) and group (owner to the
+# insertion delays of its group's flops).
+proc register_clocks {} {
+  set registers [dict create latency {} domain {} group {}]
+  set unclocked {}
+  set macro_masters [lmap macro $::macros {dict get $macro name}]
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] in $macro_masters} {
+      continue
+    }
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1} {
+      lappend unclocked "[get_full_name $pin] ([llength $clocks] clocks)"
+      continue
+    }
+    set clock [lindex $clocks 0]
+    set value [insertion $pin $clock]
+    if {[string match $::group_pattern [get_full_name $pin]]} {
+      dict update registers group group {
+        dict lappend group [owner $pin] $value
+      }
+      continue
+    }
+    dict set registers latency $pin $value
+    dict set registers domain $pin [domain $clock]
+  }
+  if {$unclocked ne {}} {
+    error "[llength $unclocked] registers without exactly one clock: [lrange $unclocked 0 4]"
+  }
+  if {[dict size [dict get $registers latency]] == 0} {
+    error "no clocked register"
+  }
+  return $registers
+}
+
+# Register pairs whose launch and capture clocks are two different domains
+# of the family, traced through enabled arcs from launch outputs to capture
+# D pins. Each pair is {|skew| skew launch capture launch_name capture_name
+# launch_pin capture_pin}, the skew being capture minus launch insertion.
+proc crossing_pairs {registers family} {
+  set latency [dict get $registers latency]
+  set domain_of [dict get $registers domain]
+  set captures [dict create]
+  foreach clock [all_clocks] {
+    set launch [domain $clock]
+    if {$launch ni $family} {
+      continue
+    }
+    set outputs [all_registers -clock $clock -output_pins]
+    if {$outputs eq {}} {
+      continue
+    }
+    foreach end [get_fanout -from $outputs -endpoints_only -flat -trace_arcs enabled] {
+      if {[get_property $end is_port] || [get_property $end lib_pin_name] ne "D"} {
+        continue
+      }
+      set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects $end]]/CLK]
+      if {$clock_pin eq {} || ![dict exists $domain_of $clock_pin]} {
+        continue
+      }
+      set capture [dict get $domain_of $clock_pin]
+      if {$capture ne $launch && $capture in $family} {
+        dict set captures $end $clock_pin
+      }
+    }
+  }
+
+  set pairs {}
+  dict for {end capture_pin} $captures {
+    set capture [dict get $domain_of $capture_pin]
+    foreach start [get_fanin -to $end -startpoints_only -flat -trace_arcs enabled] {
+      if {[sta::object_type $start] ne "Pin" || ![dict exists $domain_of $start]} {
+        continue
+      }
+      set launch [dict get $domain_of $start]
+      if {$launch eq $capture || $launch ni $family} {
+        continue
+      }
+      set skew [expr {[dict get $latency $capture_pin] - [dict get $latency $start]}]
+      lappend pairs [list [expr {abs($skew)}] $skew $launch $capture [get_full_name $start] [get_full_name $capture_pin] \
+        $start $capture_pin]
+    }
+  }
+  return [lsort -real -decreasing -index 0 $pairs]
+}
