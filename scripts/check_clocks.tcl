@@ -128,12 +128,7 @@ proc check {} {
     }
   }
   set table [file rootname [setting REPORT]].pairs.tsv
-  set stream [open $table w]
-  puts $stream "skew_ps\tlaunch_clock\tcapture_clock\tlaunch\tcapture"
-  foreach pair $pairs {
-    puts $stream [format "%.1f\t%s\t%s\t%s\t%s" {*}[lrange $pair 1 5]]
-  }
-  close $stream
+  write_pairs $pairs $table
   if {$pairs eq {}} {
     emit "crossing pairs: none found between [join $core_family {, }]"
     if {$mode eq "func"} {

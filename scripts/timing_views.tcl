@@ -458,3 +458,13 @@ proc crossing_pairs {registers family} {
   }
   return [lsort -real -decreasing -index 0 $pairs]
 }
+
+# every pair, one a line, for the run record
+proc write_pairs {pairs path} {
+  set stream [open $path w]
+  puts $stream "skew_ps\tlaunch_clock\tcapture_clock\tlaunch\tcapture"
+  foreach pair $pairs {
+    puts $stream [format "%.1f\t%s\t%s\t%s\t%s" {*}[lrange $pair 1 5]]
+  }
+  close $stream
+}
