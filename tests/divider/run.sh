@@ -14,7 +14,7 @@ simulate() {
   shift
   mkdir -p $dir
   # the kit's models print a warning for each ifnone path, which Icarus ignores
-  iverilog -g2012 -s divider_tb -o $dir/sim.vvp $bench "$@" $models 2>$dir/build.log || {
+  iverilog -g2012 -Itests/divider -s divider_tb -o $dir/sim.vvp $bench "$@" $models 2>$dir/build.log || {
     cat $dir/build.log
     return 2
   }
