@@ -34,3 +34,17 @@ $(CROSSING_DIR)/%.rpt: $(CROSSING_VIEWS)
 # partition at SS
 crossing-report-fault: $(BRANCH_NETLIST) $(subst {corner},SS,$(BRANCH_SPEF))
 	$(TIMING_VIEWS) FAULT_DIR=$(BUILD)/crossing-fault tclsh tests/faults/crossing_late_clock.tcl
+
+# divider phase simulation on the final netlists: the top with four copies
+# of the partition and the SRAM model, at zero delay, and the netlist edits
+# that it must catch
+
+DIVIDER_NETLIST_DIR = $(BUILD)/divider-netlist
+
+.PHONY: sim-divider-netlist sim-divider-netlist-fault
+
+sim-divider-netlist: $(TOP_NETLIST) $(BRANCH_NETLIST)
+	DIVIDER_OUT=$(DIVIDER_NETLIST_DIR) tests/divider/netlist.sh $(TOP_NETLIST) $(BRANCH_NETLIST)
+
+sim-divider-netlist-fault: $(TOP_NETLIST) $(BRANCH_NETLIST)
+	DIVIDER_OUT=$(DIVIDER_NETLIST_DIR) tests/divider/netlist.sh $(TOP_NETLIST) $(BRANCH_NETLIST) fault
