@@ -97,7 +97,7 @@
 
     always @(div4[d]) begin
       check_width("div4", d, div4_changed[d], 2);
-      if (released >= 0.0 && div4[d] === 1'b1) begin
+      if (released >= 0.0 && $realtime > released && div4[d] === 1'b1) begin
         rises[d]++;
       end
       div4_changed[d] = $isunknown(div4[d]) ? -1.0 : $realtime;

@@ -40,14 +40,16 @@ simulate() {
     return
   }
   : >$dir/verdicts
-  for start in $starts; do
-    if [ $start = ones ]; then
+  local first
+  local reset
+  for first in $starts; do
+    if [ $first = ones ]; then
       reset=+verilator+rand+reset+1
     else
-      reset="+verilator+rand+reset+2 +verilator+seed+$start"
+      reset="+verilator+rand+reset+2 +verilator+seed+$first"
     fi
-    timeout 300 $dir/obj/Vnetlist_tb $reset >$dir/sim_$start.log 2>&1 || true
-    if grep -q '^DIVIDER PASS$' $dir/sim_$start.log && ! grep -q 'DIVIDER FAIL' $dir/sim_$start.log; then
+    timeout 300 $dir/obj/Vnetlist_tb $reset >$dir/sim_$first.log 2>&1 || true
+    if grep -q '^DIVIDER PASS$' $dir/sim_$first.log && ! grep -q 'DIVIDER FAIL' $dir/sim_$first.log; then
       echo pass >>$dir/verdicts
     else
       echo fail >>$dir/verdicts
@@ -55,10 +57,10 @@ simulate() {
   done
 }
 
-start=$(date +%s)
+began=$(date +%s)
 if [ "$mode" = clean ]; then
   simulate $out $top $partition
-  seconds=$(( $(date +%s) - start ))
+  seconds=$(( $(date +%s) - began ))
   if grep -q build $out/verdicts; then
     grep -m 20 '%Error\|Error' $out/build.log || tail -20 $out/build.log
     echo "DIVIDER NETLIST FAIL: the bench did not build"
@@ -83,7 +85,7 @@ for fault in $faults; do
   JOBS=1 simulate $out/$fault $out/$fault/netlists/pimc_top.v $out/$fault/netlists/pimc_branch.v &
 done
 wait
-seconds=$(( $(date +%s) - start ))
+seconds=$(( $(date +%s) - began ))
 
 missed=0
 for fault in $faults; do
