@@ -1,12 +1,18 @@
-# hand-off views of both levels from their final databases
+# hand-off views of both levels from their final databases, each read back
 
 HANDOFF_DIR = $(BUILD)/handoff
 HANDOFF_WORK = $(HANDOFF_DIR)/work
+HANDOFF_CHECKS = $(HANDOFF_DIR)/checks
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_MODES = func shift
+# Model against netlist, in ps. The delay table of an output takes its load
+# as the whole net, while the netlist adds the port net's own wire, which
+# was worth up to 4 ps at SS.
+HANDOFF_MARGIN = 5
 
 TOP_GDS ?= $(TOP_DIR)/final.gds
 BRANCH_GDS ?= $(BRANCH_DIR)/final.gds
+KLAYOUT_TECH = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 
 HANDOFF_PARTITION_LIB = $(HANDOFF_DIR)/pimc_branch/pimc_branch_{corner}.lib
 HANDOFF_VIEW_SCRIPTS = scripts/handoff_views.tcl scripts/timing_views.tcl flow/kit.tcl
@@ -59,7 +65,60 @@ $(eval $(call handoff_level,pimc_branch,$(BRANCH_DATABASE),$(BRANCH_NETLIST),$(B
 $(eval $(call handoff_level,pimc_top,$(TOP_DATABASE),$(TOP_NETLIST),$(TOP_SPEF),$(TOP_GDS),\
   constraints/pimc_top.func.sdc constraints/pimc_top.handoff.sdc))
 
-.PHONY: handoff
+# read-backs, each a report that ends in PASS or FAIL
+HANDOFF_TIMING = WORK=$(HANDOFF_WORK) MARGIN=$(HANDOFF_MARGIN) NETLIST=$(HANDOFF_DIR)/pimc_top/pimc_top.v \
+  PARTITION_LIB=$(HANDOFF_PARTITION_LIB) SPEF=$(HANDOFF_DIR)/pimc_top/pimc_top_{corner}.spef
+
+# level, database
+define handoff_readback
+handoff-lef-$(1): $(HANDOFF_VIEWS)
+	@LEVEL=$(1) DATABASE=$(2) LEF=$(HANDOFF_DIR)/$(1)/$(1).lef NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v WORK=$(HANDOFF_WORK) \
+	  $(RUN_CHECK) $(HANDOFF_CHECKS)/$(1).lef.rpt $(HANDOFF_OPENROAD) scripts/handoff_lef.tcl
+
+handoff-gds-$(1): $(HANDOFF_VIEWS)
+	@$(RUN_CHECK) $(HANDOFF_CHECKS)/$(1).gds.rpt $(PYTHON_EXE) scripts/handoff_gds.py --gds $(HANDOFF_DIR)/$(1)/$(1).gds \
+	  --lef $(HANDOFF_DIR)/$(1)/$(1).lef --top $(1) --tech $(KLAYOUT_TECH) --empty fakeram7_256x32
+
+$(foreach mode,$(HANDOFF_MODES),handoff-sdc-$(1).$(mode)): handoff-sdc-$(1).%: $(HANDOFF_VIEWS)
+	@LEVEL=$(1) CORNER=SS SDC=$(HANDOFF_DIR)/$(1)/$(1).$$*.sdc NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v \
+	  PARTITION_LIB=$(HANDOFF_PARTITION_LIB) WORK=$(HANDOFF_WORK) \
+	  $(RUN_CHECK) $(HANDOFF_CHECKS)/$(1).$$*.sdc.rpt sta -no_init -exit scripts/handoff_constraints.tcl
+
+HANDOFF_READBACKS += handoff-lef-$(1) handoff-gds-$(1) $(foreach mode,$(HANDOFF_MODES),handoff-sdc-$(1).$(mode))
+endef
+
+$(eval $(call handoff_readback,pimc_branch,$(BRANCH_DATABASE)))
+$(eval $(call handoff_readback,pimc_top,$(TOP_DATABASE)))
+
+# the partition's model linked in the top's netlist with its parasitics, then
+# the top's model in a wrapper, its sample ports against the netlist's
+HANDOFF_READBACKS += $(foreach corner,$(HANDOFF_CORNERS),handoff-timing-$(corner))
+
+$(foreach corner,$(HANDOFF_CORNERS),handoff-timing-$(corner)): handoff-timing-%: $(HANDOFF_VIEWS)
+	@rm -f $(HANDOFF_WORK)/figures_$*.txt; \
+	status=0; \
+	CORNER=$* PART=netlist FIGURES=$(HANDOFF_WORK)/figures_$*.txt $(HANDOFF_TIMING) \
+	  $(RUN_CHECK) $(HANDOFF_CHECKS)/netlist_$*.rpt sta -no_init -exit scripts/handoff_timing.tcl || status=1; \
+	CORNER=$* PART=model FIGURES=$(HANDOFF_WORK)/figures_$*.txt LIB=$(HANDOFF_DIR)/pimc_top/pimc_top_$*.lib $(HANDOFF_TIMING) \
+	  $(RUN_CHECK) $(HANDOFF_CHECKS)/model_$*.rpt sta -no_init -exit scripts/handoff_timing.tcl || status=1; \
+	exit $$status
+
+.PHONY: handoff handoff-views handoff-summary $(HANDOFF_READBACKS)
 
 handoff:
-	@$(MAKE) --no-print-directory -j$(THREADS) -Otarget $(HANDOFF_VIEWS)
+	@$(MAKE) --no-print-directory -j$(THREADS) -Otarget handoff-views
+	@status=0; \
+	$(MAKE) --no-print-directory -k -j$(THREADS) -Otarget $(HANDOFF_READBACKS) || status=1; \
+	$(MAKE) --no-print-directory handoff-summary; \
+	exit $$status
+
+handoff-views: $(HANDOFF_VIEWS)
+
+handoff-summary:
+	@{ echo "hand-off views in $(HANDOFF_DIR)"; \
+	  for file in $(HANDOFF_VIEWS); do \
+	    if [ -f $$file ]; then printf '%12d  %s\n' $$(stat -c %s $$file) $$file; else echo "     missing  $$file"; fi; \
+	  done; \
+	  echo; echo "read-backs"; \
+	  for report in $(HANDOFF_CHECKS)/*.rpt; do printf '%-24s %s\n' $$(basename $$report) "$$(tail -1 $$report)"; done; \
+	} | tee $(HANDOFF_DIR)/summary.rpt
