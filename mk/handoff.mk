@@ -103,7 +103,7 @@ $(foreach corner,$(HANDOFF_CORNERS),handoff-timing-$(corner)): handoff-timing-%:
 	  $(RUN_CHECK) $(HANDOFF_CHECKS)/model_$*.rpt sta -no_init -exit scripts/handoff_timing.tcl || status=1; \
 	exit $$status
 
-.PHONY: handoff handoff-views handoff-summary $(HANDOFF_READBACKS)
+.PHONY: handoff handoff-views handoff-summary handoff-fault $(HANDOFF_READBACKS)
 
 handoff:
 	@$(MAKE) --no-print-directory -j$(THREADS) -Otarget handoff-views
@@ -122,3 +122,13 @@ handoff-summary:
 	  echo; echo "read-backs"; \
 	  for report in $(HANDOFF_CHECKS)/*.rpt; do printf '%-24s %s\n' $$(basename $$report) "$$(tail -1 $$report)"; done; \
 	} | tee $(HANDOFF_DIR)/summary.rpt
+
+# the read-backs on planted faults: an SDC that names a port the netlist
+# lacks, an abstract one site wider than its layout, and a top model written
+# without the sample ports' clock
+handoff-fault: $(HANDOFF_VIEWS)
+	$(HANDOFF_TIMING) HANDOFF_DIR=$(HANDOFF_DIR) FAULT_DIR=$(HANDOFF_DIR)/faults tclsh tests/faults/handoff_sdc_port.tcl
+	TOP_DATABASE=$(TOP_DATABASE) BRANCH_DATABASE=$(BRANCH_DATABASE) KLAYOUT_TECH=$(KLAYOUT_TECH) HANDOFF_DIR=$(HANDOFF_DIR) \
+	  WORK=$(HANDOFF_WORK) FAULT_DIR=$(HANDOFF_DIR)/faults tclsh tests/faults/handoff_lef_size.tcl
+	TOP_DATABASE=$(TOP_DATABASE) TOP_SPEF=$(TOP_SPEF) $(HANDOFF_TIMING) HANDOFF_DIR=$(HANDOFF_DIR) \
+	  FAULT_DIR=$(HANDOFF_DIR)/faults tclsh tests/faults/handoff_sample_arcs.tcl
