@@ -7,7 +7,7 @@ HANDOFF_CORNERS = SS TT FF
 HANDOFF_MODES = func shift
 # Model against netlist, in ps. The delay table of an output takes its load
 # as the whole net, while the netlist adds the port net's own wire, which
-# was worth up to 4 ps at SS.
+# was worth up to 4 ps at every corner.
 HANDOFF_MARGIN = 5
 
 TOP_GDS ?= $(TOP_DIR)/final.gds
