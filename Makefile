@@ -402,7 +402,8 @@ check-scan-fault:
 # project's own checks; each runs even if an earlier one fails
 
 SIGNOFF_DIR = $(BUILD)/signoff
-PROJECT_CHECKS = check-clocks check-flat check-shift check-slvt check-routed-floorplan check-partition-power check-scan
+PROJECT_CHECKS = check-clocks check-flat check-shift check-slvt check-routed-floorplan check-partition-power check-scan \
+  crossing-report sim-divider-netlist handoff
 
 .PHONY: signoff
 

@@ -6,12 +6,28 @@ set stream [open $source]
 set text [read $stream]
 close $stream
 
+# the extractor names instances through the SPEF's name map
+set names {}
+foreach line [split $text \n] {
+  if {[regexp {^(\*\d+) (\S+)\s*$} $line -> key name]} {
+    dict set names $key $name
+  }
+}
+
 set register {}
 set lines {}
+set section {}
 foreach line [split $text \n] {
-  if {$register eq {} && [regexp {^(\d+) (\S+) (\S+) (\S+)$} $line -> id from to value] &&
-      [regexp {^(u_phase\.phase\S*):CLK$} $to -> register]} {
-    set line "$id $from $to [expr {$value * 1e7}]"
+  regexp {^\*(CONN|CAP|RES|END|D_NET)} $line -> section
+  if {$register eq {} && $section eq "RES" && [regexp {^(\d+) (\S+) (\S+) (\S+)\s*$} $line -> id from to value] &&
+      [regexp {^(\S+):CLK$} $to -> instance]} {
+    if {[dict exists $names $instance]} {
+      set instance [string map {\\ {}} [dict get $names $instance]]
+    }
+    if {[regexp {^u_phase\.phase\S*$} $instance]} {
+      set register $instance
+      set line "$id $from $to [expr {$value * 1e7}]"
+    }
   }
   lappend lines $line
 }
