@@ -140,8 +140,10 @@ set grt_setup_margin 60
 # routing
 set grt_congestion_iterations 50
 set drt_end_iteration 64
-# slew and load margin of the routed design round, in percent
-set eco_design_margin 10
+# slew and load margin of the routed design round, in percent: at 10 the
+# broadcast of cfg_addr[1] to the four partitions (one BUFx2 over 190 um)
+# read 325 ps at sign-off against its 320 ps limit (run top-route-6)
+set eco_design_margin 20
 # setup of the routed design round, in ps, by the flow's own swaps to a
 # lower threshold voltage along each failing path, since repair_timing
 # crashed on the top's routed database; hold cells placed at FF for short
