@@ -405,14 +405,22 @@ SIGNOFF_DIR = $(BUILD)/signoff
 PROJECT_CHECKS = check-clocks check-flat check-shift check-slvt check-routed-floorplan check-partition-power check-scan \
   crossing-report sim-divider-netlist handoff
 
-.PHONY: signoff
+.PHONY: signoff signoff-branch
 
-signoff: top-final
+# The partition's sign-off runs beside the top's flow, which needs only its
+# views; the top's run reads the partition's sign-off folder.
+signoff:
+	$(MAKE) -j2 top-final signoff-branch
 	@status=0; \
-	signoff run signoff/pimc_branch.toml -j $(THREADS) --out $(SIGNOFF_DIR)/pimc_branch || status=1; \
+	test "$$(cat $(SIGNOFF_DIR)/pimc_branch.status)" = 0 || status=1; \
 	signoff run signoff/pimc_top.toml -j $(THREADS) --out $(SIGNOFF_DIR)/pimc_top || status=1; \
 	for check in $(PROJECT_CHECKS); do $(MAKE) $$check || status=1; done; \
 	exit $$status
+
+signoff-branch: branch-final
+	@mkdir -p $(SIGNOFF_DIR); status=0; \
+	signoff run signoff/pimc_branch.toml -j $(THREADS) --out $(SIGNOFF_DIR)/pimc_branch || status=$$?; \
+	echo $$status > $(SIGNOFF_DIR)/pimc_branch.status
 
 # deliverables and hand-off views, one file each
 include $(wildcard mk/*.mk)

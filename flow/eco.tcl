@@ -124,9 +124,17 @@ if {$eco_repair eq "hold"} {
   # splits got neither wires nor guides otherwise (FLW-0052).
   # Hold cells keep their delay: a slow one gets a buffer after it rather
   # than a faster twin, which cost 70 ps of hold in shift on the partition.
+  # Marked do-not-touch, they also stop the repair of every net that they
+  # load (RSZ-3006 at the top), so a level with eco_restore_hold_cells
+  # leaves them free and sets any resized one back afterwards.
+  set hold_masters {}
   foreach inst [$block getInsts] {
     if {[string match HB* [[$inst getMaster] getName]]} {
-      $inst setDoNotTouch 1
+      if {[info exists eco_restore_hold_cells]} {
+        dict set hold_masters $inst [$inst getMaster]
+      } else {
+        $inst setDoNotTouch 1
+      }
     }
   }
   # Setup first, by threshold-voltage swaps alone, which keep every
@@ -146,6 +154,16 @@ if {$eco_repair eq "hold"} {
   repair_design -slew_margin $eco_design_margin -cap_margin $eco_design_margin -verbose
   foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
+  }
+  set restored 0
+  dict for {inst master} $hold_masters {
+    if {[$inst getMaster] ne $master} {
+      $inst swapMaster $master
+      incr restored
+    }
+  }
+  if {[info exists eco_restore_hold_cells]} {
+    utl::info FLW 64 "$restored resized hold cells set back"
   }
 }
 

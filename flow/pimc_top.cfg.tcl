@@ -144,6 +144,7 @@ set drt_end_iteration 64
 # broadcast of cfg_addr[1] to the four partitions (one BUFx2 over 190 um)
 # read 325 ps at sign-off against its 320 ps limit (run top-route-6)
 set eco_design_margin 20
+set eco_restore_hold_cells 1
 # setup of the routed design round, in ps, by the flow's own swaps to a
 # lower threshold voltage along each failing path, since repair_timing
 # crashed on the top's routed database; hold cells placed at FF for short
