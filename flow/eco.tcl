@@ -127,12 +127,9 @@ if {$eco_repair eq "hold"} {
   # Marked do-not-touch, they also stop the repair of every net that they
   # load (RSZ-3006 at the top), so a level with eco_restore_hold_cells
   # leaves them free and sets any resized one back afterwards.
-  set hold_masters {}
-  foreach inst [$block getInsts] {
-    if {[string match HB* [[$inst getMaster] getName]]} {
-      if {[info exists eco_restore_hold_cells]} {
-        dict set hold_masters $inst [$inst getMaster]
-      } else {
+  if {![info exists eco_restore_hold_cells]} {
+    foreach inst [$block getInsts] {
+      if {[string match HB* [[$inst getMaster] getName]]} {
         $inst setDoNotTouch 1
       }
     }
@@ -149,6 +146,14 @@ if {$eco_repair eq "hold"} {
   }
   if {[info exists eco_swap_margin]} {
     swap_for_setup $eco_swap_margin
+  }
+  set hold_masters {}
+  if {[info exists eco_restore_hold_cells]} {
+    foreach inst [$block getInsts] {
+      if {[string match HB* [[$inst getMaster] getName]]} {
+        dict set hold_masters $inst [$inst getMaster]
+      }
+    }
   }
   global_route -start_incremental
   repair_design -slew_margin $eco_design_margin -cap_margin $eco_design_margin -verbose
