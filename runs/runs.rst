@@ -227,3 +227,13 @@ Every run that decided something, in order. WNS and TNS are setup at SS with the
      - 0
      - 2,505
      - `Top with the clock-generation group to GDS <top-route-5.rst>`_
+   * - top-route-6
+     - pimc_top
+     - GDS on the views of run branch-route-3 with the spine's root beside the clock select, one port buffer, the routed setup swaps and a 20% slew margin, recorded sign-off (SIGNOFF OPEN: the die-area goal pending)
+     - +34.9
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 2,501
+     - `Top with a shorter clock entry and a setup round <top-route-6.rst>`_

@@ -1,0 +1,99 @@
+=================================================
+Top with a shorter clock entry and a setup round
+=================================================
+
+The top rebuilt from synthesis on the views of run branch-route-3, with three changes against run top-route-5. The partitions' spine root buffer stands beside the clock select, so that the select drives only the clock-generation group and the buffer drives the wire to the stack. One port buffer stands at the entry instead of two. The routed design round swaps cells on each failing path to a lower threshold voltage, one at a time, hold cells and regular-threshold cells first, and it repairs slew and load with a margin of 20%. Eight threads; synthesis to global routing took 9 minutes, detailed routing 19 and each ECO round 12 to 17.
+
+.. image:: img/top-route-6.png
+
+Before this run, the design round's swaps were tried on the routed database of run top-route-5 (not recorded). Six swaps took the carry-chain path in ``u_history_2`` from -93 ps to +18.5 ps at sign-off and left hold at FF unchanged, since the two hold cells on it had 43 and 51 ps of hold slack left once the wires were routed.
+
+Sign-off of a first pass through the design round, with the 10% margin of run top-route-5, had one data pin over its slew limit::
+
+   fail slew/func/SS: 1 pins over; worst place1967/Y 0.3252 ns (at most 0.32)
+
+That BUFx2 broadcasts ``cfg_addr[1]`` to the four partitions over 190 um. At 20% the repair stopped on a net that a do-not-touch hold cell loads (RSZ-3006), so the top's hold cells now stay free during the repair and any resized one is set back afterwards. A first version of that took the hold cells' masters before the setup swaps and undid the one swap; the masters are now taken after them. The design round and the stages after it ran by hand with the flow's stage script and the scripts of commit 89438df, since the configuration changed after the earlier stages had run; no stage before the design round reads the changed settings.
+
+The recorded sign-off run::
+
+   slack setup/func/SS 0.034948 ns, u_history_2.env_base[0]$_DFFE_PN_/QN to u_history_2.env_out[11]$_DFF_P_/D
+   slack hold/shift/FF 0.007354 ns, rx_launch[95]$_DFFE_PP_/QN to u_branch_2/rx_in[31]
+   clocks slew/func/TT 48.07 ps (at most 60), u_clock.u_divider.u_count.step$_DFF_P_/CLK; 0 of 2623 pins over
+   ir drop/VSS 1.3654 % (at most 1.5), 9.56 mV at u_branch_3
+   mutants 86.667 % (at least 85), 26 of 30 caught; control 85 % (at least 70)
+   fail die_area_um2: 69885 (at most 67300) [open]
+   SIGNOFF OPEN pimc_top (not signed off): 29 passed; open: goals
+
+Setup, hold, data slew and clock slew pass, and only the die-area goal stays open. The project's checks on these views: SLVT (8.9% of the top's cells, 14.3% in all), shift (hold +4.3 ps at FF, +11.9 ps at SS, both levels), flat timing in both modes (setup +7.9 ps, hold +4.3 ps, no unconstrained endpoint), the scan flush of all 20 chains, the crossing skew report and the divider simulation on the final netlists pass. The floorplan check misses the top's die area and utilization as before.
+
+The clock entry is the third attempt at the insertion budgets. The group's flops now see their clock 122 ps after the port (139 ps in run top-route-5), and the latest flop of every domain moved 1 to 20 ps earlier, which is far from the 350 and 420 ps budgets at the top. The partitions' ``clk_div4`` flops now meet their 714 ps budget. With the spine's root beside the select, its south pair buffer is 13 um from it and the north pair buffer 97 um, so branches 0 and 1 get their clock about 40 ps after branches 2 and 3. The partitions' ``clk_div2`` flops then spread over 131 ps against 100 ps. The top's ``clk_div4`` flops in the east strip spread over 88 ps against 80 ps. Both are new misses of the clock check. Sign-off's clock checks pass, and the crossing skew stays at 68.3 ps at SS.
+
+Clock report at SS (``make check-clocks``), latest flop of each domain:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Budget
+     - top-route-5
+     - top-route-6
+   * - ``clk_core``, top
+     - 350 ps
+     - 637.3 ps
+     - 626.0 ps
+   * - ``clk_div2``, top
+     - 420 ps
+     - 629.3 ps
+     - 609.8 ps
+   * - ``clk_div4``, top
+     - 420 ps
+     - 639.5 ps (skew 62.9)
+     - 638.6 ps (skew 88.0 against 80)
+   * - ``clk_core``, partitions
+     - 595 ps
+     - 734.7 ps
+     - 718.7 ps
+   * - ``clk_div2``, partitions
+     - 714 ps
+     - 776.9 ps (skew 101.9)
+     - 760.9 ps (skew 131.1 against 100)
+   * - ``clk_div4``, partitions
+     - 714 ps
+     - 726.9 ps
+     - 710.8 ps
+   * - group flops, top / partitions
+     -
+     - 139.7 / 292 to 304 ps
+     - 122.9 / 247 to 288 ps
+
+Sign-off against run top-route-5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-route-5
+     - top-route-6
+   * - setup WNS at SS
+     - -93 ps, 1 endpoint
+     - +34.9 ps
+   * - hold, worst
+     - +7.7 ps
+     - +7.4 ps
+   * - data pins over the slew limit
+     - 0
+     - 0
+   * - clock slew at TT, worst
+     - 77.1 ps (7 group pins)
+     - 48.1 ps
+   * - IR drop, worst rail
+     - 1.37%
+     - 1.37%
+   * - power
+     - 116.4 mW
+     - 116.4 mW
+   * - verdict
+     - SIGNOFF OPEN (slack, clocks, goals)
+     - SIGNOFF OPEN (goals)
+
+Not done in this run: the spine's north and south branches were not balanced after the root moved, and the hand-off views' sample-port model misses its margin on the shortest ``rx_out`` delay (see the pending list).
