@@ -269,7 +269,29 @@ Hand-off views
      - ``func``, ``shift``
      - the sign-off constraints, for flat timing with the netlist and SPEF
 
-A timing model names only port clocks, so the top's Liberty models the sample ports against ``clk_core`` with the sample phase. The chip times them at the ``clk_core`` edges that ``sample_phase`` marks. The partition's views are needed only to time or simulate the top flat, where each ``u_branch_b`` takes the partition's netlist and its SPEF.
+A timing model names only port clocks, so the top's Liberty models the sample ports against ``clk_core`` with the sample phase: ``clk_div4`` is defined a second time on the ``clk_core`` port for the model, and its registers keep their real latency through the divider. Inputs carry setup and hold, and outputs their clock-to-output, from the ``clk_core`` edge on which ``clk_div4`` rises, the one that ends the cycle in which ``sample_phase`` is high. The chip must launch and capture these ports on that edge, with a multicycle of 4 core cycles for setup and 3 for hold from registers enabled by ``sample_phase``. ``make handoff`` compares the model with the top's netlist and SPEF at each corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, worst over the sample ports
+     - SS
+     - TT
+     - FF
+   * - input setup and hold, model against netlist
+     - within 0.1 ps
+     - within 0.1 ps
+     - within 0.1 ps
+   * - output longest delay
+     - within 5 ps
+     - within 5 ps
+     - within 5 ps
+   * - output shortest delay, model later by
+     - 33.2 ps
+     - 22.0 ps
+     - 16.2 ps
+
+The model holds one clock-to-output per arc, taken from the late analysis, so its shortest ``rx_out_*`` delay is optimistic for hold at the chip's receive registers by the margins above. Check that hold against the netlist with SPEF, or allow those margins. The model is written with ``test_mode`` and ``scan_en`` at 0, so it has no scan arcs, and shift is timed with the netlist and the ``shift`` SDC. Figures that rest on the SRAM's typical-only view are estimates. The partition's views are needed only to time or simulate the top flat, where each ``u_branch_b`` takes the partition's netlist and its SPEF.
 
 Known limitations
 =================

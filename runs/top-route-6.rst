@@ -28,6 +28,38 @@ Setup, hold, data slew and clock slew pass, and only the die-area goal stays ope
 
 The clock entry is the third attempt at the insertion budgets. The group's flops now see their clock 122 ps after the port (139 ps in run top-route-5), and the latest flop of every domain moved 1 to 20 ps earlier, which is far from the 350 and 420 ps budgets at the top. The partitions' ``clk_div4`` flops now meet their 714 ps budget. With the spine's root beside the select, its south pair buffer is 13 um from it and the north pair buffer 97 um, so branches 0 and 1 get their clock about 40 ps after branches 2 and 3. The partitions' ``clk_div2`` flops then spread over 131 ps against 100 ps. The top's ``clk_div4`` flops in the east strip spread over 88 ps against 80 ps. Both are new misses of the clock check. Sign-off's clock checks pass, and the crossing skew stays at 68.3 ps at SS.
 
+The two deliverables on these views. The crossing skew report (``make crossing-report``), the worst pair of each clock pair from the top's port at SS::
+
+   launch   capture   pairs   skew_ps  limit_ps result
+   clk_core clk_div2   3776      57.5     100.0 pass
+   clk_core clk_div4   4449      64.9     100.0 pass
+   clk_div2 clk_core   1296     -67.6     100.0 pass
+   clk_div2 clk_div4   3188     -66.9     100.0 pass
+   clk_div4 clk_core   6613     -56.1     100.0 pass
+   clk_div4 clk_div2   7452      68.3     100.0 pass
+   26774 pairs in all, each in pimc_top.SS.pairs.tsv
+   PASS crossing skew: every clock pair within 100 ps
+
+At FF the worst pair is 38.7 ps, and the partition alone from its pin (5,561 pairs) gives 68.3 ps at SS and 38.7 ps at FF. The divider simulation on the final netlists (``make sim-divider-netlist``), the top with four copies of the partition's netlist and the SRAM model at zero delay::
+
+   divider u_clock: 56 clk_div4 rises after release, 0 core cycles out of phase with the top, 0 phase count errors, 0 runts, pass
+   divider u_branch_0: 56 clk_div4 rises after release, 0 core cycles out of phase with the top, 0 phase count errors, 0 runts, pass
+   (the same for u_branch_1 to u_branch_3)
+   starts ones 1 2 3 4 5 6 7 8: pass pass pass pass pass pass pass pass pass (172 s)
+   DIVIDER NETLIST PASS: all five dividers in phase after reset and sync, no runt, phase counts agree
+
+The hand-off views (``make handoff``) of both levels from these databases read back in OpenROAD, KLayout and OpenSTA, except one item of the top's timing model::
+
+   pimc_top.gds.rpt         PASS gds: pimc_top layout matches its abstract
+   pimc_top.lef.rpt         PASS lef: pimc_top abstract matches its die, ports and netlist
+   pimc_top.func.sdc.rpt    PASS sdc: pimc_top.func.sdc reads alone
+   netlist_SS.rpt           PASS netlist: read back at SS
+   rx_out_0         delay_min    32     639.1     609.0      +33.1  FAIL
+   FAIL output shortest delay, stated by the model's one (late) clock-to-output delay: 264 figures, 264 beyond 5 ps or missing
+   model_SS.rpt             FAIL model: 1 items at SS
+
+The sample inputs' setup and hold agree with the netlist to 0.1 ps and the outputs' longest delay within 4.1 ps at every corner; the outputs' shortest delay is 33.2, 22.0 and 16.2 ps later in the model at SS, TT and FF, which stands in the pending list.
+
 Clock report at SS (``make check-clocks``), latest flop of each domain:
 
 .. list-table::
