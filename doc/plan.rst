@@ -620,7 +620,7 @@ The sign-off command judges each level in both modes. Two checks of the project'
 - Timing in test mode. The ``shift`` mode holds ``scan_en`` at 1, so it times shift alone, and capture, with ``scan_en`` low and every register on ``scan_clk``, is timed nowhere else. A script times the final netlist of each level with its extracted parasitics at SS and FF with the test constraints, ``test_mode`` held at 1 as on the tester and ``scan_en`` free, so that shift and capture are timed together. It fails on any setup, hold, recovery or removal violation, on an unclocked register or unconstrained endpoint, and on constraints that do not hold ``test_mode`` at 1 or that hold ``scan_en``.
 - Partition power at the top. The top's static IR analysis gives every partition the power of its own workload run (the command's default for a hardened block) and every SRAM 1.5 mW. The top's IR report is read to confirm that each of the four partitions and twelve SRAMs carries its power, and the check fails if any has none.
 
-Five more scripts measure what the command does not report:
+More scripts measure what the command does not report, and make the hand-off views:
 
 .. list-table:: Project checks
    :header-rows: 1
@@ -649,5 +649,14 @@ Five more scripts measure what the command does not report:
    * - ``make check-scan``
      - the scan flush of every chain of both levels' routed netlists
      - every bit out as shifted in
+   * - ``make crossing-report``
+     - ``clk_core`` to divided-clock skew at every crossing register pair, with the count and the worst pair of each clock pair, the partition alone from its pin and the top from its port with the four partitions, at SS and FF
+     - 100 ps
+   * - ``make sim-divider-netlist``
+     - the divider simulation on the final netlists of both levels with the SRAM model: the five dividers after reset and after ``sync``, from random starts
+     - in phase, no runt pulse, phase counts equal to the divided clocks
+   * - ``make handoff``
+     - the hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, ``func`` and ``shift`` SDC), each read back, and the top's sample-port model against its netlist
+     - every read-back clean, the model within 5 ps of the netlist
 
 Each target has a ``-fault`` twin that plants a bad input and passes only if the check then fails. The flat view needs each partition copy's divided clocks, which ``scripts/flat_func.sdc`` defines on top of the sign-off constraints. All of them run in ``make signoff`` on the final databases.
