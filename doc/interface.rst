@@ -1,6 +1,6 @@
-===============================
+===================================
 Burlap-PIMC interface specification
-===============================
+===================================
 
 This is what is seen at the ports and registers of ``pimc_top`` and ``pimc_branch``. The arithmetic, pipelines, clocks and resets behind it are given in the Burlap-PIMC design plan.
 

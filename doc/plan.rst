@@ -1,6 +1,6 @@
-=====================
+=======================
 Burlap-PIMC design plan
-=====================
+=======================
 
 Burlap-PIMC cancels passive intermodulation (PIM) in the four receive branches of an FDD radio unit whose power amplifiers run on envelope-tracked supplies. For each branch it keeps the recent transmit IQ and supply samples, builds three nonlinear basis terms from them, filters each term with adaptive complex taps and subtracts the estimate from the received samples. The taps adapt by NLMS on the cancelled output.
 
