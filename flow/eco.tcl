@@ -134,16 +134,9 @@ if {$eco_repair eq "hold"} {
       }
     }
   }
-  # Setup first, by threshold-voltage swaps alone, which keep every
-  # footprint and wire (the routed partition lost 44 ps of setup against
-  # global routing). After the router's incremental start the resizer reads
-  # global-route parasitics, and at the top it stopped on a net whose route
-  # it could not rebuild (RSZ-0074). A level without eco_setup_margin skips
-  # this: at the top repair_timing crashed on the routed database.
-  if {[info exists eco_setup_margin]} {
-    repair_timing -setup -setup_margin $eco_setup_margin -match_cell_footprint -skip_buffering -skip_gate_cloning \
-      -skip_pin_swap -skip_size_down -verbose
-  }
+  # The top's setup swaps come before the router's incremental start, since
+  # the resizer then reads global-route parasitics and at the top it stopped
+  # on a net whose route it could not rebuild (RSZ-0074).
   if {[info exists eco_swap_margin]} {
     swap_for_setup $eco_swap_margin
   }
@@ -157,6 +150,16 @@ if {$eco_repair eq "hold"} {
   }
   global_route -start_incremental
   repair_design -slew_margin $eco_design_margin -cap_margin $eco_design_margin -verbose
+
+  # The partition's setup by threshold-voltage swaps alone, which keep every
+  # footprint and wire (the routed partition lost 44 ps of setup against
+  # global routing). Run ahead of the router's incremental start with the
+  # extracted parasitics, repair_timing crashed in its buffer removal on the
+  # partition's routed database.
+  if {[info exists eco_setup_margin]} {
+    repair_timing -setup -setup_margin $eco_setup_margin -match_cell_footprint -skip_buffering -skip_gate_cloning \
+      -skip_pin_swap -skip_size_down -verbose
+  }
   foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
   }
