@@ -12,7 +12,7 @@ The partition `pimc_branch` is signed off: its recorded sign-off run gives SIGNO
 
 The RTL was frozen at commit a3327d8. It changed once after that, for the reason given in the plan revision: the divider's count registers on the `clk_core` tree fed the divider flops 440 ps ahead of them (setup paths of run top-route-4, 515 ps `clk_core` skew). Each level now has a clock-generation group at its clock entry and a phase counter on the tree, with an assertion at each level that the two agree. CI runs the coverage check at both levels.
 
-Release 1.0 (a rebuild of both levels from a clean checkout by `make signoff`, and `signoff run --release` at each level) has not been run to its end; the figures below come from the closure runs.
+Release 1.0 (a rebuild of both levels from a clean checkout by `make signoff`, and `signoff run --release` at each level) has not been run to its end; the figures below come from the closure runs. A first rebuild from a clean checkout (run release-trial-1) matched run branch-route-3 exactly up to the partition's routed design round, where repair_timing crashed because the round's order had changed after that run; with the order restored, the rebuilt partition's final database equals that run's.
 
 Open items:
 
