@@ -239,11 +239,11 @@ Every run that decided something, in order. WNS and TNS are setup at SS with the
      - `Top with a shorter clock entry and a setup round <top-route-6.rst>`_
    * - release-trial-1
      - pimc_branch
-     - clean rebuild by make signoff of commit e604a0a; stopped in the partition's design round (repair_timing crashed), equal to run branch-route-3 before it and, with the design round's order restored, after it
-     - +7.9
+     - clean rebuild by make signoff of commit e604a0a; stopped in the partition's design round (repair_timing crashed), equal to run branch-route-3 before it and, with the design round's order restored, after it; not signed off on its own
+     -
+     -
+     -
      - 0
-     - +4.3
-     - 0
-     - 0
-     - 7,095
+     - not run
+     - 7,095 (the same database)
      - `First rebuild from a clean checkout <release-trial-1.rst>`_
