@@ -40,12 +40,12 @@ First round
      - Only the divided clock path carries the divider flop and its test mux, so the worst ``clk_div2`` to ``clk_core`` crossing pair reaches 130 to 180 ps at SS against 100 ps, while FF hides it.
      - serious
      - The root of ``clk_core`` at every level passes through ``pimc_clock_root`` (ICG held enabled, the same mux cell, a buffer); divider, muxes and clock buffers in LVT.
-     - ``make crossing-report`` at SS and FF, the partition alone and the top from its port (run top-route-6: worst pair 68.3 ps at SS, 38.7 ps at FF)
+     - ``make crossing-report`` at SS and FF, the partition alone and the top from its port (run top-route-6: worst pair 68.3 ps at SS, 38.7 ps at FF; release 1.0: 68.3 ps at SS, 41.5 ps at FF)
    * - R6
      - ``hist_x`` launched by the top's ``clk_div4`` and captured by the partition's ``clk_core`` crosses the boundary with 230 ps of skew, and its hold padding was underestimated.
      - serious
      - No pair of a ``clk_core`` and a divided-clock register crosses the boundary (R14); about 1,500 hold buffers are in the top's area; the top's ``clk_core`` flops aim at 320 ps.
-     - ``make check-flat`` at SS and FF and ``make crossing-report`` (run top-route-6: no unlike-clock pair crosses the boundary, flat hold +4.3 ps)
+     - ``make check-flat`` at SS and FF and ``make crossing-report`` (runs top-route-6 and release 1.0: no unlike-clock pair crosses the boundary, flat hold +4.3 ps)
    * - R7
      - Counted to the plan's own endpoint the NLMS loop took 9 ``clk_div2`` cycles against 8.
      - serious

@@ -7,7 +7,7 @@ The chip places one block, ``pimc_top``, with a die of 320.98 x 217.73 um (69,88
 Pins
 ====
 
-Signal pins are on M4 along the west and east edges and on M5 along the north and south edges. Positions are from the final layout of run top-route-6, measured from the die's southwest corner.
+Signal pins are on M4 along the west and east edges and on M5 along the north and south edges. Positions are from the final layout of release 1.0 (the same pins as run top-route-6), measured from the die's southwest corner.
 
 .. list-table:: Top-level pins
    :header-rows: 1
@@ -71,17 +71,17 @@ Clocks
    * - ``clk_core``
      - south, M5
      - 1.125 GHz, from the PLL
-     - 540 ps
+     - 552 ps
      - every core register, directly or through the dividers
    * - ``clk_div2``
      - none, divided in each level
      - 562.5 MHz
-     - 553 ps
+     - 563 ps
      - SRAMs, history control, NLMS, taps
    * - ``clk_div4``
      - none, divided in each level
      - 281.25 MHz
-     - 549 ps
+     - 558 ps
      - sample ports, configuration registers
    * - ``hclk``
      - north, M5
@@ -94,7 +94,7 @@ Clocks
      - 417 ps (``shift``)
      - every register while ``test_mode`` is high
 
-The arrivals are those of the sign-off run on the views of run top-route-6. ``clk_core`` enters at the south edge beside the keep-out and runs about 67 um up the spine to the clock-generation group, which stands just above the keep-out. There a port buffer drives the clock select ``u_clk_sel``, which passes ``clk_core``, or ``scan_clk`` while ``test_mode`` is high. The select clocks the top's divider, the replica root of the top's trees and a spine of its own to the four partitions' ``clk_core`` pins, and each partition divides again at its pin. The scheme is described in the Burlap-PIMC divider scheme.
+The arrivals are those of the sign-off run of release 1.0. ``clk_core`` enters at the south edge beside the keep-out and runs about 67 um up the spine to the clock-generation group, which stands just above the keep-out. There a port buffer drives the clock select ``u_clk_sel``, which passes ``clk_core``, or ``scan_clk`` while ``test_mode`` is high. The select clocks the top's divider, the replica root of the top's trees and a spine of its own to the four partitions' ``clk_core`` pins, and each partition divides again at its pin. The scheme is described in the Burlap-PIMC divider scheme.
 
 In test mode the chip drives ``scan_clk`` on both ``scan_clk`` and ``hclk``, because the AHB registers shift and capture with the rest.
 
@@ -179,7 +179,7 @@ The budgets are those of the ``func`` constraints. Each is counted from the mean
      - 4.0 ns
      - 4.0 ns
 
-In ``func``, ``test_mode``, ``scan_en`` and ``scan_in`` are held at 0, and ``scan_out`` is bounded to 10 ns as a static signal. In the sign-off of run top-route-6 the 448 ``clk_div4`` port registers lie within 46 ps of their mean arrival at SS.
+In ``func``, ``test_mode``, ``scan_en`` and ``scan_in`` are held at 0, and ``scan_out`` is bounded to 10 ns as a static signal. In the sign-off of release 1.0 the 448 ``clk_div4`` port registers lie within 47 ps of their mean arrival at SS.
 
 Power
 =====
@@ -202,13 +202,13 @@ The specification's static IR limit of 3% per rail is shared between the levels,
      - 0.43% / 0.43% (2.99 / 3.00 mV)
      - the trunk drivers beside the clock pin
      - 18.1 mW, workload run at TT
-     - sign-off of run branch-route-3
+     - sign-off of release 1.0 (equal to run branch-route-3)
    * - ``pimc_top``
      - 1.5%
      - 1.35% / 1.37% (9.47 / 9.56 mV)
      - inside ``u_branch_3``
      - 116.4 mW in all, each partition at its 18.1 mW
-     - sign-off of run top-route-6
+     - sign-off of release 1.0
 
 The top's figures are estimates, because the SRAM has a typical timing and power model only and is counted at 1.5 mW a macro for IR.
 
@@ -237,7 +237,7 @@ The block has full scan, with twenty chains at the top's ports shifted at 100 MH
      - 655
      - inverted
 
-The scan flip-flop has only an inverted output, so a chain of odd length delivers the inverse of what entered it. The two flops of the reset synchronizer are outside the chains. Each routed netlist's chains flush without error (``make check-scan`` on the views of run top-route-6), and the placement stage writes every chain's order to ``reports/scan_chains.rpt`` in the level's flow folder. A write to a partition register in test mode ends with OKAY whether or not it lands, and a read may not complete, so ATPG must not rely on such accesses.
+The scan flip-flop has only an inverted output, so a chain of odd length delivers the inverse of what entered it. The two flops of the reset synchronizer are outside the chains. Each routed netlist's chains flush without error (``make check-scan`` on the views of release 1.0), and the placement stage writes every chain's order to ``reports/scan_chains.rpt`` in the level's flow folder. A write to a partition register in test mode ends with OKAY whether or not it lands, and a read may not complete, so ATPG must not rely on such accesses.
 
 Hand-off views
 ==============
@@ -287,19 +287,19 @@ A timing model names only port clocks, so the top's Liberty models the sample po
      - within 5 ps
      - within 5 ps
    * - output shortest delay, model later by
-     - 33.2 ps
-     - 22.0 ps
-     - 16.2 ps
+     - 32.9 ps
+     - 21.7 ps
+     - 16.1 ps
 
 The model holds one clock-to-output per arc, taken from the late analysis, so its shortest ``rx_out_*`` delay is optimistic for hold at the chip's receive registers by the margins above. Check that hold against the netlist with SPEF, or allow those margins. The model is written with ``test_mode`` and ``scan_en`` at 0, so it has no scan arcs, and shift is timed with the netlist and the ``shift`` SDC. Figures that rest on the SRAM's typical-only view are estimates. The partition's views are needed only to time or simulate the top flat, where each ``u_branch_b`` takes the partition's netlist and its SPEF.
 
 Known limitations
 =================
 
-The partition is signed off (run branch-route-3). The top is routed to GDS on the partition's final views and is not signed off: its sign-off run gives SIGNOFF OPEN (run top-route-6), with every check passing except the die-area goal. These items stand open:
+The partition is signed off (release 1.0, equal to run branch-route-3). The top is routed to GDS on the partition's final views and is not signed off: its sign-off run gives SIGNOFF OPEN (release 1.0), with every check passing except the die-area goal, and SIGNOFF FAIL under the release bars on that goal alone. These items stand open:
 
 - The die is 69,885 um2 against the 67,300 um2 goal, and the top's cells fill 37.8% of its rows against 53%.
-- Clock insertion misses its budgets: 610 to 639 ps at the top's flops against 350 and 420 ps, and 711 to 761 ps at the partitions' flops against 595 and 714 ps (the partitions' ``clk_div4`` flops meet theirs). The partitions' ``clk_div2`` flops spread over 131 ps against 100 ps, because the spine reaches the north pair of partitions about 40 ps after the south pair, and the top's ``clk_div4`` flops over 88 ps against 80 ps. Sign-off's own clock checks and the crossing skew (68.3 ps at SS) pass.
+- Clock insertion misses its budgets: 620 to 649 ps at the top's flops against 350 and 420 ps, and 720 to 770 ps at the partitions' flops against 595 and 714 ps. The partitions' ``clk_div2`` flops spread over 129 ps against 100 ps, because the spine reaches the north pair of partitions about 40 ps after the south pair, and the top's ``clk_div4`` flops over 89 ps against 80 ps. Sign-off's own clock checks and the crossing skew (68.3 ps at SS) pass.
 - The top's timing model gives the shortest clock-to-output of ``rx_out_*`` later than the netlist does (see Hand-off views), so hold at the chip's receive registers must be checked with that margin or against the netlist.
 - Partition registers cannot be accessed reliably in test mode (interface specification, Bus responses).
 - The phase assertion runs only in RTL simulation. The netlist divider simulation checks the phase relation from outside.

@@ -247,3 +247,13 @@ Every run that decided something, in order. WNS and TNS are setup at SS with the
      - not run
      - 7,095 (the same database)
      - `First rebuild from a clean checkout <release-trial-1.rst>`_
+   * - release-1.0
+     - both
+     - clean rebuild by make signoff of commit 50922eb to GDS, sign-off and the project's checks, then signoff run --release at each level; the partition equal to run branch-route-3 (SIGNOFF PASS, and PASS under the release bars), the top a new build (SIGNOFF OPEN: the die-area goal pending; FAIL under the release bars on that goal alone)
+     - +7.9 / +27.0
+     - 0 / 0
+     - +4.3 / +4.3
+     - 0 / 0
+     - 0 / 0
+     - 7,095 / 2,500
+     - `Release 1.0 <release-1.0.rst>`_

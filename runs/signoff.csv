@@ -16,16 +16,16 @@ pimc_branch,timed_endpoints,18660
 pimc_branch,wire_length_um,245706
 pimc_top,bench_samples_per_div4_cycle,1
 pimc_top,bench_tap_updates_per_sample,2
-pimc_top,cell_area_um2,2500.91
+pimc_top,cell_area_um2,2500.4
 pimc_top,core_area_um2,68692.1
 pimc_top,die_area_um2,69885.5
 pimc_top,excepted_endpoints,1426
 pimc_top,exceptions,15
-pimc_top,hold_slack_ns,0.007354
+pimc_top,hold_slack_ns,0.004304
 pimc_top,max_delays_ns,14.4445
 pimc_top,period_ns,0.8889
-pimc_top,power_mw,116.371
-pimc_top,setup_slack_ns,0.034948
+pimc_top,power_mw,116.368
+pimc_top,setup_slack_ns,0.026976
 pimc_top,synth_cells,14565
 pimc_top,timed_endpoints,12753
-pimc_top,wire_length_um,148444
+pimc_top,wire_length_um,148346

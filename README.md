@@ -2,24 +2,24 @@
 
 Burlap-PIMC is an envelope-tracking-aware passive-intermodulation canceller for a four-branch FDD radio unit, built in ASAP7 at 1.125 GHz. For each branch it keeps 512 samples of transmit IQ and supply history in SRAM, builds the basis terms x|x|², x·e and x|x|²·e, filters them with adaptive complex taps on time-shared multipliers, subtracts the estimate from the received samples and adapts the taps by NLMS on the cancelled output. The top level `pimc_top` holds the histories (twelve `fakeram7_256x32` macros), the AHB-Lite slave and the clocking; the hardened partition `pimc_branch` is placed four times.
 
-![pimc_top routed with its four partitions, run top-route-6](runs/img/top-route-6.png)
+![pimc_top routed with its four partitions, release 1.0](runs/img/release-1.0.png)
 
 The specification is in `doc/plan.rst` (function, pipelines, clocks, resets, test, floorplan, the project's own checks) and `doc/interface.rst` (ports, registers, contention outcomes); `doc/divider.rst` describes the divider scheme, `doc/integration.rst` what chip integration needs, and `doc/design_review.rst` holds the review table.
 
 ## Status
 
-The partition `pimc_branch` is signed off: its recorded sign-off run gives SIGNOFF PASS on the routed database of run branch-route-3, with the clock-generation group, the reshaped outline (12,785 um2, within the 12,900 um2 goal) and designed clock trunks. The top level `pimc_top` is routed to GDS on that partition's final views (run top-route-6) and is not signed off. Its recorded sign-off run is SIGNOFF OPEN: 29 checks pass, setup (+34.9 ps), hold, slew, clock slew, DRC, LVS, IR (1.37%), mutants and the partition's levels check among them, and only the die-area goal stands under a pending row. The sign-off runs behind the figures below ran on commits 3f77713 (partition) and e604a0a (top), on the builds that the runs name.
+Release 1.0 is run release-1.0: `make signoff THREADS=8` from a clean checkout of commit 50922eb into an empty build folder, which rebuilt both levels to GDS and ran the sign-off command and the project's checks, followed by `signoff run --release` at each level on that build.
 
-The RTL was frozen at commit a3327d8. It changed once after that, for the reason given in the plan revision: the divider's count registers on the `clk_core` tree fed the divider flops 440 ps ahead of them (setup paths of run top-route-4, 515 ps `clk_core` skew). Each level now has a clock-generation group at its clock entry and a phase counter on the tree, with an assertion at each level that the two agree. CI runs the coverage check at both levels.
-
-Release 1.0 (a rebuild of both levels from a clean checkout by `make signoff`, and `signoff run --release` at each level) has not been run to its end; the figures below come from the closure runs. A first rebuild from a clean checkout (run release-trial-1) matched run branch-route-3 exactly up to the partition's routed design round, where repair_timing crashed because the round's order had changed after that run; with the order restored, the rebuilt partition's final database equals that run's.
+- The partition `pimc_branch` is signed off. Both runs give SIGNOFF PASS. The rebuilt partition equals run branch-route-3 in every database and view (its GDS equal in a KLayout comparison), so its figures below are that run's and this one's.
+- The top level `pimc_top` is routed to GDS on the rebuilt partition's views and is not signed off. `make signoff`'s sign-off run gives SIGNOFF OPEN: 30 checks pass, setup (+27.0 ps), hold, slew, clock slew, DRC, LVS, IR (1.37%), mutants and the partition's levels check among them, and only the die-area goal stands under a pending row. Under the release bars, which allow no open item, the same build gives SIGNOFF FAIL on that goal alone. The release stands on this routed database.
+- The rebuilt top equals run top-route-6 through synthesis and floorplan. Its power grid has one M5 strap a track away from that run's, from equal inputs, and every later stage differs through it, so the top's figures below are the release's own.
 
 Open items:
 
 - Die area: the top is 69,885 um2 against the 67,300 um2 goal, and its cells fill 37.8% of its rows against 53%. Three floorplans were placed and globally routed (runs top-floor-1 to top-floor-3); the 5.4 um spine is the narrowest that routes, and the keep-out column holds more than the SRAM field and the top's logic need.
-- Clock insertion misses every budget but one after three attempts (`make check-clocks`, runs top-route-4 to top-route-6): 610 to 639 ps at the top's flops against 350 and 420 ps, and 711 to 761 ps at the partitions' flops against 595 and 714 ps (the partitions' `clk_div4` flops meet theirs). The clock select, the divider flop and its mux, or the replica, stand ahead of every trunk. Two skews miss in run top-route-6: the partitions' `clk_div2` flops spread over 131 ps against 100, because the spine's root beside the select reaches branches 0 and 1 about 40 ps after branches 2 and 3, and the top's `clk_div4` flops in the east strip over 88 ps against 80. The crossing skew passes (68.3 ps at SS, 38.7 ps at FF, `make crossing-report`).
-- Hand-off views: the top's timing model gives the shortest clock-to-output of `rx_out_*` later than its netlist does, by more than the 5 ps margin (see the pending list); every other view and read-back of `make handoff` passes.
-- The project's own checks on the final views of run top-route-6: `make check-slvt`, `make check-shift` (test_mode held at 1, scan_en free; hold +4.3 ps at FF at both levels), `make check-flat` (both modes, setup +7.9 ps and hold +4.3 ps, nothing unconstrained), `make check-scan` (all 20 chains), `make check-partition-power`, `make crossing-report` and `make sim-divider-netlist` pass; `make check-routed-floorplan` misses only the top's die area and utilization, and `make check-clocks` misses as above.
+- Clock insertion misses every budget after three attempts (`make check-clocks`, runs top-route-4 to top-route-6, and release 1.0): 620 to 649 ps at the top's flops against 350 and 420 ps, 720 to 770 ps at the partitions' flops against 595 and 714 ps, and 465.6 ps from the partition's own pin against 465 ps. The clock select, the divider flop and its mux, or the replica, stand ahead of every trunk. Two skews miss: the partitions' `clk_div2` flops spread over 129 ps against 100, because the spine's root beside the select reaches branches 0 and 1 about 40 ps after branches 2 and 3, and the top's `clk_div4` flops in the east strip over 89 ps against 80; in `shift` the same trees spread `scan_clk` as far. The crossing skew passes (68.3 ps at SS, 41.5 ps at FF, `make crossing-report`).
+- Hand-off views: the top's timing model gives the shortest clock-to-output of `rx_out_*` later than its netlist does, by up to 32.9, 21.7 and 16.1 ps at SS, TT and FF against the 5 ps margin (see the pending list); every other view and read-back of `make handoff` passes.
+- The project's own checks in release 1.0: `make check-slvt`, `make check-shift` (test_mode held at 1, scan_en free; hold +4.3 ps at FF at both levels), `make check-flat` (both modes, setup +7.9 ps and hold +4.3 ps, nothing unconstrained), `make check-scan` (all 20 chains), `make check-partition-power`, `make crossing-report` and `make sim-divider-netlist` pass; `make check-routed-floorplan` misses only the top's die area and utilization, `make check-clocks` misses as above, and `make handoff` misses as above.
 - A write to a partition register in test mode ends with OKAY whether or not it lands, and a read may not complete; test mode does not support such accesses (interface specification, Bus responses).
 - The phase assertion lives in the RTL, since the bench may not reach inside the design; netlist and mutant runs carry no such check. The divider simulation on the netlists checks the same phase relation from outside.
 
@@ -31,28 +31,29 @@ Each figure names its run (`runs/`).
 |---|---|---|---|
 | Samples per `clk_div4` cycle, each branch | at least 1.0 | 1.0000 | bench `test=workload`, sign-off bench check |
 | Tap updates per sample | at least 2.0 | 2.0000 | bench `test=workload`, sign-off bench check |
-| Bench runs passing on the RTL | all | 15 of 15 partition, 17 of 17 top | branch-route-3, top-route-6 |
-| Coverage of lines and branches | 90% | 100% and 100%, both levels | branch-route-3, top-route-6 |
-| Mutants caught, partition | 85% and 70% | 90% and 75% | branch-route-3 |
-| Mutants caught, top | 85% and 70% | 86.7% and 85% | top-route-6 |
+| Bench runs passing on the RTL | all | 15 of 15 partition, 17 of 17 top | release-1.0 |
+| Coverage of lines and branches | 90% | 100% and 100%, both levels | release-1.0 |
+| Mutants caught, partition | 85% and 70% | 90% and 75% | release-1.0 (equal to branch-route-3) |
+| Mutants caught, top | 85% and 70% | 86.7% and 85% | release-1.0 |
 | NLMS update latency | at most 8 `clk_div2` cycles | 6.5 to 8, asserted in every run | bench, latency assertion |
 | Phase counter against the divided clocks | equal | asserted at every level in every RTL run | bench, phase assertion |
-| Divider phase after reset and `sync`, no runt pulse | in phase | in phase on RTL and on the final netlists, faults caught | `make sim-divider`, `make sim-divider-netlist` and their faults, top-route-6 |
-| Partition die area | at most 12,900 um2 | 12,785 um2 (244.08 x 52.38 um) | branch-route-3 |
-| Top die area | at most 67,300 um2 | 69,885 um2 (320.98 x 217.73 um) | top-floor-2, top-route-6 |
-| Partition utilization | 58% | 57.2% | branch-route-3 |
-| Top utilization, cells over rows | 53% | 37.8% | top-route-6 |
-| Partition setup / hold at sign-off | 0 or better | +7.9 ps / +4.3 ps (shift, FF) | branch-route-3 |
-| Top setup / hold at sign-off | 0 or better | +34.9 ps / +7.4 ps (shift, FF) | top-route-6 |
-| Clock slew at TT | 60 ps | 32.0 ps partition, 48.1 ps top | branch-route-3, top-route-6 |
-| `clk_core` to divided-clock skew at crossings | 100 ps | 68.3 ps at SS, 38.7 ps at FF, from the top's port, 26,774 pairs (`make crossing-report`) | top-route-6 |
-| Clock insertion at the top's flops, `clk_core` / divided | 350 / 420 ps | 626 / 610 and 639 ps, latest at SS | top-route-6 |
-| Clock insertion at the partitions' flops | 595 / 714 ps | 719 / 761 and 711 ps, latest at SS | top-route-6 |
-| IR drop | 1.5% each level | 0.43% partition, 1.37% top | branch-route-3, top-route-6 |
-| Power, workload | | 18.1 mW a partition, 116.4 mW in all | branch-route-3, top-route-6 |
-| SLVT share of cells | at most 25% | 14.8% partition, 8.9% top, 14.3% in all (`make check-slvt`) | branch-route-3, top-route-6 |
-| DRC and LVS | clean | clean partition, clean top | branch-route-3, top-route-6 |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS partition, SIGNOFF OPEN top (the die-area goal pending) | branch-route-3, top-route-6 |
+| Divider phase after reset and `sync`, no runt pulse | in phase | in phase on RTL and on the final netlists, faults caught | `make sim-divider`, `make sim-divider-netlist` and their faults, release-1.0 |
+| Partition die area | at most 12,900 um2 | 12,785 um2 (244.08 x 52.38 um) | release-1.0 (equal to branch-route-3) |
+| Top die area | at most 67,300 um2 | 69,885 um2 (320.98 x 217.73 um) | top-floor-2, release-1.0 |
+| Partition utilization | 58% | 57.2% | release-1.0 (equal to branch-route-3) |
+| Top utilization, cells over rows | 53% | 37.8% | release-1.0 |
+| Partition setup / hold at sign-off | 0 or better | +7.9 ps / +4.3 ps (shift, FF) | release-1.0 (equal to branch-route-3) |
+| Top setup / hold at sign-off | 0 or better | +27.0 ps / +4.3 ps (shift, FF) | release-1.0 |
+| Clock slew at TT | 60 ps | 32.0 ps partition, 49.4 ps top | release-1.0 |
+| `clk_core` to divided-clock skew at crossings | 100 ps | 68.3 ps at SS, 41.5 ps at FF, from the top's port, 26,774 pairs (`make crossing-report`) | release-1.0 |
+| Clock insertion at the top's flops, `clk_core` / divided | 350 / 420 ps | 637 / 620 and 649 ps, latest at SS | release-1.0 |
+| Clock insertion at the partitions' flops | 595 / 714 ps | 727 / 770 and 720 ps, latest at SS | release-1.0 |
+| IR drop | 1.5% each level | 0.43% partition, 1.37% top | release-1.0 |
+| Power, workload | | 18.1 mW a partition, 116.4 mW in all | release-1.0 |
+| SLVT share of cells | at most 25% | 14.8% partition, 8.9% top, 14.3% in all (`make check-slvt`) | release-1.0 |
+| DRC and LVS | clean | clean partition, clean top | release-1.0 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS partition, SIGNOFF OPEN top (the die-area goal pending) | release-1.0 |
+| Release bars (`signoff run --release`) | SIGNOFF PASS | SIGNOFF PASS partition, SIGNOFF FAIL top (the die-area goal alone) | release-1.0 |
 
 ## Tools
 
