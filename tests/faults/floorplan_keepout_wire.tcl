@@ -3,9 +3,9 @@
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
 set net [[$block findBTerm sync] getNet]
+# on a routed database the net's own wire gives way to the planted one
 if {[$net getWire] ne "NULL"} {
-  puts "fault not planted: the sync net is routed already"
-  exit 1
+  odb::dbWire_destroy [$net getWire]
 }
 set units [$block getDbUnitsPerMicron]
 set wire [odb::dbWire_create $net]

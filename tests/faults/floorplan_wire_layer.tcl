@@ -3,9 +3,13 @@
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
 set net [$block findNet clk_core]
-if {$net eq "NULL" || [$net getWire] ne "NULL"} {
-  puts "fault not planted: no unrouted clk_core net"
+if {$net eq "NULL"} {
+  puts "fault not planted: no clk_core net"
   exit 1
+}
+# on a routed database the net's own wire gives way to the planted one
+if {[$net getWire] ne "NULL"} {
+  odb::dbWire_destroy [$net getWire]
 }
 set units [$block getDbUnitsPerMicron]
 set wire [odb::dbWire_create $net]
