@@ -588,7 +588,7 @@ No multicycle path is used.
 Floorplan
 =========
 
-The outline follows from the utilization targets and the design's sizes. At ``TAPS`` = 3 the partition synthesizes to 49,680 cells and 6,170 um2 and carries 7,230 um2 of cells after closure, and the top has 14,700 synthesized cells and about 2,580 um2 placed (runs branch-route-2 and top-route-4). As built, the partition has 48,352 synthesized cells and 7,095 um2 of cells (57.2%), and the top 14,565 and 2,505 um2 (runs branch-route-3 and top-route-5).
+The outline follows from the utilization targets and the design's sizes. At ``TAPS`` = 3 the partition synthesizes to 49,680 cells and 6,170 um2 and carries 7,230 um2 of cells after closure, and the top has 14,700 synthesized cells and about 2,580 um2 placed (runs branch-route-2 and top-route-4). As built, the partition has 48,352 synthesized cells and 7,095 um2 of cells (57.2%), and the top 14,565 and 2,500 um2 (release 1.0).
 
 .. list-table:: Outlines
    :header-rows: 1

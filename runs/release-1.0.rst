@@ -105,7 +105,9 @@ The top's synthesized netlist and floorplan database equal run top-route-6's. It
      - SIGNOFF OPEN (goals)
      - SIGNOFF OPEN (goals)
 
-The routed design round swapped one hold cell on the same ``u_history_2.env_out[11]`` path to a lower threshold voltage, as in run top-route-6. The sign-off's record check passed against the recorded figures of run top-route-6, all within 2%. A run of the sign-off command with ``--record`` and ``--only placement,size,routing,parasitics,electrical,slack,corners,clocks,power,ir`` on the same build (16:28 to 16:34; the command refuses ``--record`` together with ``--release``) then wrote the release's figures to the project's record: setup 0.026976 ns, hold 0.004304 ns, 116.368 mW, 2,500.4 um2 of cells and 148,346 um of wire for the top.
+The release goes on from its own routed databases: the hand-off views below come from them. Run top-route-6's top database has more setup and hold margin (+34.9 and +7.4 ps) and the same verdict, but its design round and the stages after it were run by hand with the scripts of an earlier commit, so a clean checkout does not rebuild it.
+
+The routed design round swapped one hold cell on the same ``u_history_2.env_out[11]`` path to a lower threshold voltage, as in run top-route-6. The sign-off's record check passed against the recorded figures of run top-route-6, all within 2%. A run of the sign-off command with ``--record`` and ``--only placement,size,routing,parasitics,electrical,slack,corners,clocks,power,ir`` on the same build (16:31 to 16:34; the command refuses ``--record`` together with ``--release``) then wrote the release's figures to the project's record: setup 0.026976 ns, hold 0.004304 ns, 116.368 mW, 2,500.4 um2 of cells and 148,346 um of wire for the top.
 
 The project's checks
 ====================
@@ -148,6 +150,8 @@ Each ran in ``make signoff`` on the release's final views:
    * - ``make handoff``
      - FAIL, in the pending list
      - the top model's shortest ``rx_out`` delay, below
+
+The planted faults of these checks are not part of ``make signoff``. They were run on the release's build after it. A first pass started two copies of the fault loop on the same build at once, by mistake, and three targets that share output folders failed there; ``crossing-report-fault`` had finished before the overlap, and every other target was then run again alone, one after the other: ``crossing-report-fault``, ``sim-divider-netlist-fault``, ``handoff-fault``, ``check-clocks-fault``, ``check-flat-fault``, ``check-shift-fault``, ``check-slvt-fault``, ``check-partition-power-fault`` and ``check-scan-fault`` each caught its fault. ``check-routed-floorplan-fault`` could not plant two of its three faults: the wire-layer and keep-out faults expected the ``clk_core`` and ``sync`` nets without wires, as in a placed database, and stopped on the routed one ("fault not planted"). Both now replace the net's wire with the planted one (commit after this run), and with that change all three faults were caught on the release's databases.
 
 Clock report at SS (``make check-clocks``), latest flop and spread of each domain:
 
@@ -223,7 +227,7 @@ The divider simulation on the final netlists (``make sim-divider-netlist``), the
    starts ones 1 2 3 4 5 6 7 8: pass pass pass pass pass pass pass pass pass (142 s)
    DIVIDER NETLIST PASS: all five dividers in phase after reset and sync, no runt, phase counts agree
 
-Their planted faults (``make crossing-report-fault``, ``make sim-divider-netlist-fault``) are not part of ``make signoff`` and were not run on this build.
+Their planted faults (``make crossing-report-fault``, ``make sim-divider-netlist-fault``) are not part of ``make signoff``; run on this build after it, both caught their faults.
 
 Hand-off views
 ==============
