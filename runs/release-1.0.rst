@@ -105,7 +105,7 @@ The top's synthesized netlist and floorplan database equal run top-route-6's. It
      - SIGNOFF OPEN (goals)
      - SIGNOFF OPEN (goals)
 
-The release goes on from its own routed databases: the hand-off views below come from them. Run top-route-6's top database has more setup and hold margin (+34.9 and +7.4 ps) and the same verdict, but its design round and the stages after it were run by hand with the scripts of an earlier commit, so a clean checkout does not rebuild it.
+The release goes on from its own routed databases: the hand-off views below come from them. Run top-route-6's top database has more setup and hold margin (+34.9 and +7.4 ps) and the same verdict, but its design round and the stages after it were run by hand with the scripts of an earlier commit, and this clean rebuild did not reproduce it (its power grid came out different, above).
 
 The routed design round swapped one hold cell on the same ``u_history_2.env_out[11]`` path to a lower threshold voltage, as in run top-route-6. The sign-off's record check passed against the recorded figures of run top-route-6, all within 2%. A run of the sign-off command with ``--record`` and ``--only placement,size,routing,parasitics,electrical,slack,corners,clocks,power,ir`` on the same build (16:31 to 16:34; the command refuses ``--record`` together with ``--release``) then wrote the release's figures to the project's record: setup 0.026976 ns, hold 0.004304 ns, 116.368 mW, 2,500.4 um2 of cells and 148,346 um of wire for the top.
 
@@ -253,4 +253,4 @@ The sample inputs' setup and hold agree with the netlist to 0.1 ps at every corn
 Not done
 ========
 
-The flow ran as committed, and no stage was run by hand; the release runs, the record run and the fault targets named below were started by hand on the finished build. The power grid's two results from equal inputs were not explained, and no further top build was made to see how often each appears.
+The flow ran as committed, and no stage was run by hand; the release runs, the record run and the fault targets named above were started by hand on the finished build. The power grid's two results from equal inputs were not explained, and no further top build was made to see how often each appears.

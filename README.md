@@ -13,7 +13,7 @@ Release 1.0 is run release-1.0: `make signoff THREADS=8` from a clean checkout o
 - The partition `pimc_branch` is signed off. Both runs give SIGNOFF PASS. The rebuilt partition equals run branch-route-3 in every database and view (its GDS equal in a KLayout comparison), so its figures below are that run's and this one's.
 - The top level `pimc_top` is routed to GDS on the rebuilt partition's views and is not signed off. `make signoff`'s sign-off run gives SIGNOFF OPEN: 30 checks pass, setup (+27.0 ps), hold, slew, clock slew, DRC, LVS, IR (1.37%), mutants and the partition's levels check among them, and only the die-area goal stands under a pending row. Under the release bars, which allow no open item, the same build gives SIGNOFF FAIL on that goal alone. The release stands on this routed database.
 - The pending list holds four rows, each with its cause: the top's die-area goal (`pimc_top:goals:die_area_um2`), and three of the project's checks, `check-clocks` (insertion budgets and two skews), `check-routed-floorplan` (the top's die area and utilization) and `handoff` (the top model's shortest `rx_out` delay).
-- The hand-off views of release 1.0 come from its own routed databases. Run top-route-6's top database has more margin (setup +34.9 ps, hold +7.4 ps) and the same verdict, but part of it was built by hand from earlier scripts, so the release does not use it.
+- The hand-off views of release 1.0 come from its own routed databases. Run top-route-6's top database has more margin (setup +34.9 ps, hold +7.4 ps) and the same verdict, but part of it was built by hand from earlier scripts and a clean checkout does not rebuild it, so the release does not use it.
 - The rebuilt top equals run top-route-6 through synthesis and floorplan. Its power grid has one M5 strap a track away from that run's, from equal inputs, and every later stage differs through it, so the top's figures below are the release's own.
 
 Open items:
