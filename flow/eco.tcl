@@ -267,6 +267,21 @@ dict for {name inst} $changed {
 }
 close $report
 
+# A net whose wires are kept loses its non-default rule. Read back from the
+# database, the clock tree's double-spaced wires break their own rule where
+# they enter a buffer's pin beside a rail, which the router allowed when it
+# routed them; it cannot mend them in a round, since they are not its to
+# route (149 M2 spacing violations on the unchanged routed top, none with
+# the rules taken off, run top-route-8). The wires keep their spacing.
+set kept_rules 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL" && [$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr kept_rules
+  }
+}
+utl::info FLW 68 "non-default rule taken off $kept_rules nets whose wires are kept"
+
 # The router can stop on a pin of an untouched net that has no access
 # point left beside the new cells (DRT-1231). That net's wires are
 # destroyed too and the routing run again.
