@@ -317,3 +317,13 @@ Every run that decided something, in order. WNS and TNS are setup at SS with the
      -
      - 7,115
      - `Partition clock tree below its trunks <branch-clock-1.rst>`_
+   * - top-route-8
+     - pimc_top
+     - the ECO rounds of run top-route-7 again, with the clock tree's non-default rules taken off the nets whose wires are kept
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - `Top ECO rounds with the clock tree's rules taken off <top-route-8.rst>`_
