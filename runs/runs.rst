@@ -327,3 +327,13 @@ Every run that decided something, in order. WNS and TNS are setup at SS with the
      - 0
      -
      - `Top ECO rounds with the clock tree's rules taken off <top-route-8.rst>`_
+   * - branch-route-5
+     - pimc_branch
+     - routed, three ECO rounds, GDS, views and sign-off (SIGNOFF PASS)
+     - +12.4
+     - 0
+     - +7.0
+     - 0
+     - clean
+     - 7,084
+     - `Partition of release 1.1, routed and signed <branch-route-5.rst>`_

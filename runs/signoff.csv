@@ -1,19 +1,20 @@
 name,figure,value
 pimc_branch,bench_samples_per_div4_cycle,1
 pimc_branch,bench_tap_updates_per_sample,2
-pimc_branch,cell_area_um2,7095.39
+pimc_branch,cell_area_um2,7084
 pimc_branch,core_area_um2,12465.9
 pimc_branch,die_area_um2,12784.9
-pimc_branch,excepted_endpoints,796
-pimc_branch,exceptions,9
-pimc_branch,hold_slack_ns,0.004263
+pimc_branch,excepted_endpoints,893
+pimc_branch,exceptions,13
+pimc_branch,hold_slack_ns,0.007031
 pimc_branch,max_delays_ns,10.8889
+pimc_branch,multicycles,7
 pimc_branch,period_ns,0.8889
-pimc_branch,power_mw,18.1303
-pimc_branch,setup_slack_ns,0.007874
-pimc_branch,synth_cells,48352
-pimc_branch,timed_endpoints,18660
-pimc_branch,wire_length_um,245706
+pimc_branch,power_mw,18.0288
+pimc_branch,setup_slack_ns,0.012442
+pimc_branch,synth_cells,48074
+pimc_branch,timed_endpoints,19192
+pimc_branch,wire_length_um,259111
 pimc_top,bench_samples_per_div4_cycle,1
 pimc_top,bench_tap_updates_per_sample,2
 pimc_top,cell_area_um2,2500.4
