@@ -111,6 +111,29 @@ foreach inst [$block getInsts] {
 
 set_dont_use $dont_use_place
 if {$eco_repair eq "hold"} {
+  # The net from each receive input's port buffer to its partition pin was
+  # marked do-not-touch at placement, since the partition pads the
+  # functional hold of its receive inputs. In test mode the tester's inputs
+  # change at the top's own scan_clk arrival, which the partition's pins
+  # follow by much less than in the functional mode, and the partition's
+  # capture registers then missed hold at FF by up to 17.5 ps in shift (run
+  # top-route-9). The hold rounds free these nets, so that hold cells can
+  # stand in the port-buffer row beside the pins; the buffers stay fixed.
+  set freed 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL" || [llength [[$bterm getNet] getITerms]] != 1} {
+      continue
+    }
+    foreach iterm [[[lindex [[$bterm getNet] getITerms] 0] getInst] getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL" && [$net isDoNotTouch]} {
+        $net setDoNotTouch 0
+        incr freed
+      }
+    }
+  }
+  utl::info FLW 69 "$freed nets after input port buffers freed for hold cells"
+
   # hold at FF with the stage's constraints, then with test_mode held as in
   # shift, as hold.tcl does
   unset_dont_use $hold_cells
