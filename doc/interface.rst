@@ -191,7 +191,7 @@ A configuration request is one period with ``cfg_sel`` high. A write takes effec
 
 The partition's port budgets follow from the top's. Each boundary path to and from the top's logic has one core period from a phase-1 launch to a phase-2 capture. The top's boundary registers sit next to each partition's pins. A budget of 40% of the core period (356 ps) is given to the path outside the partition on both inputs and outputs, against the mean clock arrival at the partition's boundary registers, so 60% is left inside the partition, where the capturing register sits next to the pin.
 
-The receive ports are the top's own ports, passed through one port buffer each. At the top, ``rx_in`` may change from the ``clk_div4`` edge on (a minimum input delay of 0) and ``rx_out`` changes no earlier than that edge (a minimum output delay of 0). The partition samples ``rx_in`` and launches ``rx_out`` with ``clk_core`` registers at its east edge that load only on the core edges where ``clk_div4`` rises, so they carry the top's 1.42 ns budgets over four core periods, with hold at that edge. The top's ports change at the top's mean ``clk_div4`` arrival, which comes earlier than the partition's own mean ``clk_core`` arrival, so the partition's minimum ``rx_in`` input delay is negative by that difference plus 20 ps at each corner, and the hold padding lies inside the partition next to its pins.
+The receive ports are the top's own ports, passed through one port buffer each. At the top, ``rx_in`` may change from the ``clk_div4`` edge on (a minimum input delay of 0) and ``rx_out`` changes no earlier than that edge (a minimum output delay of 0). The partition samples ``rx_in`` and launches ``rx_out`` with ``clk_core`` registers at its east edge that load only on the core edges where ``clk_div4`` rises, so they carry the top's 1.42 ns budgets over four core periods, with hold at that edge. The top's ports change at the top's mean ``clk_div4`` arrival, which comes earlier than the partition's own mean ``clk_core`` arrival, so the partition's minimum ``rx_in`` input delay is negative by that difference plus 20 ps at each corner, and the hold padding lies inside the partition next to its pins. In test mode the ports change at the top's mean ``scan_clk`` arrival, which no divider delays, so the partition's registers lag them by more than that allowance covers; there the top's ECO hold rounds put hold cells between each receive input's port buffer and its partition pin, in the port-buffer row (run top-route-9).
 
 Register map
 ============

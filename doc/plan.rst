@@ -552,7 +552,7 @@ Setup uncertainty is 3% of the faster period of each path: 26.7 ps within ``clk_
 
 Every partition port to and from the top's logic is a boundary path between phase-enabled ``clk_core`` registers, launched on phase 1 and captured on phase 2, so it has one core period of 888.9 ps. The top's register sits beside the partition's pin, and the partition's register beside its own side of it. The path outside the partition gets 40% of the period, 356 ps, as its input or output delay against ``clk_core``, with a minimum of 0, which leaves 533 ps less setup time and uncertainty inside. This holds for ``rst_n``, ``sync_in``, ``hist_*`` and the configuration request as inputs, and for ``cfg_rdata`` and ``cfg_rvalid`` as outputs.
 
-The receive ports carry the specification's budgets: 1.42 ns of input delay on ``rx_in*`` and of output delay on ``rx_out*``, against the mean ``clk_div4`` arrival at the top and the mean ``clk_core`` arrival in the partition, over four core periods. The minimum output delay is 0 at both levels, and so is the minimum input delay at the top. In the partition the minimum ``rx_in*`` input delay is -100, -75 and -65 ps at SS, TT and FF (``pimc_branch.receive.tcl``, read by the partition's ``func`` and test files), which is the measured lead of the top's ``clk_div4`` mean over the partition's own ``clk_core`` mean plus 20 ps.
+The receive ports carry the specification's budgets: 1.42 ns of input delay on ``rx_in*`` and of output delay on ``rx_out*``, against the mean ``clk_div4`` arrival at the top and the mean ``clk_core`` arrival in the partition, over four core periods. The minimum output delay is 0 at both levels, and so is the minimum input delay at the top. In the partition the minimum ``rx_in*`` input delay is -100, -75 and -65 ps at SS, TT and FF (``pimc_branch.receive.tcl``, read by the partition's ``func`` and test files), which is the measured lead of the top's ``clk_div4`` mean over the partition's own ``clk_core`` mean plus 20 ps. In test mode the ports change at the top's mean ``scan_clk`` arrival, which no divider delays, so the partition's registers lag them by more than that allowance covers; there the top's ECO hold rounds put hold cells between each receive input's port buffer and its partition pin, in the port-buffer row (run top-route-9).
 
 .. list-table:: Timing exceptions
    :header-rows: 1

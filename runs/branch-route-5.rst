@@ -85,4 +85,23 @@ The four new exceptions are the receive ports' setup and hold multicycles, whose
      - 465.6 ps
      - 321.3 ps
 
+Repeat
+======
+
+A second build, ``make signoff THREADS=8`` from a clean checkout of commit 9db0ffc into another empty folder, started an hour later on the same machine beside this one (at a lower priority), was stopped once the top had passed global routing. Its databases equal this build's byte for byte (SHA-256, first 12 digits):
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - both builds
+   * - partition ``1_synth.v``, ``4_place.odb``, ``7_route.odb``, ``7_eco.odb``, ``final.odb``
+     - 3645b875bffa, 764e7e04b5ad, 4810db6fc166, 5017c99314b5, fee0d3b25f5a
+   * - partition views ``pimc_branch_SS.lib``, ``pimc_branch_FF.lib``, ``pimc_branch.lef``
+     - 9de76a52b290, 95a55aa28ec1, 04d6b5ea6165
+   * - top ``1_synth.v``, ``2_floorplan.odb``, ``3_pdn.odb``, ``4_place.odb``, ``5_cts.odb``, ``6_grt.odb``
+     - 3f75757a8cc7, d1f89a623a70, b8bfcd033b60, 076ad7a97ec4, 18bae5997504, b4e9274a8f3e
+
+The partition's GDS differs in its header's dates (not compared further here). The second build's partition sign-off gave the same figures as this build's first run (``SIGNOFF FAIL`` on the record alone, since its checkout held release 1.0's record).
+
 Not done here: the release run (``--release``) and the project's checks, which ``make signoff`` runs after the top's sign-off.

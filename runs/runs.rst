@@ -337,3 +337,13 @@ Every run that decided something, in order. WNS and TNS are setup at SS with the
      - clean
      - 7,084
      - `Partition of release 1.1, routed and signed <branch-route-5.rst>`_
+   * - top-route-9
+     - pimc_top
+     - routed on the partition's final views, four ECO rounds, GDS and sign-off; the ECO rounds again with the receive inputs' nets free for hold cells
+     - +25.5
+     - 0
+     - +0.7
+     - 0
+     - clean
+     - 2,173
+     - `Top of release 1.1, routed and signed off <top-route-9.rst>`_

@@ -17,16 +17,17 @@ pimc_branch,timed_endpoints,19192
 pimc_branch,wire_length_um,259111
 pimc_top,bench_samples_per_div4_cycle,1
 pimc_top,bench_tap_updates_per_sample,2
-pimc_top,cell_area_um2,2500.4
-pimc_top,core_area_um2,68692.1
-pimc_top,die_area_um2,69885.5
-pimc_top,excepted_endpoints,1426
-pimc_top,exceptions,15
-pimc_top,hold_slack_ns,0.004304
+pimc_top,cell_area_um2,2173.32
+pimc_top,core_area_um2,65796.9
+pimc_top,die_area_um2,66983.3
+pimc_top,excepted_endpoints,1954
+pimc_top,exceptions,19
+pimc_top,hold_slack_ns,0.000716
 pimc_top,max_delays_ns,14.4445
+pimc_top,multicycles,7
 pimc_top,period_ns,0.8889
-pimc_top,power_mw,116.368
-pimc_top,setup_slack_ns,0.026976
-pimc_top,synth_cells,14565
-pimc_top,timed_endpoints,12753
-pimc_top,wire_length_um,148346
+pimc_top,power_mw,114.899
+pimc_top,setup_slack_ns,0.025454
+pimc_top,synth_cells,13109
+pimc_top,timed_endpoints,10641
+pimc_top,wire_length_um,130706

@@ -10,22 +10,23 @@ The specification is in `doc/plan.rst` (function, pipelines, clocks, resets, tes
 
 Release 1.0 (run release-1.0) is the latest release: `make signoff THREADS=8` from a clean checkout of commit 50922eb rebuilds it. Its partition is signed off (SIGNOFF PASS, and PASS under the release bars). Its top is routed to GDS and is not signed off: SIGNOFF OPEN, with only the die-area goal (69,885 um2 against 67,300) open, and FAIL under the release bars on that goal alone. The targets table below gives release 1.0's figures.
 
-Main holds the work towards release 1.1, which is not yet built from a clean checkout or signed off:
+Main holds the work towards release 1.1. Both levels of it have been routed to GDS and signed off in closure runs, but release 1.1 itself (`make signoff` from a clean checkout of one commit, then `signoff run --release` at each level) has not yet been run:
 
 - The receive registers (port capture, launch, capture and output, 132 a branch) moved from the top's east strip into each partition at its east edge, on `clk_core` registers that load where `clk_div4` rises, so the latency at the top's ports is unchanged. The locked bench passes on the RTL of both levels (15 and 17 runs), with 100% line and branch coverage and mutants caught at 90% / 90% (partition) and 90% / 85% (top). An assertion holds the receive enable to the divider, and its fault is caught.
-- Without the east strip and the channel the top's die is 315.79 x 212.11 um, 66,984 um2 against the 67,300 um2 goal, at placement and global routing with no overflow (runs top-floor-4 and top-route-7). The partitions abut, one 1.62 um row of port buffers stays east of the stack, and a power ring in the core margin joins the grid.
-- The clock group stands at the clock port, and a matched tree puts the four partition clock pins within 0.1 ps of each other at 239 ps at SS (225 ps budgeted). The partition's own tree was redesigned: 355 ps from its pin to its latest `clk_core` flop at global routing, against 465.6 ps in release 1.0 and the 370 ps that the feed leaves it (run branch-route-4). The top's own flops still miss 350 and 420 ps by 80 to 150 ps at the tree stage.
-- The top's power-grid stage now repeats bit for bit from equal inputs at any thread count (run top-pdn-repeat).
+- The partition (run branch-route-5, a build from a clean checkout): SIGNOFF PASS, setup +12.4 ps, hold +7.0 ps, its latest `clk_core` register 321.3 ps after its pin (465.6 ps in release 1.0).
+- The top (run top-route-9, on that partition's final views): die 315.79 x 212.11 um, 66,983 um2 against the 67,300 um2 goal, which the sign-off's goal check passes. Its first sign-off failed on hold in shift at FF at 13 receive inputs (up to 17.5 ps), since no hold cell was allowed between their port buffers and the partition pins; with those nets freed in the ECO hold rounds, the same top's second pass passes every timing item (setup +25.5 ps, hold +0.7 ps). That second pass is signed off: SIGNOFF PASS with 31 checks passing, the die-area goal and the record among them.
+- The top's first ECO round had stopped on 164 spacing violations of the clock tree's own wires, read back against their non-default rule; the ECO rounds now take the rule off the nets whose wires they keep (run top-route-8).
+- The clock group stands at the clock port, and a matched tree feeds the four partition clock pins at 242.6 to 246.8 ps at SS (225 ps budgeted), within 4.2 ps of each other. Every partition register meets its insertion budget (592.7 ps against 595 for `clk_core`); the top's own registers still miss 350 and 420 ps (493, 486 and 478 ps).
+- The top's power-grid stage repeats bit for bit from equal inputs at any thread count (run top-pdn-repeat); a second build of the same commit gave the same databases of both levels through global routing at the top (run branch-route-5).
 - The hand-off views gain an early Liberty view at each corner, and the read-back compares both models with flat timing of both levels' netlists. On release 1.0's views the shortest `rx_out` delay agrees within 3.6 ps (it was 32.9 ps late), and every read-back passes (run handoff-1).
-- Not yet run on release 1.1's design: routing to GDS with its ECO rounds, the sign-off command, the project's checks and `make signoff` from a clean checkout. The partition's routed run (branch-route-4) routed clean; its design round stopped on a hold cell marked do-not-touch (RSZ-3006), and with the hold cells left free it repaired and routed clean; its later rounds, views and sign-off were not run. The top's (top-route-7) ran on views written from the partition's global-routing stage and routed with no violation; its first ECO round's incremental routing left 164 M2 spacing violations in the SRAM column, also when run again with the net of a pin without access (DRT-1231) rerouted, so the top's ECO rounds do not yet complete on the new floorplan.
 
-The pending list holds two rows, each with its figure and cause: `check-clocks` (the top's own insertion budgets) and `check-routed-floorplan` (the top's utilization, 44.1% at global routing against 53%).
+The pending list holds two rows, each with its figure and cause: `check-clocks` (the top's own insertion budgets and the partition pins' 225 ps) and `check-routed-floorplan` (the top's utilization, 45.1% of its rows against 53%).
 
 Open items:
 
-- The top's own flops get their clock after the clock select, the replica or divider path and the trunk driver, about 290 ps at SS before the trunk, so they miss 350 and 420 ps after four attempts.
-- The partition's early `rx_in` allowance (the lead of the top's `clk_div4` mean over the partition's own `clk_core` mean, plus 20 ps) is derived from the trees as measured, and must be derived again whenever either tree changes.
-- The top's first ECO round leaves 164 M2 spacing violations in the SRAM column after placing its hold buffers (run top-route-7); the cause is not yet found, and release 1.1 cannot be built to GDS until it is.
+- The top's own flops get their clock after the clock select, the replica or divider path and the trunk driver, about 290 ps at SS before the trunk, so they miss 350 and 420 ps after five attempts (493, 486 and 478 ps routed, run top-route-9).
+- The partition's early `rx_in` allowance (the lead of the top's `clk_div4` mean over the partition's own `clk_core` mean, plus 20 ps) is derived from the trees as measured, and must be derived again whenever either tree changes. It covers the functional mode only: in test mode the inputs change at the top's `scan_clk` arrival, and the top's ECO hold rounds pad them with hold cells in the port-buffer row (run top-route-9).
+- The top's hold at sign-off is thin: +0.7 ps at FF in shift (port `env_2[8]`) and +1.2 ps in `func` (an SRAM write-data pin), where the ECO rounds repaired to a 10 ps margin with the flow's own extraction.
 - The partition's ECO design round stopped once with RSZ-0074 (a global route that the resizer could not rebuild after the hold round's incremental routing) in a run on the first partition tree; it did not recur with the same scripts in release 1.0.
 - The hand-off models carry no on-chip variation on the input checks: flat timing with 5% derates asks up to 44.4 ps more setup and 45.4 ps more hold at SS at the sample inputs, which the integration notes give as margin for the chip.
 - A write to a partition register in test mode ends with OKAY whether or not it lands, and a read may not complete; test mode does not support such accesses (interface specification, Bus responses).
@@ -49,20 +50,20 @@ Each figure names its run (`runs/`).
 | Phase counter against the divided clocks | equal | asserted at every level in every RTL run | bench, phase assertion |
 | Divider phase after reset and `sync`, no runt pulse | in phase | in phase on RTL and on the final netlists, faults caught | `make sim-divider`, `make sim-divider-netlist` and their faults, release-1.0 |
 | Partition die area | at most 12,900 um2 | 12,785 um2 (244.08 x 52.38 um) | release-1.0 (equal to branch-route-3) |
-| Top die area | at most 67,300 um2 | 69,885 um2 (320.98 x 217.73 um); 66,984 um2 (315.79 x 212.11 um) placed and globally routed, not yet signed off | release-1.0; top-floor-4 |
-| Partition utilization | 58% | 57.2% | release-1.0 (equal to branch-route-3) |
-| Top utilization, cells over rows | 53% | 37.8%; 44.1% at global routing | release-1.0; top-route-7 |
-| Partition setup / hold at sign-off | 0 or better | +7.9 ps / +4.3 ps (shift, FF) | release-1.0 (equal to branch-route-3) |
-| Top setup / hold at sign-off | 0 or better | +27.0 ps / +4.3 ps (shift, FF) | release-1.0 |
+| Top die area | at most 67,300 um2 | 69,885 um2 (320.98 x 217.73 um); 66,983 um2 (315.79 x 212.11 um), the sign-off's goal check passing | release-1.0; top-route-9 |
+| Partition utilization | 58% | 57.2%; 57.1% | release-1.0 (equal to branch-route-3); branch-route-5 |
+| Top utilization, cells over rows | 53% | 37.8%; 45.1% | release-1.0; top-route-9 (second part) |
+| Partition setup / hold at sign-off | 0 or better | +7.9 ps / +4.3 ps (shift, FF); +12.4 ps / +7.0 ps | release-1.0 (equal to branch-route-3); branch-route-5 |
+| Top setup / hold at sign-off | 0 or better | +27.0 ps / +4.3 ps (shift, FF); +25.5 ps / +0.7 ps (shift, FF) | release-1.0; top-route-9 (second part) |
 | Clock slew at TT | 60 ps | 32.0 ps partition, 49.4 ps top | release-1.0 |
 | `clk_core` to divided-clock skew at crossings | 100 ps | 68.3 ps at SS, 41.5 ps at FF, from the top's port, 26,774 pairs (`make crossing-report`) | release-1.0 |
-| Clock insertion at the top's flops, `clk_core` / divided | 350 / 420 ps | 637 / 620 and 649 ps, latest at SS; 500 / 455 and 476 ps at global routing (estimate) | release-1.0; top-route-7 |
-| Clock insertion at the partitions' flops | 595 / 714 ps | 727 / 770 and 720 ps, latest at SS; about 594 / 627 and 599 ps (pins at 239 ps plus the partition alone at global routing, estimate) | release-1.0; top-route-7, branch-route-4 |
-| IR drop | 1.5% each level | 0.43% partition, 1.37% top | release-1.0 |
-| Power, workload | | 18.1 mW a partition, 116.4 mW in all | release-1.0 |
+| Clock insertion at the top's flops, `clk_core` / divided | 350 / 420 ps | 637 / 620 and 649 ps, latest at SS; 493 / 486 and 478 ps | release-1.0; top-route-9 |
+| Clock insertion at the partitions' flops | 595 / 714 ps | 727 / 770 and 720 ps, latest at SS; 592.7 / 643.6 and 618.6 ps | release-1.0; top-route-9 |
+| IR drop | 1.5% each level | 0.43% partition, 1.37% top; 1.36% top | release-1.0; top-route-9 |
+| Power, workload | | 18.1 mW a partition, 116.4 mW in all; 18.0 mW and 114.9 mW | release-1.0; branch-route-5, top-route-9 |
 | SLVT share of cells | at most 25% | 14.8% partition, 8.9% top, 14.3% in all (`make check-slvt`) | release-1.0 |
-| DRC and LVS | clean | clean partition, clean top | release-1.0 |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS partition, SIGNOFF OPEN top (the die-area goal pending) | release-1.0 |
+| DRC and LVS | clean | clean partition, clean top; clean at both levels | release-1.0; branch-route-5, top-route-9 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS partition, SIGNOFF OPEN top (the die-area goal pending); SIGNOFF PASS at both levels in closure runs, not yet as a release | release-1.0; branch-route-5, top-route-9 (second part) |
 | Release bars (`signoff run --release`) | SIGNOFF PASS | SIGNOFF PASS partition, SIGNOFF FAIL top (the die-area goal alone) | release-1.0 |
 
 ## Tools
