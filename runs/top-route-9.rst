@@ -138,19 +138,67 @@ The sign-off command on the second part, beside that record run, with the partit
 
 Both levels of release 1.1's design are signed off in these closure runs. ``make check-routed-floorplan`` on the second part fails only on the top's utilization (45.1% of its rows against 53%, in the pending list); its die (66,983 um2, goal at most 67,300), keep-out, stack, spine, port-buffer row, pins, macros and routing layers pass, and every partition item passes.
 
+The project's checks
+====================
+
+Each ran on the second part's final views (``make`` target, one after another, four threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Figures
+   * - ``make check-flat``
+     - PASS
+     - both modes at SS and FF; in ``shift`` at FF hold +0.9 ps (``env_2[8]``), the receive inputs +10.4 to +10.8 ps; no register unclocked, nothing unconstrained, the 20 chain heads that ``scan_in`` reaches deselected
+   * - ``make check-shift``
+     - PASS
+     - ``test_mode`` at 1 and ``scan_en`` free: hold +0.9 ps at FF and +10.1 ps at SS at the top, +7.0 ps and +25.6 ps in the partition
+   * - ``make check-routed-floorplan``
+     - FAIL, in the pending list
+     - the top's utilization, 45.1% of its rows against 53%; every other item of both levels passes
+   * - ``make check-clocks``
+     - FAIL, in the pending list
+     - the top's own insertion and the partition pins' 225 ps (below); every skew and the crossing skew pass
+   * - ``make crossing-report``
+     - PASS
+     - 4 of 4 sessions; at the top 62.6 ps at SS and 39.0 ps at FF (``clk_core`` to ``clk_div2``), -75.5 ps the other way at SS, 26,502 pairs
+   * - ``make check-slvt``
+     - PASS
+     - 12.3% of the partition's cells, 10.6% of the top's own, 12.1% in all, against 25%
+   * - ``make check-scan``
+     - PASS
+     - ``SCAN PASS 4 chains, 2390 shifts`` (partition), ``SCAN PASS 20 chains, 2390 shifts`` (top with its four partitions)
+   * - ``make check-partition-power``
+     - PASS
+     - every partition copy and SRAM carries its power in the top's analysis
+   * - ``make sim-divider-netlist``
+     - PASS
+     - each of the five dividers: 56 ``clk_div4`` rises after release, none out of phase with the top, no runt
+
+``make handoff`` wrote every view and passed the abstract, layout, constraint and flat read-backs, but its model read-back failed at every corner (6, 4 and 4 items at SS, TT and FF), all on the receive ports: against flat timing of both netlists, the top's model asks up to 26.6 ps less setup and up to 20.7 ps less hold at the ``rx_in`` ports at SS (7 to 9 ps less setup at FF), and its ``rx_out`` delays lie 5 to 10 ps short, without derates::
+
+   port             check      bits     model     flat    diff     model     flat    diff  result
+   rx_in_1          setup        32      83.5     96.5   -26.6      83.5    150.7 (-75.9)  FAIL
+   rx_in_1          hold         32     170.5    175.1   +20.7     170.5    219.2 (-54.6)  FAIL
+   rx_out_3         delay_max    32     737.5    746.6    -9.5     774.3    784.0   -10.0  FAIL
+
+In release 1.0 these ports ended on the top's own registers and the model matched flat timing; now each passes into a partition, so the model carries the partition's own view inside it. The cause of the difference was not found in this session; the row stands in the pending list.
+
 Clocks
 ======
 
-``make check-clocks`` on the first part's routed netlists, ``func``, SS (the ECO rounds of the second part add no clock cell)::
+``make check-clocks`` on the second part's routed netlists (both levels, both modes, SS and FF), ``func`` at SS::
 
    domain    at          count    min_ps    max_ps  limit_ps   skew_ps  limit_ps result
-   clk_core  top           383     465.4     493.4     350.0      28.0      80.0 FAIL
-   clk_core  partition   11164     555.3     592.7     595.0      37.4     100.0 pass
-   clk_div2  top          1008     427.8     485.7     420.0      57.8      80.0 FAIL
-   clk_div2  partition    6144     616.4     643.6     714.0      27.2     100.0 pass
-   clk_div4  top           566     428.9     477.5     420.0      48.6      80.0 FAIL
+   clk_core  top           383     465.4     493.4     350.0      28.1      80.0 FAIL
+   clk_core  partition   11164     555.3     592.7     595.0      37.5     100.0 pass
+   clk_div2  top          1008     427.8     485.6     420.0      57.8      80.0 FAIL
+   clk_div2  partition    6144     616.3     643.6     714.0      27.2     100.0 pass
+   clk_div4  top           566     428.8     478.3     420.0      49.5      80.0 FAIL
    clk_div4  partition    1708     590.5     618.6     714.0      28.1     100.0 pass
    pins      spread          4     242.6     246.8     225.0       4.2      10.0 FAIL
    crossing pairs: 26502 ... worst -75.5 ps (limit 100.0) pass
 
-Every partition register now meets its insertion budget (release 1.0: 727, 770 and 720 ps), the four partition pins lie within 4.2 ps of each other, and every skew and the crossing skew pass. The top's own registers still miss 350 and 420 ps by 58 to 143 ps, and the pins come 18 to 22 ps after their 225 ps; both stay in the pending list.
+Every other report (the top at FF and in shift, the partition alone in every mode and corner) passes. Every partition register now meets its insertion budget (release 1.0: 727, 770 and 720 ps), the four partition pins lie within 4.2 ps of each other, and every skew and the crossing skew pass. The top's own registers still miss 350 and 420 ps by 58 to 143 ps, and the pins come 18 to 22 ps after their 225 ps; both stay in the pending list.

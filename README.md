@@ -20,7 +20,7 @@ Main holds the work towards release 1.1. Both levels of it have been routed to G
 - The top's power-grid stage repeats bit for bit from equal inputs at any thread count (run top-pdn-repeat); a second build of the same commit gave the same databases of both levels through global routing at the top (run branch-route-5).
 - The hand-off views gain an early Liberty view at each corner, and the read-back compares both models with flat timing of both levels' netlists. On release 1.0's views the shortest `rx_out` delay agrees within 3.6 ps (it was 32.9 ps late), and every read-back passes (run handoff-1).
 
-The pending list holds two rows, each with its figure and cause: `check-clocks` (the top's own insertion budgets and the partition pins' 225 ps) and `check-routed-floorplan` (the top's utilization, 45.1% of its rows against 53%).
+The pending list holds three rows, each with its figure and cause: `check-clocks` (the top's own insertion budgets and the partition pins' 225 ps), `check-routed-floorplan` (the top's utilization, 45.1% of its rows against 53%) and `handoff` (the top's model at the receive ports, up to 26.6 ps optimistic against flat timing). Every other project check passed on the closure runs' views: `check-flat`, `check-shift`, `crossing-report`, `check-slvt`, `check-scan`, `check-partition-power` and `sim-divider-netlist` (run top-route-9).
 
 Open items:
 
@@ -28,6 +28,7 @@ Open items:
 - The partition's early `rx_in` allowance (the lead of the top's `clk_div4` mean over the partition's own `clk_core` mean, plus 20 ps) is derived from the trees as measured, and must be derived again whenever either tree changes. It covers the functional mode only: in test mode the inputs change at the top's `scan_clk` arrival, and the top's ECO hold rounds pad them with hold cells in the port-buffer row (run top-route-9).
 - The top's hold at sign-off is thin: +0.7 ps at FF in shift (port `env_2[8]`) and +1.2 ps in `func` (an SRAM write-data pin), where the ECO rounds repaired to a 10 ps margin with the flow's own extraction.
 - The partition's ECO design round stopped once with RSZ-0074 (a global route that the resizer could not rebuild after the hold round's incremental routing) in a run on the first partition tree; it did not recur with the same scripts in release 1.0.
+- The top's hand-off model no longer matches flat timing at the receive ports (up to 26.6 ps less setup and 20.7 ps less hold asked at `rx_in` at SS, `rx_out` delays 5 to 10 ps short): since release 1.1 those ports pass into the partitions, and the cause is not yet found (run top-route-9).
 - The hand-off models carry no on-chip variation on the input checks: flat timing with 5% derates asks up to 44.4 ps more setup and 45.4 ps more hold at SS at the sample inputs, which the integration notes give as margin for the chip.
 - A write to a partition register in test mode ends with OKAY whether or not it lands, and a read may not complete; test mode does not support such accesses (interface specification, Bus responses).
 - The phase and receive-enable assertions live in the RTL, since the bench may not reach inside the design; netlist and mutant runs carry no such check. The divider simulation on the netlists checks the same phase relation from outside.
