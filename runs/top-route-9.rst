@@ -136,7 +136,7 @@ The sign-off command on the second part, beside that record run, with the partit
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS pimc_top: 31 passed; not applicable: frozen, antenna, rebuilt
 
-Both levels of release 1.1's design are signed off in these closure runs. ``make check-routed-floorplan`` on the second part fails only on the top's utilization (45.1% of its rows against 53%, in the pending list); its die (66,983 um2, goal at most 67,300), keep-out, stack, spine, port-buffer row, pins, macros and routing layers pass, and every partition item passes.
+Both levels of release 1.1's design are signed off in these closure runs. Under the release bars (``signoff run --release``, nothing may be open) on the same closure builds, both levels passed as well: ``SIGNOFF PASS pimc_branch: 29 passed`` and ``SIGNOFF PASS pimc_top: 31 passed``. These are closure runs, not release 1.1: the release is ``make signoff`` from a clean checkout of one commit. ``make check-routed-floorplan`` on the second part fails only on the top's utilization (45.1% of its rows against 53%, in the pending list); its die (66,983 um2, goal at most 67,300), keep-out, stack, spine, port-buffer row, pins, macros and routing layers pass, and every partition item passes.
 
 The project's checks
 ====================

@@ -14,7 +14,7 @@ Main holds the work towards release 1.1. Both levels of it have been routed to G
 
 - The receive registers (port capture, launch, capture and output, 132 a branch) moved from the top's east strip into each partition at its east edge, on `clk_core` registers that load where `clk_div4` rises, so the latency at the top's ports is unchanged. The locked bench passes on the RTL of both levels (15 and 17 runs), with 100% line and branch coverage and mutants caught at 90% / 90% (partition) and 90% / 85% (top). An assertion holds the receive enable to the divider, and its fault is caught.
 - The partition (run branch-route-5, a build from a clean checkout): SIGNOFF PASS, setup +12.4 ps, hold +7.0 ps, its latest `clk_core` register 321.3 ps after its pin (465.6 ps in release 1.0).
-- The top (run top-route-9, on that partition's final views): die 315.79 x 212.11 um, 66,983 um2 against the 67,300 um2 goal, which the sign-off's goal check passes. Its first sign-off failed on hold in shift at FF at 13 receive inputs (up to 17.5 ps), since no hold cell was allowed between their port buffers and the partition pins; with those nets freed in the ECO hold rounds, the same top's second pass passes every timing item (setup +25.5 ps, hold +0.7 ps). That second pass is signed off: SIGNOFF PASS with 31 checks passing, the die-area goal and the record among them.
+- The top (run top-route-9, on that partition's final views): die 315.79 x 212.11 um, 66,983 um2 against the 67,300 um2 goal, which the sign-off's goal check passes. Its first sign-off failed on hold in shift at FF at 13 receive inputs (up to 17.5 ps), since no hold cell was allowed between their port buffers and the partition pins; with those nets freed in the ECO hold rounds, the same top's second pass passes every timing item (setup +25.5 ps, hold +0.7 ps). That second pass is signed off: SIGNOFF PASS with 31 checks passing, the die-area goal and the record among them. Under the release bars (`signoff run --release`) both closure builds pass too.
 - The top's first ECO round had stopped on 164 spacing violations of the clock tree's own wires, read back against their non-default rule; the ECO rounds now take the rule off the nets whose wires they keep (run top-route-8).
 - The clock group stands at the clock port, and a matched tree feeds the four partition clock pins at 242.6 to 246.8 ps at SS (225 ps budgeted), within 4.2 ps of each other. Every partition register meets its insertion budget (592.7 ps against 595 for `clk_core`); the top's own registers still miss 350 and 420 ps (493, 486 and 478 ps).
 - The top's power-grid stage repeats bit for bit from equal inputs at any thread count (run top-pdn-repeat); a second build of the same commit gave the same databases of both levels through global routing at the top (run branch-route-5).
