@@ -18,6 +18,12 @@ KLAYOUT_TECH = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 HANDOFF_PARTITION_LIB = $(HANDOFF_DIR)/pimc_branch/pimc_branch_{corner}.lib
 HANDOFF_PARTITION_EARLY_LIB = $(HANDOFF_DIR)/pimc_branch/pimc_branch_{corner}_early.lib
 HANDOFF_VIEW_SCRIPTS = scripts/handoff_views.tcl scripts/timing_views.tcl flow/kit.tcl
+# The top's model is written from both levels' netlists and parasitics, not
+# from its database on the partition's view (scripts/handoff_flat_model.tcl).
+HANDOFF_FLAT_MODEL_SCRIPTS = scripts/handoff_flat_model.tcl scripts/handoff_write_model.tcl \
+  scripts/timing_views.tcl flow/kit.tcl flow/pimc_top.cfg.tcl
+HANDOFF_FLAT_VIEWS = TOP_NETLIST=$(TOP_NETLIST) BRANCH_NETLIST=$(BRANCH_NETLIST) TOP_SPEF=$(TOP_SPEF) \
+  BRANCH_SPEF=$(BRANCH_SPEF)
 
 # one session a job, so that make -j THREADS runs THREADS threads
 HANDOFF_OPENROAD = openroad -no_init -threads 1 -exit
@@ -45,19 +51,31 @@ $(HANDOFF_DIR)/$(1)/$(1).lef: $(2) scripts/handoff_abstract.tcl $(HANDOFF_VIEW_S
 	@$$(call handoff_session,$(1),LEVEL=$(1) DATABASE=$(2) OUT=$$@ WORK=$(HANDOFF_WORK) \
 	  $(HANDOFF_OPENROAD) scripts/handoff_abstract.tcl,abstract)
 
-$(HANDOFF_DIR)/$(1)/$(1)_%.lib: $(2) $(subst {corner},%,$(4)) $(6) scripts/handoff_model.tcl $(HANDOFF_VIEW_SCRIPTS) \
-  $(if $(filter pimc_top,$(1)),$(HANDOFF_DIR)/pimc_branch/pimc_branch_%.lib)
+ifeq ($(1),pimc_top)
+$(HANDOFF_DIR)/$(1)/$(1)_%.lib: $(3) $(BRANCH_NETLIST) $(subst {corner},%,$(4) $(BRANCH_SPEF)) $(6) \
+  $(HANDOFF_FLAT_MODEL_SCRIPTS)
+	@$$(call handoff_session,$(1),LEVEL=$(1) CORNER=$$* $(HANDOFF_FLAT_VIEWS) MODEL_SDC="$(strip $(6))" \
+	  OUT=$$@ WORK=$(HANDOFF_WORK) sta -no_init -exit scripts/handoff_flat_model.tcl,model_$$*)
+
+# the early model takes its checks from the late one; make picks this rule
+# for the early file because its stem is the shorter
+$(HANDOFF_DIR)/$(1)/$(1)_%_early.lib: $(HANDOFF_DIR)/$(1)/$(1)_%.lib $(3) $(BRANCH_NETLIST) \
+  $(subst {corner},%,$(4) $(BRANCH_SPEF)) $(6) $(HANDOFF_FLAT_MODEL_SCRIPTS)
+	@$$(call handoff_session,$(1),ANALYSIS=early LEVEL=$(1) CORNER=$$* $(HANDOFF_FLAT_VIEWS) MODEL_SDC="$(strip $(6))" \
+	  LATE_LIB=$$< OUT=$$@ WORK=$(HANDOFF_WORK) sta -no_init -exit scripts/handoff_flat_model.tcl,model_$$*_early)
+else
+$(HANDOFF_DIR)/$(1)/$(1)_%.lib: $(2) $(subst {corner},%,$(4)) $(6) scripts/handoff_model.tcl \
+  scripts/handoff_write_model.tcl $(HANDOFF_VIEW_SCRIPTS)
 	@$$(call handoff_session,$(1),LEVEL=$(1) CORNER=$$* DATABASE=$(2) SPEF=$(4) MODEL_SDC="$(strip $(6))" \
-	  PARTITION_LIB=$(HANDOFF_PARTITION_LIB) OUT=$$@ WORK=$(HANDOFF_WORK) \
-	  $(HANDOFF_OPENROAD) scripts/handoff_model.tcl,model_$$*)
+	  OUT=$$@ WORK=$(HANDOFF_WORK) $(HANDOFF_OPENROAD) scripts/handoff_model.tcl,model_$$*)
 
 # the early model takes its checks from the late one; make picks this rule
 # for the early file because its stem is the shorter
 $(HANDOFF_DIR)/$(1)/$(1)_%_early.lib: $(HANDOFF_DIR)/$(1)/$(1)_%.lib $(2) $(subst {corner},%,$(4)) $(6) \
-  scripts/handoff_model.tcl $(HANDOFF_VIEW_SCRIPTS) $(if $(filter pimc_top,$(1)),$(HANDOFF_DIR)/pimc_branch/pimc_branch_%_early.lib)
+  scripts/handoff_model.tcl scripts/handoff_write_model.tcl $(HANDOFF_VIEW_SCRIPTS)
 	@$$(call handoff_session,$(1),ANALYSIS=early LEVEL=$(1) CORNER=$$* DATABASE=$(2) SPEF=$(4) MODEL_SDC="$(strip $(6))" \
-	  PARTITION_LIB=$(HANDOFF_PARTITION_EARLY_LIB) LATE_LIB=$$< OUT=$$@ WORK=$(HANDOFF_WORK) \
-	  $(HANDOFF_OPENROAD) scripts/handoff_model.tcl,model_$$*_early)
+	  LATE_LIB=$$< OUT=$$@ WORK=$(HANDOFF_WORK) $(HANDOFF_OPENROAD) scripts/handoff_model.tcl,model_$$*_early)
+endif
 
 $(HANDOFF_DIR)/$(1)/$(1).%.sdc: $(2) $(foreach corner,$(HANDOFF_CORNERS),$(subst {corner},$(corner),$(4))) \
   constraints/$(1).%.sdc scripts/handoff_sdc.tcl $(HANDOFF_VIEW_SCRIPTS) \
@@ -73,7 +91,7 @@ endef
 $(eval $(call handoff_level,pimc_branch,$(BRANCH_DATABASE),$(BRANCH_NETLIST),$(BRANCH_SPEF),$(BRANCH_GDS),\
   constraints/pimc_branch.func.sdc))
 $(eval $(call handoff_level,pimc_top,$(TOP_DATABASE),$(TOP_NETLIST),$(TOP_SPEF),$(TOP_GDS),\
-  constraints/pimc_top.func.sdc constraints/pimc_top.handoff.sdc))
+  constraints/pimc_top.func.sdc $(FLAT_SDC) constraints/pimc_top.handoff.sdc))
 
 # read-backs, each a report that ends in PASS or FAIL
 HANDOFF_TIMING = WORK=$(HANDOFF_WORK) MARGIN=$(HANDOFF_MARGIN) NETLIST=$(HANDOFF_DIR)/pimc_top/pimc_top.v \

@@ -1,10 +1,11 @@
-# deliberate fault: the top's model at SS written from its functional
-# constraints alone, so without clk_div4 on the clk_core port, which leaves
-# the sample ports without arcs; the comparison must find no model figure
+# deliberate fault: the top's model at SS written from its functional and
+# flat constraints alone, so without clk_div4 on the clk_core port, which
+# leaves the sample ports without arcs; the comparison must find no model
+# figure
 file mkdir $::env(FAULT_DIR)
 set model $::env(FAULT_DIR)/pimc_top_SS.lib
-set status [catch {exec env LEVEL=pimc_top CORNER=SS DATABASE=$::env(TOP_DATABASE) SPEF=$::env(TOP_SPEF) \
-  MODEL_SDC=constraints/pimc_top.func.sdc OUT=$model openroad -no_init -threads 1 -exit scripts/handoff_model.tcl} output]
+set status [catch {exec env LEVEL=pimc_top CORNER=SS WORK=$::env(FAULT_DIR) \
+  {MODEL_SDC=constraints/pimc_top.func.sdc scripts/flat_func.sdc} OUT=$model sta -no_init -exit scripts/handoff_flat_model.tcl} output]
 if {$status != 0 || ![file isfile $model]} {
   puts $output
   puts "fault not planted: no model written"
