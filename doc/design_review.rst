@@ -287,7 +287,7 @@ The revision that moves the receive registers into the partition and removes the
    * - W5
      - Once ``rx_out`` launches inside the partition, the top's hand-off model and the comparison's reference (the top with the partition's Liberty) share the partition's one late clock-to-output arc, so the comparison reads near zero while the true shortest delay is earlier.
      - moderate
-     - The model is compared with flat timing of both levels' netlists with their parasitics, and the margin that remains is stated in the integration notes.
+     - The model is compared with flat timing of both levels' netlists with their parasitics, and the margin that remains is stated in the integration notes. Written on the partition's view, the model asked up to 26.6 ps less setup at ``rx_in`` than the netlists at SS and gave ``rx_out`` 5 to 10 ps early, because that view states its checks as scalars and its delays by load alone, both at an ideal slew at its pins. The top's model is now written from both levels' netlists and parasitics, and agrees with flat timing within 2.3 ps at every corner on the views of run top-route-9.
      - ``make handoff`` against the flat reference at SS, TT and FF
    * - W6
      - The plan said that no multicycle path is used, so the receive registers, which load one core edge in four, would be timed at one core period: ``rx_in`` about 378 ps short at SS, ``rx_out`` about 740 ps.

@@ -2,12 +2,12 @@
 Burlap-PIMC integration notes
 ===============================
 
-The chip places one block, ``pimc_top``, with a die of 320.98 x 217.73 um (69,885 um2) in ASAP7. It contains the four hardened partitions ``pimc_branch`` (244.08 x 52.38 um each), stacked on the east side, and twelve ``fakeram7_256x32`` SRAMs above the PLL keep-out. The keep-out is a square of 64.8 um at the southwest corner, in which the block has no rows, cells, signal wires or supply straps on M1 to M7. The chip's PLL goes there. The block routes on M1 to M7 (the partitions on M1 to M6), so chip wiring may cross it on M8 and above only. Ports, registers and their behaviour are given in the Burlap-PIMC interface specification, and the clocks and resets in the Burlap-PIMC design plan.
+The chip places one block, ``pimc_top``, with a die of 315.79 x 212.11 um (66,983 um2) in ASAP7. It contains the four hardened partitions ``pimc_branch`` (244.08 x 52.38 um each) and twelve ``fakeram7_256x32`` SRAMs. The partitions abut north to south on the east side, branch 0 at the north, with a row of receive port buffers in the 1.94 um between them and the core's east edge. The SRAMs stand above the PLL keep-out, a square of 63.18 um at the southwest corner in which the block has no rows, cells, signal wires or supply straps on M1 to M7. The chip's PLL goes there. The block routes on M1 to M7 (the partitions on M1 to M6), so chip wiring may cross it on M8 and above only. Ports, registers and their behaviour are given in the Burlap-PIMC interface specification, and the clocks and resets in the Burlap-PIMC design plan.
 
 Pins
 ====
 
-Signal pins are on M4 along the west and east edges and on M5 along the north and south edges. Positions are from the final layout of release 1.0 (the same pins as run top-route-6), measured from the die's southwest corner.
+Signal pins are on M4 along the west and east edges and on M5 along the north and south edges. Positions are pin centres in the final layouts of run top-route-9 (the top) and run branch-route-5 (the partition), measured from each die's southwest corner.
 
 .. list-table:: Top-level pins
    :header-rows: 1
@@ -19,27 +19,27 @@ Signal pins are on M4 along the west and east edges and on M5 along the north an
    * - ``tx_iq_<b>``, ``tx_valid_<b>``, ``env_<b>``, ``env_valid_<b>``
      - west
      - M4
-     - y 98 to 118 um, above the keep-out
+     - y 96.2 to 115.0 um, above the keep-out
    * - ``scan_in[19:0]``, ``scan_out[19:0]``
      - west
      - M4
-     - y 66 to 206 um, not in bit order
+     - y 64.2 to 200.4 um, not in bit order
    * - ``rx_in_<b>``, ``rx_in_valid_<b>``, ``rx_out_<b>``, ``rx_out_valid_<b>``
      - east
      - M4
-     - beside partition ``b``: y 163.8 to 170.0 um (branch 0), 111.1 to 117.5 (1), 100.0 to 106.3 (2), 47.3 to 53.6 (3)
+     - beside partition ``b``'s receive pins, each through one port buffer: y 195.5 to 202.2 um (branch 0), 143.1 to 149.8 (1), 90.6 to 97.2 (2), 38.3 to 44.9 (3)
    * - ``hclk``, ``hresetn`` and the other AHB-Lite ports
      - north
      - M5
-     - x 6 to 68 um, above the AHB slave
+     - x 32.1 to 68.0 um, most of them above the AHB slave
    * - ``clk_core``, ``scan_clk``, ``rst_core_n``, ``sync``, ``sample_phase``, ``test_mode``, ``scan_en``
      - south
      - M5
-     - x 65.8 to 72.8 um, in the spine's mouth east of the keep-out; ``clk_core`` at x 67.6 um
+     - x 65.96 to 71.15 um, just east of the keep-out at the foot of the spine and of branch 3; ``clk_core`` at x 65.96 um
    * - ``VDD``, ``VSS``
      - whole block
      - M7
-     - 30 vertical straps each, 0.544 um wide at a 10.8 um pitch, over the full height east of the keep-out and from y 64.8 um above it
+     - 29 vertical straps each, 0.544 um wide at a 10.8 um pitch, over the full height east of the keep-out and from y 63.2 um above it, and the core ring's two 0.16 um sides at the west and east edges
 
 .. list-table:: Partition pins (used inside ``pimc_top``)
    :header-rows: 1
@@ -47,15 +47,15 @@ Signal pins are on M4 along the west and east edges and on M5 along the north an
    * - Ports
      - Edge
      - Layer
-   * - ``clk_core`` (y 26.16 um, the middle), ``rst_n``, ``sync_in``, ``test_mode``, ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``, ``hist_*``, ``cfg_*``
+   * - ``clk_core`` (y 26.17 um, the middle), ``rst_n``, ``sync_in``, ``test_mode``, ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``, ``hist_*``, ``cfg_*``
      - west
      - M4
-   * - ``rx_in``, ``rx_in_valid``, ``rx_out``, ``rx_out_valid``
+   * - ``rx_in``, ``rx_in_valid``, ``rx_out``, ``rx_out_valid`` (y 37.36 to 43.60 um), the top's receive ports, registered at the partition's east edge
      - east
      - M4
    * - ``VDD``, ``VSS``
      - whole block
-     - M6, 10 horizontal straps each, 0.288 um wide at a 5.4 um pitch, over the full width
+     - M6, 10 horizontal straps each, 0.288 um wide at a 5.4 um pitch, over the width of the core
 
 Clocks
 ======
@@ -71,30 +71,30 @@ Clocks
    * - ``clk_core``
      - south, M5
      - 1.125 GHz, from the PLL
-     - 552 ps
-     - every core register, directly or through the dividers
+     - 434.6 ps
+     - every core register, directly or through the dividers, and the receive ports' registers in the partitions
    * - ``clk_div2``
      - none, divided in each level
      - 562.5 MHz
-     - 563 ps
+     - 409.8 ps
      - SRAMs, history control, NLMS, taps
    * - ``clk_div4``
      - none, divided in each level
      - 281.25 MHz
-     - 558 ps
-     - sample ports, configuration registers
+     - 419.3 ps
+     - transmit and supply ports, configuration registers
    * - ``hclk``
      - north, M5
      - 250 MHz, asynchronous to the core clocks
-     - 448 ps
+     - 341.5 ps
      - AHB-Lite slave and global registers
    * - ``scan_clk``
      - south, M5
      - 100 MHz, shift and capture only
-     - 417 ps (``shift``)
+     - 312.3 ps (``shift``)
      - every register while ``test_mode`` is high
 
-The arrivals are those of the sign-off run of release 1.0. ``clk_core`` enters at the south edge beside the keep-out and runs about 67 um up the spine to the clock-generation group, which stands just above the keep-out. There a port buffer drives the clock select ``u_clk_sel``, which passes ``clk_core``, or ``scan_clk`` while ``test_mode`` is high. The select clocks the top's divider, the replica root of the top's trees and a spine of its own to the four partitions' ``clk_core`` pins, and each partition divides again at its pin. The scheme is described in the Burlap-PIMC divider scheme.
+The arrivals are those of the sign-off of run top-route-9. ``clk_core`` enters at the south edge beside the keep-out. The clock-generation group is placed at the port, with its cells within 8 um of the pin, and its flops are clocked about 80 ps after the port at SS. There a port buffer drives the clock select ``u_clk_sel``, which passes ``clk_core``, or ``scan_clk`` while ``test_mode`` is high. The select clocks the top's divider and the replica root of the top's trees, and feeds the four partitions' ``clk_core`` pins through a matched spine of its own. The spine has a root buffer beside the select, a buffer at the stack's middle height (between branches 1 and 2) and one between each pair of partitions, which drives the two pins of that pair, so every pin sees three buffers. The pins get ``clk_core`` 242.6 to 246.8 ps after the port at SS, within 4.2 ps of each other (``make check-clocks`` on the views of run top-route-9). Each partition divides again at its pin. The scheme is described in the Burlap-PIMC divider scheme.
 
 In test mode the chip drives ``scan_clk`` on both ``scan_clk`` and ``hclk``, because the AHB registers shift and capture with the rest.
 
@@ -179,12 +179,14 @@ The budgets are those of the ``func`` constraints. Each is counted from the mean
      - 4.0 ns
      - 4.0 ns
 
-In ``func``, ``test_mode``, ``scan_en`` and ``scan_in`` are held at 0, and ``scan_out`` is bounded to 10 ns as a static signal. In the sign-off of release 1.0 the 448 ``clk_div4`` port registers lie within 47 ps of their mean arrival at SS.
+The receive ports pass the top through one port buffer each and are registered inside the partitions at their east edge. ``rx_in_<b>`` and ``rx_in_valid_<b>`` are captured, and ``rx_out_<b>`` and ``rx_out_valid_<b>`` launched, by ``clk_core`` registers that load only on the core edges where ``clk_div4`` rises. Their 1.42 ns budgets therefore run over four core cycles, a multicycle of 4 for setup and 3 for hold, so hold stays at the ``clk_div4`` edge. The top counts these budgets from its mean ``clk_div4`` arrival, and the partition counts them from its own mean ``clk_core`` arrival.
+
+In ``func``, ``test_mode``, ``scan_en`` and ``scan_in`` are held at 0, and ``scan_out`` is bounded to 10 ns as a static signal. In the sign-off of run top-route-9 the 184 ``clk_div4`` registers of the transmit and supply ports lie within 23.0 ps of their mean arrival at SS. The 264 receive port registers (66 in each partition) are clocked 556.5 to 573.6 ps after the ``clk_core`` port at SS, within 8.8 ps of their mean, in flat timing of the netlists of runs top-route-9 and branch-route-5 with their parasitics.
 
 Power
 =====
 
-``VDD`` and ``VSS`` are the only supplies. The chip's grid joins the top's M7 straps from above. Inside, the top's grid has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch and the M7 straps. The partitions' M6 straps join the M7 straps through V6 arrays, and the SRAMs' M4 pins join through M5.
+``VDD`` and ``VSS`` are the only supplies. The chip's grid joins the top's M7 straps from above. Inside, the top's grid has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch and the M7 straps. No strap of the top crosses the partitions below M7, and a ring on M6 and M7, 0.16 um wide in the core margin, joins the straps around the stack. The partitions' M6 straps join the M7 straps through V6 arrays, and the SRAMs' M4 pins join through M5.
 
 The specification's static IR limit of 3% per rail is shared between the levels, because their drops add: 1.5% for the top and 1.5% for the partition. Each level's sign-off analysis is static, at 0.70 V, with ideal supplies at that level's own pins, so the drop of the chip's grid to the top's straps is not part of these figures.
 
@@ -199,16 +201,16 @@ The specification's static IR limit of 3% per rail is shared between the levels,
      - Source
    * - ``pimc_branch``
      - 1.5%
-     - 0.43% / 0.43% (2.99 / 3.00 mV)
-     - the trunk drivers beside the clock pin
-     - 18.1 mW, workload run at TT
-     - sign-off of release 1.0 (equal to run branch-route-3)
+     - 0.43% / 0.43% (3.02 / 3.02 mV)
+     - clock drivers at the clock pin's height (y 26 um), at x 63.6 um (``VDD``) and x 3.8 um (``VSS``)
+     - 18.03 mW, workload run at TT
+     - sign-off of run branch-route-5
    * - ``pimc_top``
      - 1.5%
-     - 1.35% / 1.37% (9.47 / 9.56 mV)
-     - inside ``u_branch_3``
-     - 116.4 mW in all, each partition at its 18.1 mW
-     - sign-off of release 1.0
+     - 1.34% / 1.36% (9.36 / 9.53 mV)
+     - inside ``u_branch_3`` (x 190.7 um, y 26.5 to 26.8 um)
+     - 114.9 mW in all, each partition at its 18.03 mW
+     - sign-off of run top-route-9
 
 The top's figures are estimates, because the SRAM has a typical timing and power model only and is counted at 1.5 mW a macro for IR.
 
@@ -224,20 +226,24 @@ The block has full scan, with twenty chains at the top's ports shifted at 100 MH
      - Ports
      - Flip-flops a chain
      - Delivered
-   * - 0 to 15, branch ``b`` on ``4b`` to ``4b + 3``
-     - ``scan_in[4b+3:4b]``, ``scan_out[4b+3:4b]``
-     - 1,157
-     - inverted
-   * - 16
-     - ``scan_in[16]``, ``scan_out[16]``
-     - 656
+   * - ``4b`` to ``4b + 2``, the first three chains of branch ``b``
+     - ``scan_in[4b+2:4b]``, ``scan_out[4b+2:4b]``
+     - 1,190
      - as shifted in
-   * - 17 to 19
-     - ``scan_in[19:17]``, ``scan_out[19:17]``
-     - 655
+   * - ``4b + 3``, the last chain of branch ``b``
+     - ``scan_in[4b+3]``, ``scan_out[4b+3]``
+     - 1,191
      - inverted
+   * - 16, 18 and 19
+     - ``scan_in[16]``, ``scan_in[19:18]``, ``scan_out[16]``, ``scan_out[19:18]``
+     - 523
+     - inverted
+   * - 17
+     - ``scan_in[17]``, ``scan_out[17]``
+     - 524
+     - as shifted in
 
-The scan flip-flop has only an inverted output, so a chain of odd length delivers the inverse of what entered it. The two flops of the reset synchronizer are outside the chains. Each routed netlist's chains flush without error (``make check-scan`` on the views of release 1.0), and the placement stage writes every chain's order to ``reports/scan_chains.rpt`` in the level's flow folder. A write to a partition register in test mode ends with OKAY whether or not it lands, and a read may not complete, so ATPG must not rely on such accesses.
+The scan flip-flop has only an inverted output, so a chain of odd length delivers the inverse of what entered it. The two flops of the reset synchronizer are outside the chains. Each routed netlist's chains flush without error (``make check-scan`` on the views of run top-route-9), and the placement stage writes every chain's order to ``reports/scan_chains.rpt`` in the level's flow folder. A write to a partition register in test mode ends with OKAY whether or not it lands, and a read may not complete, so ATPG must not rely on such accesses.
 
 Hand-off views
 ==============
@@ -274,7 +280,7 @@ Hand-off views
 
 A timing model names only port clocks, so the top's Liberty models the sample ports against ``clk_core`` with the sample phase: ``clk_div4`` is defined a second time on the ``clk_core`` port for the model, and its registers keep their real latency through the divider. Inputs carry setup and hold, and outputs their clock-to-output, from the ``clk_core`` edge on which ``clk_div4`` rises, the one that ends the cycle in which ``sample_phase`` is high. The chip must launch and capture these ports on that edge, with a multicycle of 4 core cycles for setup and 3 for hold from registers enabled by ``sample_phase``.
 
-Liberty holds one delay an arc, and the model writer takes it from the late analysis. The early analysis loads every net with the low end of the kit's pin capacitance ranges, about a quarter below the high end, so a clock-to-output from the clock port comes out about 5% shorter than in the late analysis (33 ps on the shortest ``rx_out_*`` delay at SS). Each level therefore has an early model as well. It is written by the same analysis from copies of the kit's libraries with every capacitance range closed at its low end, the top's with the partition's early model. It keeps its own delays and pin capacitances and takes every setup, hold and clock-tree arc from the late model, because a hold check pairs the early data path with the late clock path. Chip timing reads the two as the maximum and minimum libraries of one corner, in OpenSTA for example:
+Liberty holds one delay an arc, and the model writer takes it from the late analysis. The early analysis loads every net with the low end of the kit's pin capacitance ranges, about a quarter below the high end, so a clock-to-output from the clock port comes out about 5% shorter than in the late analysis (33 ps on the shortest ``rx_out_*`` delay at SS). Each level therefore has an early model as well. It is written by the same analysis from copies of the kit's libraries with every capacitance range closed at its low end. It keeps its own delays and pin capacitances and takes every setup, hold and clock-tree arc from the late model, because a hold check pairs the early data path with the late clock path. Chip timing reads the two as the maximum and minimum libraries of one corner, in OpenSTA for example:
 
 .. code-block:: tcl
 
@@ -283,7 +289,9 @@ Liberty holds one delay an arc, and the model writer takes it from the late anal
 
 Neither model carries a derate, because the writer sets the constraints' derates aside. Chip timing applies its 5% early and late derates to the block's cell like any other, and on the delay arcs this gives what flat timing of the netlists gives with the same derates. A setup or hold arc is a check, not a delay, and takes no delay derate. With 5% on-chip variation the netlists therefore ask more setup and hold at every sample input than the model states, by the margins in the table below. The chip must add these margins to the model's setup and hold at ``tx_iq_<b>``, ``tx_valid_<b>``, ``env_<b>``, ``env_valid_<b>``, ``rx_in_<b>`` and ``rx_in_valid_<b>``, or time those ports against the netlists and SPEF.
 
-``make handoff`` reads back both of the top's models against flat timing of the netlists of both levels with their parasitics, the top's with its SPEF and each partition copy with the partition's SPEF, at each corner in a session of its own. Every figure is taken without derates, and again with 5% early and late derates on every cell and net. Each figure without derates and each delay with them must agree within 5 ps. A positive difference means that the model is later than flat timing. The figures are those of release 1.0's views.
+The partition's models are written from its final database. The top's models are written from the netlists of both levels with their parasitics, each partition copy with the partition's SPEF, because the partition's model states its checks as scalars and its delays by load alone, both at an ideal slew at its pins. In the top the receive inputs reach those pins with up to 67 ps of slew and ``clk_core`` with 27 ps at SS, and a top model written on the partition's model asked up to 26.6 ps less setup at ``rx_in`` than the netlists (run handoff-2).
+
+``make handoff`` reads back both of the top's models against flat timing of the netlists of both levels with their parasitics, the top's with its SPEF and each partition copy with the partition's SPEF, at each corner in a session of its own. Every figure is taken without derates, and again with 5% early and late derates on every cell and net. Each figure without derates and each delay with them must agree within 5 ps. A positive difference means that the model is later than flat timing. The figures are those of run handoff-2, on the views of run top-route-9.
 
 .. list-table:: The top's models against flat timing, worst over the sample ports
    :header-rows: 1
@@ -297,21 +305,21 @@ Neither model carries a derate, because the writer sets the constraints' derates
      - within 0.1 ps
      - within 0.1 ps
    * - output longest delay, without and with derates
-     - -3.5 / -3.7 ps
-     - -3.3 / -3.4 ps
-     - -4.1 / -4.3 ps
+     - -1.0 / -1.0 ps
+     - -1.0 / -1.0 ps
+     - -1.0 / -1.0 ps
    * - output shortest delay from the early model, without and with derates
-     - +3.6 / +3.4 ps
-     - +2.6 / +2.5 ps
+     - +2.3 / +2.2 ps
      - +1.9 / +1.8 ps
+     - +1.4 / +1.3 ps
    * - setup to add at the sample inputs for 5% on-chip variation
-     - 44.4 ps
-     - 31.3 ps
-     - 23.9 ps
+     - 54.5 ps
+     - 38.5 ps
+     - 29.6 ps
    * - hold to add at the sample inputs for 5% on-chip variation
-     - 45.4 ps
-     - 32.0 ps
-     - 24.4 ps
+     - 55.2 ps
+     - 39.1 ps
+     - 30.1 ps
 
 The model's delay table of an output takes its load as the whole net, while the netlist adds the port net's own wire, and the early model comes from a late analysis, which keeps the larger slew where the clock select merges its inputs. Each of these is worth up to 4 ps. The margins to add are the worst over the sample inputs. No sample-port path passes through an SRAM, so none of these figures is an estimate.
 
@@ -320,11 +328,11 @@ The models are written with ``test_mode`` and ``scan_en`` at 0, so they have no 
 Known limitations
 =================
 
-The partition is signed off (release 1.0, equal to run branch-route-3). The top is routed to GDS on the partition's final views and is not signed off: its sign-off run gives SIGNOFF OPEN (release 1.0), with every check passing except the die-area goal, and SIGNOFF FAIL under the release bars on that goal alone. These items stand open:
+Both levels of release 1.1's design are signed off in its closure runs. The sign-off of run branch-route-5 gives SIGNOFF PASS for the partition and that of run top-route-9 gives SIGNOFF PASS for the top, and both levels also pass under the release bars (``signoff run --release``) on the same builds. The release build itself, from a clean checkout of one commit, has not yet been run. The project's own checks leave these items open:
 
-- The die is 69,885 um2 against the 67,300 um2 goal, and the top's cells fill 37.8% of its rows against 53%.
-- Clock insertion misses its budgets: 620 to 649 ps at the top's flops against 350 and 420 ps, and 720 to 770 ps at the partitions' flops against 595 and 714 ps. The partitions' ``clk_div2`` flops spread over 129 ps against 100 ps, because the spine reaches the north pair of partitions about 40 ps after the south pair, and the top's ``clk_div4`` flops over 89 ps against 80 ps. Sign-off's own clock checks and the crossing skew (68.3 ps at SS) pass.
-- Release 1.0's views have one late timing model a level, whose shortest clock-to-output of ``rx_out_*`` is up to 32.9 ps later than the netlist's at SS, so hold at the chip's receive registers must be checked with that margin or against the netlist. The hand-off flow now also writes an early model at each corner (see Hand-off views), which agrees with flat timing within 3.6 ps on release 1.0's databases (run handoff-1).
-- From release 1.1 on, the receive registers sit in the partitions. The partition's hand-off SDC gives ``rx_in*`` the slow corner's minimum input delay (-100 ps against the partition's own mean ``clk_core`` arrival), since one file serves every corner; the partition's flow and sign-off use -75 ps at TT and -65 ps at FF.
+- The top's cells fill 45.1% of its rows against 53%, because the keep-out column is a fifth of the die's width at any size and holds more area than the SRAM field and the top's logic need. The die meets its goal (66,983 um2 against at most 67,300 um2).
+- Clock insertion at the top's own flops misses its budgets: its ``clk_core``, ``clk_div2`` and ``clk_div4`` flops are clocked at up to 493, 486 and 478 ps at SS against 350, 420 and 420 ps. The clock select, the replica (or the divider flop and its mux) and the trunk driver stand ahead of every trunk. The four partition ``clk_core`` pins get the clock at 242.6 to 246.8 ps against their 225 ps, within 4.2 ps of each other. Every partition register meets its budget (the latest ``clk_core`` flop at 592.7 ps against 595 ps), and every skew and the crossing skew (75.5 ps at worst, at SS) pass.
+- The timing models carry no on-chip variation in their setup and hold arcs, so the chip must add the margins of Hand-off views at the sample inputs (up to 55.2 ps at SS) or time those ports against the netlists. Release 1.0's views had one late model a level, whose shortest ``rx_out_*`` delay was up to 32.9 ps late at SS (run handoff-1).
+- The partition's hand-off SDC gives ``rx_in*`` the slow corner's minimum input delay (-100 ps against the partition's own mean ``clk_core`` arrival), since one file serves every corner; the partition's flow and sign-off use -75 ps at TT and -65 ps at FF.
 - Partition registers cannot be accessed reliably in test mode (interface specification, Bus responses).
 - The phase assertion runs only in RTL simulation. The netlist divider simulation checks the phase relation from outside.

@@ -347,3 +347,13 @@ Every run that decided something, in order. WNS and TNS are setup at SS with the
      - clean
      - 2,173
      - `Top of release 1.1, routed and signed off <top-route-9.rst>`_
+   * - handoff-2
+     - both
+     - hand-off views and read-backs on run top-route-9's views, the top's model written from both levels' netlists
+     -
+     -
+     -
+     -
+     -
+     -
+     - `The top's timing model from both levels' netlists <handoff-2.rst>`_
