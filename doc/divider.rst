@@ -107,58 +107,62 @@ Results
    * - tree count's ``align`` cut in the partition
      - caught
      - caught by ``test=sync`` (phase counter at 2, divided clocks at phase 1)
-     - sign-off of run branch-route-3
+     - sign-off of release 1.1
    * - tree count's ``align`` cut in the top
      - caught
      - caught by ``test=sync`` (phase counter at 2, divided clocks at phase 1)
-     - sign-off of release 1.0
-   * - setup of the load request into the partition's group (``rst_n_q`` to ``u_divider.u_count.step``), SS
+     - sign-off of release 1.1
+   * - setup of the load request into the partition's group (``u_reset_ctrl.rst_in_last_n`` to ``u_divider.u_count.step``), SS
      - 0 or better
-     - +7.9 ps, the partition's worst path
-     - sign-off of run branch-route-3
+     - +77.6 ps
+     - sign-off of release 1.1
    * - latest flop from the partition's pin at SS, ``clk_core`` / ``clk_div2`` / ``clk_div4``
      -
-     - 433.4 / 472.0 / 425.5 ps (flow's report)
-     - run branch-route-3
+     - 321.3 / 368.6 / 346.4 ps (flow's report)
+     - run branch-route-5, equal to release 1.1
    * - clock slew at TT, partition
      - 60 ps
-     - 32.0 ps
-     - sign-off of run branch-route-3
-   * - clock slew at TT, the top (worst pin ``u_clock.u_divider.u_count.step``)
+     - 31.2 ps
+     - sign-off of release 1.1
+   * - clock slew at TT, the top
      - 60 ps
-     - 49.4 ps
-     - sign-off of release 1.0
+     - 44.7 ps
+     - sign-off of release 1.1
    * - the top's group flops, clock arrival from the port at SS
      -
-     - 133.1 to 134.5 ps
-     - ``make check-clocks``, release 1.0
+     - 79.9 to 80.3 ps
+     - ``make check-clocks``, release 1.1
    * - five dividers on the final netlists after reset and ``sync``, nine starts
      - in phase, no runt
      - in phase, 0 runts, 0 phase-count errors
-     - ``make sim-divider-netlist``, release 1.0
+     - ``make sim-divider-netlist``, release 1.1
    * - planted netlist faults (branch 2's ``sync`` cut, the partition's ``clk_div4`` and the top's ``clk_div2`` inverted)
      - every one caught
      - 3 of 3 in every start
      - ``make sim-divider-netlist-fault``
    * - ``clk_core`` to divided-clock skew, worst crossing pair, from the top's port
      - 100 ps
-     - 68.3 ps at SS, 41.5 ps at FF, 26,774 pairs
-     - ``make crossing-report``, release 1.0
+     - 75.5 ps at SS, 40.3 ps at FF, 26,502 pairs
+     - ``make crossing-report``, release 1.1
    * - the same, the partition alone from its pin
      - 100 ps
-     - 68.3 ps at SS, 38.7 ps at FF, 5,561 pairs
-     - ``make crossing-report``, run branch-route-3
+     - 75.5 ps at SS, 40.3 ps at FF, 5,561 pairs
+     - ``make crossing-report``, release 1.1
    * - insertion at the top's flops, SS, ``clk_core`` / ``clk_div2`` / ``clk_div4``
      - 350 / 420 / 420 ps
-     - 637 / 620 / 649 ps, missed
-     - ``make check-clocks``, release 1.0
+     - 493 / 486 / 478 ps, missed
+     - ``make check-clocks``, release 1.1
    * - insertion at the partitions' flops, SS, ``clk_core`` / ``clk_div2`` / ``clk_div4``
      - 595 / 714 / 714 ps
-     - 727 / 770 / 720 ps, missed
-     - ``make check-clocks``, release 1.0
+     - 592.7 / 643.6 / 618.6 ps
+     - ``make check-clocks``, release 1.1
+   * - the four partition ``clk_core`` pins from the top's port, SS
+     - 225 ps, within 10 ps
+     - 242.6 to 246.8 ps, within 4.2 ps, missed
+     - ``make check-clocks``, release 1.1
    * - ``clk_div2`` skew over the partitions' flops, SS
      - 100 ps
-     - 128.6 ps, missed
-     - ``make check-clocks``, release 1.0
+     - 27.2 ps
+     - ``make check-clocks``, release 1.1
 
-The RTL simulation figures come from ``make sim-divider`` and ``make sim-divider-fault`` on the RTL that runs branch-route-3, top-route-6 and release 1.0 built. The RTL simulation is a zero-delay run and shows the logic of the scheme. The netlist simulation runs the same checks on the final netlists of release 1.0 (the top with four copies of the partition, which equals that of run branch-route-3), also at zero delay, and the clock check and the crossing skew report measure the skew on the routed views. The partitions' ``clk_div2`` skew grew from 101.9 ps (run top-route-5) to 131.1 ps (run top-route-6) and 128.6 ps (release 1.0), because the spine's root buffer now stands beside the clock select and reaches the north pair of partitions about 40 ps after the south pair.
+The RTL simulation figures come from ``make sim-divider`` and ``make sim-divider-fault`` on the RTL of release 1.1. The RTL simulation is a zero-delay run and shows the logic of the scheme. The netlist simulation runs the same checks on the final netlists of release 1.1 (the top with four copies of the partition), also at zero delay, and the clock check and the crossing skew report measure the skew on the routed views. In release 1.0 the partitions' ``clk_div2`` flops spread over 128.6 ps, because the spine's root buffer stood beside the clock select and reached the north pair of partitions about 40 ps after the south pair. Release 1.1 feeds the four pins from one matched tree, and the spread fell to 27.2 ps.

@@ -328,7 +328,7 @@ The models are written with ``test_mode`` and ``scan_en`` at 0, so they have no 
 Known limitations
 =================
 
-Both levels of release 1.1's design are signed off in its closure runs. The sign-off of run branch-route-5 gives SIGNOFF PASS for the partition and that of run top-route-9 gives SIGNOFF PASS for the top, and both levels also pass under the release bars (``signoff run --release``) on the same builds. The release build itself, from a clean checkout of one commit, has not yet been run. The project's own checks leave these items open:
+Both levels of release 1.1 are signed off: SIGNOFF PASS for the partition and for the top, and PASS under the release bars (``signoff run --release``) at both (run release-1.1). The release rebuilt the design of the closure runs branch-route-5 and top-route-9, whose figures this document quotes. The project's own checks leave these items open:
 
 - The top's cells fill 45.1% of its rows against 53%, because the keep-out column is a fifth of the die's width at any size and holds more area than the SRAM field and the top's logic need. The die meets its goal (66,983 um2 against at most 67,300 um2).
 - Clock insertion at the top's own flops misses its budgets: its ``clk_core``, ``clk_div2`` and ``clk_div4`` flops are clocked at up to 493, 486 and 478 ps at SS against 350, 420 and 420 ps. The clock select, the replica (or the divider flop and its mux) and the trunk driver stand ahead of every trunk. The four partition ``clk_core`` pins get the clock at 242.6 to 246.8 ps against their 225 ps, within 4.2 ps of each other. Every partition register meets its budget (the latest ``clk_core`` flop at 592.7 ps against 595 ps), and every skew and the crossing skew (75.5 ps at worst, at SS) pass.

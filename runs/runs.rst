@@ -357,3 +357,13 @@ Every run that decided something, in order. WNS and TNS are setup at SS with the
      -
      -
      - `The top's timing model from both levels' netlists <handoff-2.rst>`_
+   * - release-1.1
+     - both
+     - clean rebuild by make signoff of commit 4de6446 to GDS, sign-off and the project's checks, then signoff run --release at each level: the design of runs branch-route-5 and top-route-9 again (SIGNOFF PASS at both levels, and PASS under the release bars); hand-off views at commit 3d42001
+     - +12.4 / +25.5
+     - 0 / 0
+     - +7.0 / +0.7
+     - 0 / 0
+     - 0 / 0
+     - 7,084 / 2,173
+     - `Release 1.1 <release-1.1.rst>`_

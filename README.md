@@ -2,70 +2,69 @@
 
 Burlap-PIMC is an envelope-tracking-aware passive-intermodulation canceller for a four-branch FDD radio unit, built in ASAP7 at 1.125 GHz. For each branch it keeps 512 samples of transmit IQ and supply history in SRAM, builds the basis terms x|x|², x·e and x|x|²·e, filters them with adaptive complex taps on time-shared multipliers, subtracts the estimate from the received samples and adapts the taps by NLMS on the cancelled output. The top level `pimc_top` holds the histories (twelve `fakeram7_256x32` macros), the AHB-Lite slave and the clocking; the hardened partition `pimc_branch` is placed four times.
 
-![pimc_top routed with its four partitions, release 1.0](runs/img/release-1.0.png)
+![pimc_top routed with its four partitions, release 1.1](runs/img/release-1.1.png)
 
 The specification is in `doc/plan.rst` (function, pipelines, clocks, resets, test, floorplan, the project's own checks) and `doc/interface.rst` (ports, registers, contention outcomes); `doc/divider.rst` describes the divider scheme, `doc/integration.rst` what chip integration needs, and `doc/design_review.rst` holds the review table.
 
 ## Status
 
-Release 1.0 (run release-1.0) is the latest release: `make signoff THREADS=8` from a clean checkout of commit 50922eb rebuilds it. Its partition is signed off (SIGNOFF PASS, and PASS under the release bars). Its top is routed to GDS and is not signed off: SIGNOFF OPEN, with only the die-area goal (69,885 um2 against 67,300) open, and FAIL under the release bars on that goal alone. The targets table below gives release 1.0's figures.
+Release 1.1 (run release-1.1) is the latest release. `make signoff THREADS=8` from a clean checkout of commit 4de6446 into an empty build folder rebuilt it in 4 h 06 min, and both levels are signed off: SIGNOFF PASS at the partition (29 checks) and at the top (31 checks), and PASS again under the release bars (`signoff run --release`) at both. Its layouts, final DEF files and netlists equal those of the closure runs branch-route-5 and top-route-9. Its hand-off views are those that `make handoff` writes at commit 3d42001 on the same build, where the top's timing model is written from both levels' netlists; with the views of commit 4de6446 the model's read-back failed at the receive ports (run handoff-2). Release 1.0 (run release-1.0) is rebuilt by `make signoff` from commit 50922eb.
 
-Main holds the work towards release 1.1. Both levels of it have been routed to GDS and signed off in closure runs, but release 1.1 itself (`make signoff` from a clean checkout of one commit, then `signoff run --release` at each level) has not yet been run:
+Release 1.1 against release 1.0:
 
 - The receive registers (port capture, launch, capture and output, 132 a branch) moved from the top's east strip into each partition at its east edge, on `clk_core` registers that load where `clk_div4` rises, so the latency at the top's ports is unchanged. The locked bench passes on the RTL of both levels (15 and 17 runs), with 100% line and branch coverage and mutants caught at 90% / 90% (partition) and 90% / 85% (top). An assertion holds the receive enable to the divider, and its fault is caught.
-- The partition (run branch-route-5, a build from a clean checkout): SIGNOFF PASS, setup +12.4 ps, hold +7.0 ps, its latest `clk_core` register 321.3 ps after its pin (465.6 ps in release 1.0).
-- The top (run top-route-9, on that partition's final views): die 315.79 x 212.11 um, 66,983 um2 against the 67,300 um2 goal, which the sign-off's goal check passes. Its first sign-off failed on hold in shift at FF at 13 receive inputs (up to 17.5 ps), since no hold cell was allowed between their port buffers and the partition pins; with those nets freed in the ECO hold rounds, the same top's second pass passes every timing item (setup +25.5 ps, hold +0.7 ps). That second pass is signed off: SIGNOFF PASS with 31 checks passing, the die-area goal and the record among them. Under the release bars (`signoff run --release`) both closure builds pass too.
-- The top's first ECO round had stopped on 164 spacing violations of the clock tree's own wires, read back against their non-default rule; the ECO rounds now take the rule off the nets whose wires they keep (run top-route-8).
+- The top lost its east strip and the channel between branches 1 and 2: die 315.79 x 212.11 um, 66,983 um2 against the 67,300 um2 goal (69,885 um2 in release 1.0).
 - The clock group stands at the clock port, and a matched tree feeds the four partition clock pins at 242.6 to 246.8 ps at SS (225 ps budgeted), within 4.2 ps of each other. Every partition register meets its insertion budget (592.7 ps against 595 for `clk_core`); the top's own registers still miss 350 and 420 ps (493, 486 and 478 ps).
-- The top's power-grid stage repeats bit for bit from equal inputs at any thread count (run top-pdn-repeat); a second build of the same commit gave the same databases of both levels through global routing at the top (run branch-route-5).
-- The hand-off views gain an early Liberty view at each corner, and the read-back compares both models with flat timing of both levels' netlists. On release 1.0's views the shortest `rx_out` delay agrees within 3.6 ps (it was 32.9 ps late), and every read-back passes (run handoff-1).
+- Setup at sign-off +12.4 ps (partition) and +25.5 ps (top), hold +7.0 ps and +0.7 ps; in test mode the top's ECO hold rounds pad the receive inputs in the port-buffer row.
+- The top's power-grid stage repeats bit for bit from equal inputs (run top-pdn-repeat), and the release rebuilt the closure runs' layouts, DEF files and netlists (run release-1.1).
+- The hand-off views gain an early Liberty view at each corner, and the top's models agree with flat timing of both levels' netlists within 2.3 ps at every corner (runs handoff-1 and handoff-2).
 
-The pending list holds three rows, each with its figure and cause: `check-clocks` (the top's own insertion budgets and the partition pins' 225 ps), `check-routed-floorplan` (the top's utilization, 45.1% of its rows against 53%) and `handoff` (the top's model at the receive ports, up to 26.6 ps optimistic against flat timing). Every other project check passed on the closure runs' views: `check-flat`, `check-shift`, `crossing-report`, `check-slvt`, `check-scan`, `check-partition-power` and `sim-divider-netlist` (run top-route-9).
+The pending list holds two rows, each with its figure and cause: `check-clocks` (the top's own insertion budgets and the partition pins' 225 ps) and `check-routed-floorplan` (the top's utilization, 45.1% of its rows against 53%). Every other project check passed on the release's views: `check-flat`, `check-shift`, `crossing-report`, `check-slvt`, `check-scan`, `check-partition-power`, `sim-divider-netlist` and `handoff` (run release-1.1).
 
 Open items:
 
-- The top's own flops get their clock after the clock select, the replica or divider path and the trunk driver, about 290 ps at SS before the trunk, so they miss 350 and 420 ps after five attempts (493, 486 and 478 ps routed, run top-route-9).
-- The partition's early `rx_in` allowance (the lead of the top's `clk_div4` mean over the partition's own `clk_core` mean, plus 20 ps) is derived from the trees as measured, and must be derived again whenever either tree changes. It covers the functional mode only: in test mode the inputs change at the top's `scan_clk` arrival, and the top's ECO hold rounds pad them with hold cells in the port-buffer row (run top-route-9).
+- The top's own flops get their clock after the clock select, the replica or divider path and the trunk driver, about 290 ps at SS before the trunk, so they miss 350 and 420 ps after five attempts (493, 486 and 478 ps routed, run release-1.1).
+- The partition's early `rx_in` allowance (the lead of the top's `clk_div4` mean over the partition's own `clk_core` mean, plus 20 ps) is derived from the trees as measured, and must be derived again whenever either tree changes. It covers the functional mode only: in test mode the inputs change at the top's `scan_clk` arrival, and the top's ECO hold rounds pad them with hold cells in the port-buffer row.
 - The top's hold at sign-off is thin: +0.7 ps at FF in shift (port `env_2[8]`) and +1.2 ps in `func` (an SRAM write-data pin), where the ECO rounds repaired to a 10 ps margin with the flow's own extraction.
-- The partition's ECO design round stopped once with RSZ-0074 (a global route that the resizer could not rebuild after the hold round's incremental routing) in a run on the first partition tree; it did not recur with the same scripts in release 1.0.
-- The top's hand-off model no longer matches flat timing at the receive ports (up to 26.6 ps less setup and 20.7 ps less hold asked at `rx_in` at SS, `rx_out` delays 5 to 10 ps short): since release 1.1 those ports pass into the partitions, and the cause is not yet found (run top-route-9).
-- The hand-off models carry no on-chip variation on the input checks: flat timing with 5% derates asks up to 44.4 ps more setup and 45.4 ps more hold at SS at the sample inputs, which the integration notes give as margin for the chip.
+- The top's flow and sign-off time the receive pins on the partition's Liberty view, whose checks are scalars at an ideal slew: at SS it asks up to 26.6 ps less setup and 20.7 ps less hold at `rx_in` than the netlists. Flat timing of both levels (`make check-flat`) covers those paths, and passes.
+- From global routing on, the top's databases of the release differ from the closure build's in 1,348 bytes, while their DEF, routing guides, final netlist and GDS are identical; the cause was not traced (run release-1.1). The partition's databases repeat bit for bit.
+- The partition's ECO design round stopped once with RSZ-0074 (a global route that the resizer could not rebuild after the hold round's incremental routing) in a run on the first partition tree; it did not recur with the same scripts since.
+- The hand-off models carry no on-chip variation on the input checks: flat timing with 5% derates asks up to 54.5 ps more setup and 55.2 ps more hold at SS at the sample inputs, which the integration notes give as margin for the chip.
 - A write to a partition register in test mode ends with OKAY whether or not it lands, and a read may not complete; test mode does not support such accesses (interface specification, Bus responses).
 - The phase and receive-enable assertions live in the RTL, since the bench may not reach inside the design; netlist and mutant runs carry no such check. The divider simulation on the netlists checks the same phase relation from outside.
 
 ## Targets and results
 
-The figures are release 1.0's unless the run named is later.
+Release 1.1's figures come from run release-1.1, release 1.0's from run release-1.0 (`runs/`).
 
-Each figure names its run (`runs/`).
-
-| Target | Required | Measured | Run |
+| Target | Required | Release 1.1 | Release 1.0 |
 |---|---|---|---|
-| Samples per `clk_div4` cycle, each branch | at least 1.0 | 1.0000 | bench `test=workload`, sign-off bench check |
-| Tap updates per sample | at least 2.0 | 2.0000 | bench `test=workload`, sign-off bench check |
-| Bench runs passing on the RTL | all | 15 of 15 partition, 17 of 17 top | release-1.0 |
-| Coverage of lines and branches | 90% | 100% and 100%, both levels | release-1.0 |
-| Mutants caught, partition | 85% and 70% | 90% and 75% | release-1.0 (equal to branch-route-3) |
-| Mutants caught, top | 85% and 70% | 86.7% and 85% | release-1.0 |
-| NLMS update latency | at most 8 `clk_div2` cycles | 6.5 to 8, asserted in every run | bench, latency assertion |
-| Phase counter against the divided clocks | equal | asserted at every level in every RTL run | bench, phase assertion |
-| Divider phase after reset and `sync`, no runt pulse | in phase | in phase on RTL and on the final netlists, faults caught | `make sim-divider`, `make sim-divider-netlist` and their faults, release-1.0 |
-| Partition die area | at most 12,900 um2 | 12,785 um2 (244.08 x 52.38 um) | release-1.0 (equal to branch-route-3) |
-| Top die area | at most 67,300 um2 | 69,885 um2 (320.98 x 217.73 um); 66,983 um2 (315.79 x 212.11 um), the sign-off's goal check passing | release-1.0; top-route-9 |
-| Partition utilization | 58% | 57.2%; 57.1% | release-1.0 (equal to branch-route-3); branch-route-5 |
-| Top utilization, cells over rows | 53% | 37.8%; 45.1% | release-1.0; top-route-9 (second part) |
-| Partition setup / hold at sign-off | 0 or better | +7.9 ps / +4.3 ps (shift, FF); +12.4 ps / +7.0 ps | release-1.0 (equal to branch-route-3); branch-route-5 |
-| Top setup / hold at sign-off | 0 or better | +27.0 ps / +4.3 ps (shift, FF); +25.5 ps / +0.7 ps (shift, FF) | release-1.0; top-route-9 (second part) |
-| Clock slew at TT | 60 ps | 32.0 ps partition, 49.4 ps top | release-1.0 |
-| `clk_core` to divided-clock skew at crossings | 100 ps | 68.3 ps at SS, 41.5 ps at FF, from the top's port, 26,774 pairs (`make crossing-report`) | release-1.0 |
-| Clock insertion at the top's flops, `clk_core` / divided | 350 / 420 ps | 637 / 620 and 649 ps, latest at SS; 493 / 486 and 478 ps | release-1.0; top-route-9 |
-| Clock insertion at the partitions' flops | 595 / 714 ps | 727 / 770 and 720 ps, latest at SS; 592.7 / 643.6 and 618.6 ps | release-1.0; top-route-9 |
-| IR drop | 1.5% each level | 0.43% partition, 1.37% top; 1.36% top | release-1.0; top-route-9 |
-| Power, workload | | 18.1 mW a partition, 116.4 mW in all; 18.0 mW and 114.9 mW | release-1.0; branch-route-5, top-route-9 |
-| SLVT share of cells | at most 25% | 14.8% partition, 8.9% top, 14.3% in all (`make check-slvt`) | release-1.0 |
-| DRC and LVS | clean | clean partition, clean top; clean at both levels | release-1.0; branch-route-5, top-route-9 |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS partition, SIGNOFF OPEN top (the die-area goal pending); SIGNOFF PASS at both levels in closure runs, not yet as a release | release-1.0; branch-route-5, top-route-9 (second part) |
-| Release bars (`signoff run --release`) | SIGNOFF PASS | SIGNOFF PASS partition, SIGNOFF FAIL top (the die-area goal alone) | release-1.0 |
+| Samples per `clk_div4` cycle, each branch | at least 1.0 | 1.0000 (bench `test=workload`, sign-off bench check) | 1.0000 |
+| Tap updates per sample | at least 2.0 | 2.0000 (bench `test=workload`, sign-off bench check) | 2.0000 |
+| Bench runs passing on the RTL | all | 15 of 15 partition, 17 of 17 top | 15 of 15, 17 of 17 |
+| Coverage of lines and branches | 90% | 100% and 100%, both levels | 100% and 100% |
+| Mutants caught, partition | 85% and 70% | 90% and 90% | 90% and 75% |
+| Mutants caught, top | 85% and 70% | 90% and 85% | 86.7% and 85% |
+| NLMS update latency | at most 8 `clk_div2` cycles | 6.5 to 8, asserted in every run | the same |
+| Phase counter against the divided clocks | equal | asserted at every level in every RTL run | the same |
+| Divider phase after reset and `sync`, no runt pulse | in phase | in phase on RTL and on the final netlists (`make sim-divider`, `make sim-divider-netlist`), faults caught | in phase |
+| Partition die area | at most 12,900 um2 | 12,785 um2 (244.08 x 52.38 um) | 12,785 um2 |
+| Top die area | at most 67,300 um2 | 66,983 um2 (315.79 x 212.11 um) | 69,885 um2 (320.98 x 217.73 um) |
+| Partition utilization | 58% | 57.1% | 57.2% |
+| Top utilization, cells over rows | 53% | 45.1% (pending) | 37.8% |
+| Partition setup / hold at sign-off | 0 or better | +12.4 ps / +7.0 ps (shift, FF) | +7.9 ps / +4.3 ps |
+| Top setup / hold at sign-off | 0 or better | +25.5 ps / +0.7 ps (shift, FF) | +27.0 ps / +4.3 ps |
+| Clock slew at TT | 60 ps | 31.2 ps partition, 44.7 ps top | 32.0 ps, 49.4 ps |
+| `clk_core` to divided-clock skew at crossings | 100 ps | 75.5 ps at SS, 40.3 ps at FF, worst pair either way, from the top's port, 26,502 pairs (`make crossing-report`) | 68.3 ps, 41.5 ps |
+| Clock insertion at the top's flops, `clk_core` / divided | 350 / 420 ps | 493 / 486 and 478 ps, latest at SS (pending) | 637 / 620 and 649 ps |
+| Clock insertion at the partitions' flops | 595 / 714 ps | 592.7 / 643.6 and 618.6 ps, latest at SS | 727 / 770 and 720 ps |
+| Partition clock pins, from the top's port | 225 ps, within 10 ps | 242.6 to 246.8 ps, within 4.2 ps (pending) | |
+| IR drop | 1.5% each level | 0.43% partition, 1.36% top | 0.43%, 1.37% |
+| Power, workload | | 18.0 mW a partition, 114.9 mW in all | 18.1 mW, 116.4 mW |
+| SLVT share of cells | at most 25% | 12.3% partition, 10.6% top, 12.1% in all (`make check-slvt`) | 14.8%, 8.9%, 14.3% |
+| DRC and LVS | clean | clean at both levels | clean |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS at both levels | SIGNOFF PASS partition, SIGNOFF OPEN top (the die-area goal) |
+| Release bars (`signoff run --release`) | SIGNOFF PASS | SIGNOFF PASS at both levels | SIGNOFF PASS partition, SIGNOFF FAIL top |
 
 ## Tools
 
