@@ -26,7 +26,7 @@ Open items:
 - The top's own flops get their clock after the clock select, the replica or divider path and the trunk driver, about 290 ps at SS before the trunk, so they miss 350 and 420 ps after five attempts (493, 486 and 478 ps routed, run release-1.1).
 - The partition's early `rx_in` allowance (the lead of the top's `clk_div4` mean over the partition's own `clk_core` mean, plus 20 ps) is derived from the trees as measured, and must be derived again whenever either tree changes. It covers the functional mode only: in test mode the inputs change at the top's `scan_clk` arrival, and the top's ECO hold rounds pad them with hold cells in the port-buffer row.
 - The top's hold at sign-off is thin: +0.7 ps at FF in shift (port `env_2[8]`) and +1.2 ps in `func` (an SRAM write-data pin), where the ECO rounds repaired to a 10 ps margin with the flow's own extraction.
-- The top's flow and sign-off time the receive pins on the partition's Liberty view, whose checks are scalars at an ideal slew: at SS it asks up to 26.6 ps less setup and 20.7 ps less hold at `rx_in` than the netlists. Flat timing of both levels (`make check-flat`) covers those paths, and passes.
+- The top's flow and sign-off time the partition's receive pins on its Liberty view, whose checks are scalars at an ideal slew; a top model written on that view asked up to 26.6 ps less setup and 20.7 ps less hold at `rx_in` at SS than the netlists (run handoff-2). Flat timing of both levels' netlists (`make check-flat`, both modes, SS and FF) times those paths and passes.
 - From global routing on, the top's databases of the release differ from the closure build's in 1,348 bytes, while their DEF, routing guides, final netlist and GDS are identical; the cause was not traced (run release-1.1). The partition's databases repeat bit for bit.
 - The partition's ECO design round stopped once with RSZ-0074 (a global route that the resizer could not rebuild after the hold round's incremental routing) in a run on the first partition tree; it did not recur with the same scripts since.
 - The hand-off models carry no on-chip variation on the input checks: flat timing with 5% derates asks up to 54.5 ps more setup and 55.2 ps more hold at SS at the sample inputs, which the integration notes give as margin for the chip.
