@@ -240,7 +240,7 @@ Byte addresses on ``haddr[11:0]``; every register is 32 bits and word-aligned. `
      - ``BCTRL``
      - RW
      - 0x400
-     - 0 ``ADAPT_EN`` (1 adapts, 0 freezes the taps); 11:8 ``MU_SHIFT``
+     - 0 ``ADAPT_EN`` (1 adapts, 0 freezes the taps); 1 ``CLIP_SKIP`` (1 skips the update of a clipped sample); 11:8 ``MU_SHIFT``
      - partition
    * - 0x04
      - ``DELAY_IQ``
@@ -275,6 +275,15 @@ Byte addresses on ``haddr[11:0]``; every register is 32 bits and word-aligned. `
 
 Tap ``k = t*TAPS + d`` for term ``t`` (0 x|x|^2, 1 x.e, 2 x|x|^2.e) and delay ``d``, ``k`` from 0 to ``3*TAPS - 1``. A supply delay whose older sample, at ``DE + 1`` periods, is beyond 511 reads that sample as zero.
 
+Clipped receive samples
+-----------------------
+
+A receive sample is clipped when either 16-bit half of ``rx_in`` holds a full-scale code, -32768 (0x8000) or +32767 (0x7FFF). The codes one step inside, -32767 and +32766, are not clipped. Such a sample was limited ahead of the block, so its error does not follow the model and an update on it pulls the taps away from the solution.
+
+With ``CLIP_SKIP`` set, the NLMS treats a clipped sample exactly as one whose ``rx_in_valid`` was low. It updates no tap, it is not counted in ``UPDATES``, and it does not advance the update counters ``ia`` and ``ib``, so the next valid sample that is not clipped updates the taps that the skipped one would have. ``rx_out`` and ``rx_out_valid`` do not change: ``rx_out`` carries ``sat16(rx_in - est)`` three periods later, as for any sample. With ``CLIP_SKIP`` clear, a clipped sample is used like any other. A sample with ``rx_in_valid`` low is never used, clipped or not.
+
+``CLIP_SKIP`` is defined from release 1.2. In release 1.1 bit 1 of ``BCTRL`` read as zero and ignored writes, so software that writes ``BCTRL`` must leave bit 1 clear to keep the release 1.1 behaviour. Bits 7:2 and 31:12 of ``BCTRL`` still read as zero and ignore writes.
+
 Bus responses
 -------------
 
@@ -298,6 +307,8 @@ Contention outcomes
      - A bus write to a tap takes effect only while ``ADAPT_EN`` is 0 in the coefficient registers; while adaptation runs it is ignored and ends with OKAY. The NLMS writes a tap only while ``ADAPT_EN`` is 1, so the two never meet. An update whose write comes after ``ADAPT_EN`` has cleared is dropped and not counted.
    * - ``ADAPT_EN`` or ``MU_SHIFT`` changed while streaming
      - The change reaches the NLMS at one ``clk_div4`` edge; errors before it use the old value and those after it the new. Which sample that is depends on the bus timing, so the order is free within the few periods of the access.
+   * - ``CLIP_SKIP`` changed while streaming
+     - As for ``ADAPT_EN``, the change reaches the NLMS at one ``clk_div4`` edge. Error samples that reach the NLMS before it follow the old setting and those after it the new. Which sample that is depends on the bus timing, so the order is free within the few periods of the access. The update counters never skip a sample that was used, nor use one that was skipped.
    * - Delay change while streaming
      - Takes effect at the start of one period ``n1``, one to three periods after the write reaches ``clk_div4``. Periods ``n1`` to ``n1 + 3`` give zero history and ``hist_valid`` low, and the stream of ``rx_out`` goes on without a gap.
    * - AHB access to a core-side register during a core reset
@@ -307,6 +318,6 @@ Contention outcomes
    * - ``sync`` while streaming
      - One period is lengthened by up to three core cycles at every divider together. No sample is lost or repeated, ``sample_phase`` marks the new edges, and ``rx_out`` carries the same values as without the ``sync``.
    * - Gaps in the valid strobes
-     - Every stream advances every period. A missing transmit or supply sample is stored as zero and keeps ``hist_valid`` low for as long as a delayed read can reach it. ``rx_out_valid`` follows ``rx_in_valid`` three periods later, and ``rx_out`` always carries ``sat16(rx_in - est)``. An error sample with ``rx_in_valid`` low updates no tap and does not advance the update schedule.
+     - Every stream advances every period. A missing transmit or supply sample is stored as zero and keeps ``hist_valid`` low for as long as a delayed read can reach it. ``rx_out_valid`` follows ``rx_in_valid`` three periods later, and ``rx_out`` always carries ``sat16(rx_in - est)``. An error sample with ``rx_in_valid`` low updates no tap and does not advance the update schedule, and neither does a clipped one while ``CLIP_SKIP`` is set.
    * - Sample inputs during a core reset
      - Ignored: the histories write nothing, and ``rx_out_valid`` is low.

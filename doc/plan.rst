@@ -101,9 +101,9 @@ The FIR has ``M = ceil(3*TAPS/4)`` complex multipliers, and tap ``k`` is multipl
    first tap  = ia,           ia counts 0 .. 2M - 1 and wraps
    second tap = 2M + ib,      ib counts 0 .. 3*TAPS - 2M - 1 and wraps
 
-Both counters are cleared by the core reset and advance once for each error sample whose ``rx_in_valid`` was high. For ``TAPS = 4`` (M = 3) the taps of sample ``i`` are ``i mod 6`` and ``6 + (i mod 6)``, and each tap is updated every sixth valid sample.
+Both counters are cleared by the core reset and advance once for each error sample that the NLMS takes: one whose ``rx_in_valid`` was high, unless ``CLIP_SKIP`` is set and the sample was clipped (either half of ``rx_in`` at -32768 or +32767). For ``TAPS = 4`` (M = 3) the taps of sample ``i`` are ``i mod 6`` and ``6 + (i mod 6)``, and each tap is updated every sixth valid sample.
 
-The updates of ``err(j)`` are applied when all of these hold: ``ADAPT_EN`` is set, ``rx_in_valid`` of period ``j`` was high, and ``hist_valid`` was high for every period ``j - 6 - d`` with ``d`` from 0 to ``TAPS - 1``. The counter ``UPDATES`` counts the tap updates that are applied.
+The updates of ``err(j)`` are applied when all of these hold: ``ADAPT_EN`` is set, ``rx_in_valid`` of period ``j`` was high, ``CLIP_SKIP`` is clear or ``r(j)`` was not clipped, and ``hist_valid`` was high for every period ``j - 6 - d`` with ``d`` from 0 to ``TAPS - 1``. The counter ``UPDATES`` counts the tap updates that are applied.
 
 Partition pipeline
 ==================
