@@ -240,6 +240,7 @@ check-floorplan-fault: branch-place
 
 CI_DIR = $(BUILD)/ci
 CI_CHECKS ?= lock,design,bench,coverage,mutants
+CI_BASE_CHECKS ?= lock,design,bench
 
 .PHONY: ci ci-cases ci-sims ci-signoff ci-early
 
@@ -251,14 +252,23 @@ ci-sims:
 	$(MAKE) sim-divider-fault
 
 # the committed vectors are exactly what the model generates
-ci-cases:
-	rm -rf $(CI_DIR)/cases
+# release 1.1's generator writes every case but ECO 1's, and the patched one
+# writes them all
+ci-cases: eco-source
+	rm -rf $(CI_DIR)/cases $(CI_DIR)/eco_cases
 	$(PYTHON) model/gen_cases.py --out $(CI_DIR)/cases
-	diff -r --exclude=partition_power tests/cases $(CI_DIR)/cases
+	diff -r --exclude=partition_power --exclude='clip.*' tests/cases $(CI_DIR)/cases
+	$(PYTHON) $(ECO_SRC)/model/gen_cases.py --out $(CI_DIR)/eco_cases
+	diff -r --exclude=partition_power tests/cases $(CI_DIR)/eco_cases
 
-ci-signoff:
-	signoff run signoff/pimc_branch.toml --only $(CI_CHECKS) -j $(THREADS) --out $(CI_DIR)/signoff_branch
-	signoff run signoff/pimc_top.toml --only $(CI_CHECKS) -j $(THREADS) --out $(CI_DIR)/signoff_top
+# release 1.1's configurations on their sources, and ECO 1's in full
+ci-signoff: eco-source
+	signoff run signoff/pimc_branch.toml --only $(CI_BASE_CHECKS) -j $(THREADS) --out $(CI_DIR)/signoff_branch
+	signoff run signoff/pimc_top.toml --only $(CI_BASE_CHECKS) -j $(THREADS) --out $(CI_DIR)/signoff_top
+	signoff run signoff/pimc_branch_eco1.toml --only $(CI_CHECKS) -j $(THREADS) --out $(CI_DIR)/signoff_branch_eco1
+	signoff run signoff/pimc_top_eco1.toml --only $(CI_CHECKS) -j $(THREADS) --out $(CI_DIR)/signoff_top_eco1
+	signoff run signoff/pimc_branch_eco1.toml -D bench=locked --only bench -j $(THREADS) --out $(CI_DIR)/signoff_branch_locked
+	signoff run signoff/pimc_top_eco1.toml -D bench=locked --only bench -j $(THREADS) --out $(CI_DIR)/signoff_top_locked
 
 ci-early: ci-flow top-synth
 	signoff run signoff/pimc_branch.toml --early $(BRANCH_DIR)/4_place.odb -j $(THREADS) --out $(CI_DIR)/early_branch
@@ -275,11 +285,13 @@ SCAN_FILES = $(NETLIST) $(CHAINS) $(if $(filter pimc_top,$(LEVEL)),$(PARTITION_N
 
 .PHONY: sim-scan sim-scan-fault
 
+SCAN_DIR ?= $(BUILD)/scan
+
 sim-scan: $(SCAN_FILES)
-	SCAN_OUT=$(BUILD)/scan tests/scan/run.sh $(LEVEL) $(SCAN_FILES)
+	SCAN_OUT=$(SCAN_DIR) tests/scan/run.sh $(LEVEL) $(SCAN_FILES)
 
 sim-scan-fault: $(SCAN_FILES)
-	SCAN_OUT=$(BUILD)/scan tests/scan/run.sh $(LEVEL) $(SCAN_FILES) fault
+	SCAN_OUT=$(SCAN_DIR) tests/scan/run.sh $(LEVEL) $(SCAN_FILES) fault
 
 $(FLOW_DIR)/%.v: $(FLOW_DIR)/%.odb
 	DATABASE=$< NETLIST=$@ openroad -no_init -exit tests/scan/netlist.tcl
@@ -397,25 +409,65 @@ check-placed-views:
 	  SPEF=$(CHECK_DIR)/views/pimc_top.spef openroad -no_init -threads $(THREADS) -exit scripts/placed_views.tcl
 
 # the scan flush of both levels' routed netlists, and the broken chain
+BRANCH_CHAINS ?= $(BRANCH_DIR)/reports/scan_chains.rpt
+
 check-scan:
-	$(MAKE) sim-scan LEVEL=pimc_branch NETLIST=$(BRANCH_NETLIST)
-	$(MAKE) sim-scan LEVEL=pimc_top NETLIST=$(TOP_NETLIST) PARTITION_NETLIST=$(BRANCH_NETLIST)
+	$(MAKE) sim-scan LEVEL=pimc_branch NETLIST=$(BRANCH_NETLIST) CHAINS=$(BRANCH_CHAINS)
+	$(MAKE) sim-scan LEVEL=pimc_top NETLIST=$(TOP_NETLIST) PARTITION_NETLIST=$(BRANCH_NETLIST) PARTITION_CHAINS=$(BRANCH_CHAINS)
 
 check-scan-fault:
-	$(MAKE) sim-scan-fault LEVEL=pimc_top NETLIST=$(TOP_NETLIST) PARTITION_NETLIST=$(BRANCH_NETLIST)
+	$(MAKE) sim-scan-fault LEVEL=pimc_top NETLIST=$(TOP_NETLIST) PARTITION_NETLIST=$(BRANCH_NETLIST) \
+	  PARTITION_CHAINS=$(BRANCH_CHAINS)
 
-# every level to GDS, the sign-off command at each level, then the
-# project's own checks; each runs even if an earlier one fails
+# Release 1.2: every level to GDS from release 1.1's sources, ECO 1 on the
+# partition, the sign-off command on both ECO levels, the base levels' own
+# sources, then the project's checks on the ECO's design and its hand-off
+# views; each runs even if an earlier one fails
 
 SIGNOFF_DIR = $(BUILD)/signoff
 PROJECT_CHECKS = check-clocks check-flat check-shift check-slvt check-routed-floorplan check-partition-power check-scan \
   crossing-report sim-divider-netlist handoff
 
-.PHONY: signoff signoff-branch
+# release 1.1's bench, unchanged, on the ECO's RTL and netlists
+LOCKED_BENCH_CHECKS = bench,gatesim
 
-# The partition's sign-off runs beside the top's flow, which needs only its
-# views; the top's run reads the partition's sign-off folder.
+ECO_CHECK_VIEWS = BRANCH_NETLIST=$(ECO_BRANCH_DIR)/final.v BRANCH_SPEF=$(ECO_BRANCH_DIR)/final_{corner}.spef \
+  BRANCH_DATABASE=$(ECO_BRANCH_DIR)/final.odb BRANCH_GDS=$(ECO_BRANCH_DIR)/final.gds \
+  BRANCH_CHAINS=$(ECO_BRANCH_DIR)/reports/scan_chains.rpt TOP_GDS=$(ECO_TOP_DIR)/final.gds \
+  BRANCH_SIGNOFF=$(SIGNOFF_DIR)/pimc_branch_eco1 TOP_SIGNOFF=$(SIGNOFF_DIR)/pimc_top_eco1 \
+  CHECK_DIR=$(ECO_DIR)/checks CROSSING_DIR=$(ECO_DIR)/crossing DIVIDER_NETLIST_DIR=$(ECO_DIR)/divider-netlist \
+  HANDOFF_DIR=$(ECO_DIR)/handoff SCAN_DIR=$(ECO_DIR)/scan
+
+.PHONY: signoff signoff-eco-branch signoff-base signoff-branch eco-checks
+
+# The partition's ECO and its sign-off run beside the top's flow, which
+# needs only release 1.1's partition views.
 signoff:
+	$(MAKE) -j2 top-final signoff-eco-branch
+	@status=0; \
+	test "$$(cat $(SIGNOFF_DIR)/pimc_branch_eco1.status)" = 0 || status=1; \
+	$(MAKE) eco-top || status=1; \
+	signoff run signoff/pimc_top_eco1.toml -j $(THREADS) --out $(SIGNOFF_DIR)/pimc_top_eco1 || status=1; \
+	signoff run signoff/pimc_branch.toml --only $(CI_BASE_CHECKS) -j $(THREADS) --out $(SIGNOFF_DIR)/pimc_branch || status=1; \
+	signoff run signoff/pimc_top.toml --only $(CI_BASE_CHECKS) -j $(THREADS) --out $(SIGNOFF_DIR)/pimc_top || status=1; \
+	signoff run signoff/pimc_branch_eco1.toml -D bench=locked --only $(LOCKED_BENCH_CHECKS) -j $(THREADS) \
+	  --out $(SIGNOFF_DIR)/pimc_branch_eco1_locked || status=1; \
+	signoff run signoff/pimc_top_eco1.toml -D bench=locked --only $(LOCKED_BENCH_CHECKS) -j $(THREADS) \
+	  --out $(SIGNOFF_DIR)/pimc_top_eco1_locked || status=1; \
+	$(MAKE) eco-checks || status=1; \
+	exit $$status
+
+signoff-eco-branch: eco-abstract eco-synth
+	@mkdir -p $(SIGNOFF_DIR); status=0; \
+	signoff run signoff/pimc_branch_eco1.toml -j $(THREADS) --out $(SIGNOFF_DIR)/pimc_branch_eco1 || status=$$?; \
+	echo $$status > $(SIGNOFF_DIR)/pimc_branch_eco1.status
+
+# the project's checks on the ECO's partition in release 1.1's top
+eco-checks:
+	@status=0; for check in $(PROJECT_CHECKS); do $(MAKE) $$check $(ECO_CHECK_VIEWS) || status=1; done; exit $$status
+
+# release 1.1's sign-off, as it was run for that release
+signoff-base:
 	$(MAKE) -j2 top-final signoff-branch
 	@status=0; \
 	test "$$(cat $(SIGNOFF_DIR)/pimc_branch.status)" = 0 || status=1; \

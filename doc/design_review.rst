@@ -309,3 +309,58 @@ The revision that moves the receive registers into the partition and removes the
      - minor
      - Both are declared as expected misses, and the pending list carries their figures and cause.
      - ``make check-clocks``
+
+Release 1.2: ECO 1, clipped receive samples
+===========================================
+
+The functional change of ECO 1 (``BCTRL`` bit 1, ``CLIP_SKIP``) was reviewed in the same way. Rows E1 to E3 come from the review of the revised plan, rows E4 to E8 from a fault hunt on the revised interface specification and design plan, given only the requirements and those two documents, before the layout script was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The update-latency assertion in ``pimc_branch`` keeps its own copy of the update schedule and advances it on every ``err_valid`` sample. With ``TAPS`` 3 and ``ADAPT_EN`` and ``CLIP_SKIP`` set, a clipped sample moves the assertion's slot but not the NLMS's ``ia``, so the next update of tap 2 is timed from the wrong error: 17 core edges against 16, and 19 for the second tap, until reset.
+     - serious
+     - The RTL patch drives the assertion's schedule from the same qualified valid as the NLMS (``update_valid``).
+     - bench ``test=capture,next=clip`` (clipped samples among normal ones, ``CLIP_SKIP`` cleared mid-stream, the assertion live) on the ECO's RTL and netlists
+   * - E2
+     - The partition's final database is filled, so there is no free site. Starting from it, every new cell removes a filler and fails "no base cell removed"; starting before fill and filling again, every filler counts as added against a bound meant for the ECO's logic.
+     - moderate
+     - The ECO starts from release 1.1's routed database before fill (``7_eco.odb``) and fills again. The fillers are named under the ``[frozen]`` table's ``except`` with that reason, and a run of the frozen check alone showed ``cells_added`` counting the ECO's own cells before its bound was set.
+     - sign-off ``frozen`` and the ``cells_added`` goal of ``pimc_branch_eco1``
+   * - E3
+     - ``BCTRL`` bit 1 read as zero and ignored writes in release 1.1, so a driver that writes 0x403 gets different taps, ``UPDATES`` and ``rx_out`` on release 1.2.
+     - minor
+     - The interface specification states that bit 1 is defined from release 1.2 and what release 1.1 software sees. The ECO's bench reads bits 7:2 and 31:12 as zero, and the ``unread_input`` reason for ``cfg_wdata`` names bit 1. The locked bench never sets bit 1: its random ``BCTRL`` writes are masked with 0x0F01, its other writes are 0x400, 0x401 and 0x501, and its writes to absent bits set 31:12 and 7:4, which are also the only bits that it reads as zero.
+     - the locked bench on the ECO's RTL and netlists (sign-off ``bench`` and ``gatesim`` of the ``locked`` bench variant); the patched bench's register test
+   * - E4
+     - A change of ``ADAPT_EN`` reaches the NLMS at a ``clk_div4`` edge, but ``ADAPT_EN`` gates each tap write as it is made, so the edge can fall between the two writes of one sample and ``UPDATES`` counts one of them. "As for ``ADAPT_EN``" then left open whether a sample could be half skipped by ``CLIP_SKIP``.
+     - serious
+     - ``CLIP_SKIP`` is sampled once for each error sample, with its valid bit and clip flag, when the NLMS takes the error, so both writes, ``UPDATES`` and both counters follow one decision. The interface states this, and states the split that ``ADAPT_EN`` allows (release 1.1's behaviour, unchanged).
+     - bench ``test=capture,next=clip`` (taps and ``UPDATES`` against the model after every change of ``CLIP_SKIP``)
+   * - E5
+     - The window after a ``CLIP_SKIP`` write was only "the few periods of the access", so a test could not tell whether a clipped sample 20 periods after the OKAY must be skipped.
+     - moderate
+     - Samples accepted before the write's address phase follow the old setting and samples accepted after its OKAY the new one, with exactly one boundary between.
+     - bench ``test=capture,next=clip`` (clipped samples only outside each write's window)
+   * - E6
+     - Release 1.1 never asked that unlisted bits be written as zero, and ``ID`` and ``PARAM`` are the same in both releases, so a release 1.1 test that writes 0xFFFFFFFF to ``BCTRL`` reads 0xF03 back and turns ``CLIP_SKIP`` on unseen.
+     - moderate
+     - No capability bit, since the top's RTL does not change in an ECO of the partition. The interface states what release 1.1 software sees, asks unlisted bits to be written as zero from release 1.2 on, and gives a probe (write bit 1 and read it back before the stream starts).
+     - the patched bench's register test (bit 1 reads back, bits 7:2 and 31:12 read zero)
+   * - E7
+     - ``ADAPT_EN`` and ``CLIP_SKIP`` set in one write act at different points of the NLMS, so a clipped sample taken just before the write can still be applied after it.
+     - moderate
+     - The interface says so and tells software that must never apply a clipped sample to set ``CLIP_SKIP`` in a write of its own before ``ADAPT_EN``.
+     - none beyond the text; the order is the software's
+   * - E8
+     - "Each tap is updated every sixth valid sample" and "the next valid sample updates the skipped one's taps" were false once samples are skipped or updates are not applied.
+     - minor
+     - The plan counts the samples that the NLMS takes, and the interface says that the skipped taps move to the next sample taken, which updates them only if its own update is applied.
+     - bench ``test=capture,next=clip`` against the model

@@ -280,9 +280,11 @@ Clipped receive samples
 
 A receive sample is clipped when either 16-bit half of ``rx_in`` holds a full-scale code, -32768 (0x8000) or +32767 (0x7FFF). The codes one step inside, -32767 and +32766, are not clipped. Such a sample was limited ahead of the block, so its error does not follow the model and an update on it pulls the taps away from the solution.
 
-With ``CLIP_SKIP`` set, the NLMS treats a clipped sample exactly as one whose ``rx_in_valid`` was low. It updates no tap, it is not counted in ``UPDATES``, and it does not advance the update counters ``ia`` and ``ib``, so the next valid sample that is not clipped updates the taps that the skipped one would have. ``rx_out`` and ``rx_out_valid`` do not change: ``rx_out`` carries ``sat16(rx_in - est)`` three periods later, as for any sample. With ``CLIP_SKIP`` clear, a clipped sample is used like any other. A sample with ``rx_in_valid`` low is never used, clipped or not.
+With ``CLIP_SKIP`` set, the NLMS treats a clipped sample exactly as one whose ``rx_in_valid`` was low. It updates no tap, it is not counted in ``UPDATES``, and it does not advance the update counters ``ia`` and ``ib``. The taps that the skipped sample would have updated move to the next sample that the NLMS takes, which updates them only if its own update is applied (``ADAPT_EN`` set and the regressor window valid). The clipped sample's own ``rx_out`` and ``rx_out_valid`` do not change: ``rx_out`` carries ``sat16(rx_in - est)`` three periods later, as for any sample. Later outputs differ from those with ``CLIP_SKIP`` clear as far as the taps differ. With ``CLIP_SKIP`` clear, a clipped sample is used like any other. A sample with ``rx_in_valid`` low is never used, clipped or not.
 
-``CLIP_SKIP`` is defined from release 1.2. In release 1.1 bit 1 of ``BCTRL`` read as zero and ignored writes, so software that writes ``BCTRL`` must leave bit 1 clear to keep the release 1.1 behaviour. Bits 7:2 and 31:12 of ``BCTRL`` still read as zero and ignore writes.
+The NLMS samples ``CLIP_SKIP`` once for each error sample, together with the sample's valid bit and clip flag, when it takes the error (``clk_div2`` edge 0 of the NLMS latency table in the design plan). One decision therefore covers both tap updates of the sample, its count in ``UPDATES`` and the advance of both ``ia`` and ``ib``.
+
+``CLIP_SKIP`` is defined from release 1.2. In release 1.1 bit 1 of ``BCTRL`` read as zero and ignored writes. Software for release 1.1 that wrote 0 to bit 1 sees no change, and software that wrote 1 there turns ``CLIP_SKIP`` on. From release 1.2 on, bits that the maps do not list must be written as zero. ``ID`` and ``PARAM`` are the same in both releases. Software can tell release 1.2 by writing bit 1 and reading it back while no valid clipped sample arrives, for example before the stream starts. Bits 7:2 and 31:12 of ``BCTRL`` still read as zero and ignore writes.
 
 Bus responses
 -------------
@@ -306,9 +308,11 @@ Contention outcomes
    * - Bus write to a tap and an NLMS update
      - A bus write to a tap takes effect only while ``ADAPT_EN`` is 0 in the coefficient registers; while adaptation runs it is ignored and ends with OKAY. The NLMS writes a tap only while ``ADAPT_EN`` is 1, so the two never meet. An update whose write comes after ``ADAPT_EN`` has cleared is dropped and not counted.
    * - ``ADAPT_EN`` or ``MU_SHIFT`` changed while streaming
-     - The change reaches the NLMS at one ``clk_div4`` edge; errors before it use the old value and those after it the new. Which sample that is depends on the bus timing, so the order is free within the few periods of the access.
+     - The change reaches the NLMS at one ``clk_div4`` edge; errors before it use the old value and those after it the new. Which sample that is depends on the bus timing, so the order is free within the few periods of the access. ``ADAPT_EN`` gates each tap write as it is made, so a change can fall between the two updates of one sample, and ``UPDATES`` then counts one of them.
    * - ``CLIP_SKIP`` changed while streaming
-     - As for ``ADAPT_EN``, the change reaches the NLMS at one ``clk_div4`` edge. Error samples that reach the NLMS before it follow the old setting and those after it the new. Which sample that is depends on the bus timing, so the order is free within the few periods of the access. The update counters never skip a sample that was used, nor use one that was skipped.
+     - The change reaches the NLMS at one ``clk_div4`` edge. Every sample accepted on ``rx_in`` before the write's address phase follows the old setting, and every sample accepted after the write has ended with OKAY follows the new one. Between them there is exactly one boundary, so the order is free only for the samples accepted during the access. Each sample is taken or skipped whole, as described under Clipped receive samples.
+   * - ``ADAPT_EN`` and ``CLIP_SKIP`` set in one write while streaming
+     - ``ADAPT_EN`` acts on each tap write and ``CLIP_SKIP`` on each error as the NLMS takes it, about eight core cycles earlier. A clipped sample taken just before the write can therefore still be applied after it. Software that must never apply a clipped sample sets ``CLIP_SKIP`` in a write of its own before it sets ``ADAPT_EN``.
    * - Delay change while streaming
      - Takes effect at the start of one period ``n1``, one to three periods after the write reaches ``clk_div4``. Periods ``n1`` to ``n1 + 3`` give zero history and ``hist_valid`` low, and the stream of ``rx_out`` goes on without a gap.
    * - AHB access to a core-side register during a core reset

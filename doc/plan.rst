@@ -101,7 +101,7 @@ The FIR has ``M = ceil(3*TAPS/4)`` complex multipliers, and tap ``k`` is multipl
    first tap  = ia,           ia counts 0 .. 2M - 1 and wraps
    second tap = 2M + ib,      ib counts 0 .. 3*TAPS - 2M - 1 and wraps
 
-Both counters are cleared by the core reset and advance once for each error sample that the NLMS takes: one whose ``rx_in_valid`` was high, unless ``CLIP_SKIP`` is set and the sample was clipped (either half of ``rx_in`` at -32768 or +32767). For ``TAPS = 4`` (M = 3) the taps of sample ``i`` are ``i mod 6`` and ``6 + (i mod 6)``, and each tap is updated every sixth valid sample.
+Both counters are cleared by the core reset and advance once for each error sample that the NLMS takes: one whose ``rx_in_valid`` was high, unless ``CLIP_SKIP`` is set and the sample was clipped (either half of ``rx_in`` at -32768 or +32767). For ``TAPS = 4`` (M = 3) the taps of the ``i``-th sample that the NLMS takes after the core reset are ``i mod 6`` and ``6 + (i mod 6)``, and each tap comes up every sixth sample taken. Samples whose updates are not applied (``ADAPT_EN`` clear or the regressor window not valid) are taken and counted.
 
 The updates of ``err(j)`` are applied when all of these hold: ``ADAPT_EN`` is set, ``rx_in_valid`` of period ``j`` was high, ``CLIP_SKIP`` is clear or ``r(j)`` was not clipped, and ``hist_valid`` was high for every period ``j - 6 - d`` with ``d`` from 0 to ``TAPS - 1``. The counter ``UPDATES`` counts the tap updates that are applied.
 
@@ -618,6 +618,33 @@ At the top the four partitions abut north to south from the south core edge, bra
 The 3% static IR limit is shared as 1.5% in the partition, from its own M6 pins, and 1.5% in the top, up to those pins, since the two drops add. With no channel, no strap of the top crosses the stack below M7, so the power grid has a ring in the core margin (M6 and M7, 0.16 um wide) that joins the straps over the stack, the SRAM column and the buffer row, and the M7 straps reach it. The partitions keep 0.3 um of the grid clear of them, so the ring passes above the stack. Every span of rows that holds no whole M5 pair (the SRAM pin channels and the buffer row) gets a pair of its own before the grid is built, and the stage stops if the grid builder still repairs a channel, because its repair places a strap by the order of shapes in memory (run top-pdn-repeat).
 
 The outline meets its goal and the top's 53% does not. The keep-out column is a fifth of the width at any size and holds more area above the keep-out than the SRAM field and the top's logic need, so the top's cells fill 39.5% of its 5,165 um2 of rows at placement (run top-floor-4).
+
+ECO 1: clipped receive samples
+==============================
+
+Release 1.2 adds ``CLIP_SKIP`` (``BCTRL`` bit 1) to the partition as a functional ECO on release 1.1's routed database. Release 1.1's RTL, constraints, flow scripts and design files are frozen as they were signed off, so that make still rebuilds its databases. The change lives beside them in ``eco/``: a patch of the RTL, one of the model and case generator, and one of the bench, which make applies to a copy in the build folder (``make eco-source``), and the layout script ``eco/eco1.tcl``.
+
+Function
+--------
+
+The clip flag is taken from the partition's ``rx_in`` port register (``rx_port``) and travels beside the receive valid bit through ``rx_launch``, ``rx_in_q`` and the canceller's two ``clk_div4`` registers, so it reaches the error with its own sample. The NLMS reads ``update_valid = err_valid && !(CLIP_SKIP && err_clip)`` in place of ``err_valid``, which covers the tap updates, ``UPDATES`` and both schedule counters at once, while ``err_valid_q`` and ``rx_out_valid`` keep ``err_valid``. The update-latency assertion in ``pimc_branch`` advances its own schedule on ``update_valid`` too. ``CLIP_SKIP`` is held with ``ADAPT_EN`` and ``MU_SHIFT`` in ``pimc_branch_regs`` and read back in bit 1. The NLMS latency and the throughput do not change, and the top's RTL does not change, because the configuration bus carries the whole word.
+
+Layout
+------
+
+The script starts from release 1.1's routed partition before fill (``7_eco.odb``) and works on it as follows:
+
+- The five new registers take the names that synthesis of the patched RTL gives them (``rx_launch_clip``, ``rx_in_clip_q``, ``u_cancel.rx_clip``, ``u_cancel.err_clip``, ``u_regs.clip_skip``), so that the equivalence check pairs them. Each is an ``SDFHx1`` on the clock leaf net and scan enable of the register beside it (``rx_launch_valid``, ``rx_in_valid_q``, ``u_cancel.rx_valid``, ``u_cancel.err_valid``, ``u_regs.adapt_en``), so it adds no clock buffer, and it is stitched into the scan chain just ahead of that register.
+- The clip test is made on the port register's inverted outputs, since inversion maps -32768 and +32767 onto each other: per half three ``AND5`` and three ``OR5`` over bits 14:0, then the all-ones and all-zeros terms against bit 15. The enables of the new registers and the ``BCTRL`` write, read and reset terms are taken from the base registers beside them, found by query and checked for the expected structure.
+- Each new cell starts at the middle of the cells that it connects and is legalized with every base cell locked. The global router follows the edits incrementally, and only the nets on new cells lose their wires and are routed again.
+- Fill, extraction, the layout and the partition's views for the top (LEF, Liberty at SS, TT and FF) then come from the flow's own final and view stages, run on the ECO's folder.
+
+The top's database is release 1.1's. Its layout is written again from its final DEF with the ECO's partition layout (``eco/top_gds.tcl``), and it is timed and checked with the ECO's partition views.
+
+Checks
+------
+
+Each level has its own sign-off configuration for ECO 1 (``pimc_branch_eco1``, ``pimc_top_eco1``) with the same limits as the base level. The partition's ``[frozen]`` table starts from release 1.1's routed database and keeps placement, ports, pins, pin order and outline, with the fillers left out because fill is placed again. Its goals bound the cells added and allow no base cell to be moved, resized or removed. The top's table starts from release 1.1's final database and keeps its netlist, placement, clock tree, ports, pins, pin order and outline. ``equiv`` compares the ECO's final netlist with a synthesis of the patched RTL, and ``rtl`` with the patched RTL. Release 1.1's bench runs unchanged on the ECO's RTL and netlists as the configurations' ``locked`` bench variant, and the ECO's bench adds the test ``clip`` as the second test of its twelfth run.
 
 Sign-off checks of the project
 ==============================

@@ -136,7 +136,24 @@ $(foreach corner,$(HANDOFF_CORNERS),handoff-timing-$(corner)): handoff-timing-%:
 
 .PHONY: handoff handoff-views handoff-summary handoff-fault $(HANDOFF_READBACKS)
 
+# The views are written again whenever the content of an input changes, as
+# the flow's stages are: a build folder kept under a new checkout has new
+# dates on every file.
+HANDOFF_INPUTS = $(TOP_DATABASE) $(BRANCH_DATABASE) $(TOP_NETLIST) $(BRANCH_NETLIST) $(TOP_GDS) $(BRANCH_GDS) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(subst {corner},$(corner),$(TOP_SPEF) $(BRANCH_SPEF))) \
+  $(wildcard constraints/*) $(FLAT_SDC) $(wildcard scripts/handoff_*) $(HANDOFF_VIEW_SCRIPTS) \
+  $(HANDOFF_FLAT_MODEL_SCRIPTS) mk/handoff.mk
+
 handoff:
+	@mkdir -p $(HANDOFF_DIR); \
+	for file in $(sort $(HANDOFF_INPUTS)); do \
+	  test -f $$file || { echo "missing hand-off input $$file" >&2; exit 1; }; \
+	done; \
+	sum=$$(sha256sum $(sort $(HANDOFF_INPUTS)) | sha256sum); \
+	if [ "$$(cat $(HANDOFF_DIR)/inputs.sha 2>/dev/null)" != "$$sum" ]; then \
+	  echo "hand-off inputs changed, $(HANDOFF_DIR) emptied"; rm -rf $(HANDOFF_DIR); mkdir -p $(HANDOFF_DIR); \
+	  echo "$$sum" > $(HANDOFF_DIR)/inputs.sha; \
+	fi
 	@$(MAKE) --no-print-directory -j$(THREADS) -Otarget handoff-views
 	@status=0; \
 	$(MAKE) --no-print-directory -k -j$(THREADS) -Otarget $(HANDOFF_READBACKS) || status=1; \

@@ -1,10 +1,23 @@
 include = "signoff/pimc_branch_eco1.limits.toml"
-design = "eco/pimc_branch_eco1.json"
+design = "eco/pimc_branch_$bench.json"
+
+# the ECO's bench, or with -D bench=locked release 1.1's bench unchanged
+[vars]
+bench = "eco1"
 
 [files]
 synth = "build/eco/flow/pimc_branch/1_synth.v"
 odb = "build/eco/flow/pimc_branch/final.odb"
 gds = "build/eco/flow/pimc_branch/final.gds"
+
+# ECO 1 starts from release 1.1's routed partition before fill. Fill goes
+# in again after the ECO, so the fillers are all new and are left out of the
+# comparison, which then counts the ECO's own cells alone.
+[frozen]
+start = "build/flow/pimc_branch/7_eco.odb"
+keep = ["placement", "ports", "pins", "pin_order", "outline"]
+except = ["FILLER*"]
+reason = "fill is placed again after the ECO, in the free sites that it leaves"
 
 [[mode]]
 name = "func"
