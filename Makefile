@@ -436,35 +436,56 @@ ECO_CHECK_VIEWS = BRANCH_NETLIST=$(ECO_BRANCH_DIR)/final.v BRANCH_SPEF=$(ECO_BRA
   BRANCH_CHAINS=$(ECO_BRANCH_DIR)/reports/scan_chains.rpt TOP_GDS=$(ECO_TOP_DIR)/final.gds \
   BRANCH_SIGNOFF=$(SIGNOFF_DIR)/pimc_branch_eco1 TOP_SIGNOFF=$(SIGNOFF_DIR)/pimc_top_eco1 \
   CHECK_DIR=$(ECO_DIR)/checks CROSSING_DIR=$(ECO_DIR)/crossing DIVIDER_NETLIST_DIR=$(ECO_DIR)/divider-netlist \
-  HANDOFF_DIR=$(ECO_DIR)/handoff SCAN_DIR=$(ECO_DIR)/scan
+  TOP_DATABASE=$(ECO_TOP_DIR)/final.odb HANDOFF_DIR=$(ECO_DIR)/handoff SCAN_DIR=$(ECO_DIR)/scan
 
-.PHONY: signoff signoff-eco-branch signoff-base signoff-branch eco-checks
+.PHONY: signoff signoff-eco-branch signoff-eco-top signoff-sources signoff-base signoff-branch eco-checks eco-checks-views
+
+# SIGNOFF_FLAGS=--release runs the ECO levels' sign-off under the release
+# bars.
+SIGNOFF_FLAGS ?=
 
 # The partition's ECO and its sign-off run beside the top's flow, which
-# needs only release 1.1's partition views.
+# needs only release 1.1's partition views. The top's sign-off then runs
+# beside the project's checks, except the partition-power check, which
+# reads its report.
 signoff:
 	$(MAKE) -j2 top-final signoff-eco-branch
 	@status=0; \
 	test "$$(cat $(SIGNOFF_DIR)/pimc_branch_eco1.status)" = 0 || status=1; \
 	$(MAKE) eco-top || status=1; \
-	signoff run signoff/pimc_top_eco1.toml -j $(THREADS) --out $(SIGNOFF_DIR)/pimc_top_eco1 || status=1; \
-	signoff run signoff/pimc_branch.toml --only $(CI_BASE_CHECKS) -j $(THREADS) --out $(SIGNOFF_DIR)/pimc_branch || status=1; \
-	signoff run signoff/pimc_top.toml --only $(CI_BASE_CHECKS) -j $(THREADS) --out $(SIGNOFF_DIR)/pimc_top || status=1; \
-	signoff run signoff/pimc_branch_eco1.toml -D bench=locked --only $(LOCKED_BENCH_CHECKS) -j $(THREADS) \
-	  --out $(SIGNOFF_DIR)/pimc_branch_eco1_locked || status=1; \
-	signoff run signoff/pimc_top_eco1.toml -D bench=locked --only $(LOCKED_BENCH_CHECKS) -j $(THREADS) \
-	  --out $(SIGNOFF_DIR)/pimc_top_eco1_locked || status=1; \
-	$(MAKE) eco-checks || status=1; \
+	$(MAKE) -k -j3 signoff-eco-top eco-checks-views signoff-sources || status=1; \
+	test "$$(cat $(SIGNOFF_DIR)/pimc_top_eco1.status)" = 0 || status=1; \
+	$(MAKE) check-partition-power $(ECO_CHECK_VIEWS) || status=1; \
 	exit $$status
 
 signoff-eco-branch: eco-abstract eco-synth
 	@mkdir -p $(SIGNOFF_DIR); status=0; \
-	signoff run signoff/pimc_branch_eco1.toml -j $(THREADS) --out $(SIGNOFF_DIR)/pimc_branch_eco1 || status=$$?; \
+	signoff run signoff/pimc_branch_eco1.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(SIGNOFF_DIR)/pimc_branch_eco1 || status=$$?; \
 	echo $$status > $(SIGNOFF_DIR)/pimc_branch_eco1.status
 
+signoff-eco-top: eco-top
+	@mkdir -p $(SIGNOFF_DIR); status=0; \
+	signoff run signoff/pimc_top_eco1.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(SIGNOFF_DIR)/pimc_top_eco1 || status=$$?; \
+	echo $$status > $(SIGNOFF_DIR)/pimc_top_eco1.status
+
+# release 1.1's configurations on their own sources, and release 1.1's
+# bench on the ECO's RTL and netlists
+signoff-sources: eco-source
+	signoff run signoff/pimc_branch.toml --only $(CI_BASE_CHECKS) -j $(THREADS) --out $(SIGNOFF_DIR)/pimc_branch
+	signoff run signoff/pimc_top.toml --only $(CI_BASE_CHECKS) -j $(THREADS) --out $(SIGNOFF_DIR)/pimc_top
+	signoff run signoff/pimc_branch_eco1.toml -D bench=locked --only $(LOCKED_BENCH_CHECKS) -j $(THREADS) \
+	  --out $(SIGNOFF_DIR)/pimc_branch_eco1_locked
+	signoff run signoff/pimc_top_eco1.toml -D bench=locked --only $(LOCKED_BENCH_CHECKS) -j $(THREADS) \
+	  --out $(SIGNOFF_DIR)/pimc_top_eco1_locked
+
 # the project's checks on the ECO's partition in release 1.1's top
-eco-checks:
-	@status=0; for check in $(PROJECT_CHECKS); do $(MAKE) $$check $(ECO_CHECK_VIEWS) || status=1; done; exit $$status
+eco-checks: eco-checks-views
+	$(MAKE) check-partition-power $(ECO_CHECK_VIEWS)
+
+eco-checks-views:
+	@status=0; for check in $(filter-out check-partition-power,$(PROJECT_CHECKS)); do \
+	  $(MAKE) $$check $(ECO_CHECK_VIEWS) || status=1; \
+	done; exit $$status
 
 # release 1.1's sign-off, as it was run for that release
 signoff-base:

@@ -332,7 +332,7 @@ The functional change of ECO 1 (``BCTRL`` bit 1, ``CLIP_SKIP``) was reviewed in 
    * - E2
      - The partition's final database is filled, so there is no free site. Starting from it, every new cell removes a filler and fails "no base cell removed"; starting before fill and filling again, every filler counts as added against a bound meant for the ECO's logic.
      - moderate
-     - The ECO starts from release 1.1's routed database before fill (``7_eco.odb``) and fills again. The fillers are named under the ``[frozen]`` table's ``except`` with that reason, and a run of the frozen check alone showed ``cells_added`` counting the ECO's own cells before its bound was set.
+     - The ECO starts from release 1.1's routed database before fill (``7_eco.odb``) and fills again. With the fillers named under the ``[frozen]`` table's ``except``, the first sign-off run failed the table because that name matched no change: the comparison leaves fillers out by itself, and it counted 36 added cells, the ECO's own five registers and 31 gates. The ``except`` was dropped and the bound set at 36.
      - sign-off ``frozen`` and the ``cells_added`` goal of ``pimc_branch_eco1``
    * - E3
      - ``BCTRL`` bit 1 read as zero and ignored writes in release 1.1, so a driver that writes 0x403 gets different taps, ``UPDATES`` and ``rx_out`` on release 1.2.

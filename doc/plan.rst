@@ -644,7 +644,7 @@ The top's database is release 1.1's. Its layout is written again from its final 
 Checks
 ------
 
-Each level has its own sign-off configuration for ECO 1 (``pimc_branch_eco1``, ``pimc_top_eco1``) with the same limits as the base level. The partition's ``[frozen]`` table starts from release 1.1's routed database and keeps placement, ports, pins, pin order and outline, with the fillers left out because fill is placed again. Its goals bound the cells added and allow no base cell to be moved, resized or removed. The top's table starts from release 1.1's final database and keeps its netlist, placement, clock tree, ports, pins, pin order and outline. ``equiv`` compares the ECO's final netlist with a synthesis of the patched RTL, and ``rtl`` with the patched RTL. Release 1.1's bench runs unchanged on the ECO's RTL and netlists as the configurations' ``locked`` bench variant, and the ECO's bench adds the test ``clip`` as the second test of its twelfth run.
+Each level has its own sign-off configuration for ECO 1 (``pimc_branch_eco1``, ``pimc_top_eco1``) with the same limits as the base level. The partition's ``[frozen]`` table starts from release 1.1's routed database and keeps placement, ports, pins, pin order and outline. Fill is placed again after the ECO, and the comparison leaves fillers out of its counts, so ``cells_added`` counts the ECO's own cells. Its goals bound the cells added at 36 and allow no base cell to be moved, resized or removed. The top's table starts from release 1.1's final database and keeps its netlist, placement, clock tree, ports, pins, pin order and outline. ``equiv`` compares the ECO's final netlist with a synthesis of the patched RTL, and ``rtl`` with the patched RTL. Release 1.1's bench runs unchanged on the ECO's RTL and netlists as the configurations' ``locked`` bench variant, and the ECO's bench adds the test ``clip`` as the second test of its twelfth run.
 
 Sign-off checks of the project
 ==============================

@@ -14,13 +14,23 @@ ECO_TOP_DIR = $(ECO_FLOW_DIR)/pimc_top
 ECO_BRANCH_JSON = eco/pimc_branch_eco1.json
 ECO_BRANCH_RTL = $(call json_files,$(ECO_BRANCH_JSON))
 
-.PHONY: eco-source eco-synth eco-layout eco-final eco-abstract eco-top eco-signoff eco-checks eco-handoff
+.PHONY: eco-source eco-synth eco-layout eco-final eco-abstract eco-top eco-timing eco-timing-fault
 
+# The copy is made again only when a source or a patch changes, since
+# sign-off runs read it side by side.
 eco-source:
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb model $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch --quiet --no-backup-if-mismatch -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	@sum=$$(find rtl tb model $(ECO_PATCHES) -type f | sort | xargs sha256sum | sha256sum); \
+	if [ -d $(ECO_SRC) ] && [ "$$(cat $(ECO_DIR)/src.sha 2>/dev/null)" = "$$sum" ]; then \
+	  echo "ECO sources up to date"; exit 0; \
+	fi; \
+	rm -rf $(ECO_SRC) $(ECO_DIR)/src.sha; \
+	mkdir -p $(ECO_SRC); \
+	cp -r rtl tb model $(ECO_SRC)/; \
+	for patch in $(ECO_PATCHES); do \
+	  patch --quiet --no-backup-if-mismatch -p1 -d $(ECO_SRC) < $$patch || exit 1; \
+	done; \
+	echo "$$sum" > $(ECO_DIR)/src.sha; \
+	echo "ECO sources patched in $(ECO_SRC)"
 
 # the patched partition synthesized as release 1.1 was, for the equivalence
 # check and for the names of the new registers
@@ -49,7 +59,26 @@ eco-abstract: eco-final
 	    pimc_branch_$$corner.lib openroad flow/abstract.tcl $(BRANCH_INPUTS) $(ECO_BRANCH_DIR)/8_final.hash || exit 1; \
 	done
 
-# the top's layout, unchanged, merged with the ECO's partition layout
+# the top's database, unchanged, and its layout merged with the ECO's
+# partition layout; the partition's abstract must be release 1.1's
 eco-top: eco-abstract top-final
-	FLOW_DIR=$(ECO_FLOW_DIR) BASE_DIR=$(TOP_DIR) $(STAGE) pimc_top eco1_gds final.gds openroad eco/top_gds.tcl \
+	cmp $(BRANCH_DIR)/pimc_branch.lef $(ECO_BRANCH_DIR)/pimc_branch.lef
+	FLOW_DIR=$(ECO_FLOW_DIR) BASE_DIR=$(TOP_DIR) $(STAGE) pimc_top eco1_top final.gds openroad eco/top.tcl \
 	  flow/kit.tcl $(TOP_CONFIG) flow/gds.py $(TOP_DIR)/8_final.hash $(ECO_BRANCH_DIR)/8_final.hash
+
+# the ECO's own paths at SS and FF in both modes, for its record
+eco-timing:
+	@status=0; for mode in func shift; do for corner in SS FF; do \
+	  MODE=$$mode CORNER=$$corner BRANCH_NETLIST=$(ECO_BRANCH_DIR)/final.v BRANCH_SPEF=$(ECO_BRANCH_DIR)/final_{corner}.spef \
+	    $(RUN_CHECK) $(ECO_DIR)/checks/eco1_paths/$$mode.$$corner.rpt sta -no_init -exit eco/timing.tcl || status=1; \
+	done; done; exit $$status
+
+# the same report on release 1.1's partition, which lacks the ECO's cells,
+# must fail
+eco-timing-fault:
+	@if MODE=func CORNER=SS BRANCH_NETLIST=$(BRANCH_DIR)/final.v BRANCH_SPEF=$(BRANCH_DIR)/final_{corner}.spef \
+	    $(RUN_CHECK) $(ECO_DIR)/checks/eco1_paths_fault/func.SS.rpt sta -no_init -exit eco/timing.tcl >/dev/null 2>&1; then \
+	  echo "fault not caught: the ECO path report passed on release 1.1's partition"; exit 1; \
+	else \
+	  echo "fault caught: the ECO path report fails on release 1.1's partition"; \
+	fi

@@ -15,6 +15,22 @@ pimc_branch,setup_slack_ns,0.012442
 pimc_branch,synth_cells,48074
 pimc_branch,timed_endpoints,19192
 pimc_branch,wire_length_um,259111
+pimc_branch_eco1,bench_samples_per_div4_cycle,1
+pimc_branch_eco1,bench_tap_updates_per_sample,2
+pimc_branch_eco1,cell_area_um2,7089.19
+pimc_branch_eco1,core_area_um2,12465.9
+pimc_branch_eco1,die_area_um2,12784.9
+pimc_branch_eco1,excepted_endpoints,893
+pimc_branch_eco1,exceptions,13
+pimc_branch_eco1,hold_slack_ns,0.007031
+pimc_branch_eco1,max_delays_ns,10.8889
+pimc_branch_eco1,multicycles,7
+pimc_branch_eco1,period_ns,0.8889
+pimc_branch_eco1,power_mw,18.0398
+pimc_branch_eco1,setup_slack_ns,0.012442
+pimc_branch_eco1,synth_cells,49806
+pimc_branch_eco1,timed_endpoints,19212
+pimc_branch_eco1,wire_length_um,259773
 pimc_top,bench_samples_per_div4_cycle,1
 pimc_top,bench_tap_updates_per_sample,2
 pimc_top,cell_area_um2,2173.32
@@ -31,3 +47,19 @@ pimc_top,setup_slack_ns,0.025454
 pimc_top,synth_cells,13109
 pimc_top,timed_endpoints,10641
 pimc_top,wire_length_um,130706
+pimc_top_eco1,bench_samples_per_div4_cycle,1
+pimc_top_eco1,bench_tap_updates_per_sample,2
+pimc_top_eco1,cell_area_um2,2173.32
+pimc_top_eco1,core_area_um2,65796.9
+pimc_top_eco1,die_area_um2,66983.3
+pimc_top_eco1,excepted_endpoints,1954
+pimc_top_eco1,exceptions,19
+pimc_top_eco1,hold_slack_ns,0.000716
+pimc_top_eco1,max_delays_ns,14.4445
+pimc_top_eco1,multicycles,7
+pimc_top_eco1,period_ns,0.8889
+pimc_top_eco1,power_mw,114.943
+pimc_top_eco1,setup_slack_ns,0.025454
+pimc_top_eco1,synth_cells,13109
+pimc_top_eco1,timed_endpoints,10641
+pimc_top_eco1,wire_length_um,130706

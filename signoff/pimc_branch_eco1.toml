@@ -10,14 +10,29 @@ synth = "build/eco/flow/pimc_branch/1_synth.v"
 odb = "build/eco/flow/pimc_branch/final.odb"
 gds = "build/eco/flow/pimc_branch/final.gds"
 
-# ECO 1 starts from release 1.1's routed partition before fill. Fill goes
-# in again after the ECO, so the fillers are all new and are left out of the
-# comparison, which then counts the ECO's own cells alone.
+# ECO 1 starts from release 1.1's routed partition before fill, and fill is
+# placed again after it. The comparison leaves fillers out by itself (an
+# except on FILLER* matched no change), so cells_added counts the ECO's own
+# 36 cells: five registers and 31 gates.
 [frozen]
 start = "build/flow/pimc_branch/7_eco.odb"
 keep = ["placement", "ports", "pins", "pin_order", "outline"]
-except = ["FILLER*"]
-reason = "fill is placed again after the ECO, in the free sites that it leaves"
+
+[[goal]]
+figure = "cells_added"
+max = 36
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
 
 [[mode]]
 name = "func"

@@ -8,14 +8,31 @@ branch_views = "build/eco/flow/pimc_branch"
 
 [files]
 synth = "build/flow/pimc_top/1_synth.v"
-odb = "build/flow/pimc_top/final.odb"
+odb = "build/eco/flow/pimc_top/final.odb"
 gds = "build/eco/flow/pimc_top/final.gds"
 
 # ECO 1 changes the partition alone. The top's database is release 1.1's,
-# and its layout is merged again with the partition's new one.
+# read again from its final DEF with the partition's abstract, which the ECO
+# left as it was, and its layout is merged again with the partition's new one.
 [frozen]
 start = "build/flow/pimc_top/final.odb"
 keep = ["netlist", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 0
 
 [[mode]]
 name = "func"

@@ -1,7 +1,19 @@
 source flow/common.tcl
 
-# The top's layout is release 1.1's, written from its final DEF, with the
-# partition's layout from ECO 1 in each of its four places.
+# The top's database is read again from release 1.1's final DEF with the
+# ECO's partition abstract, which make has checked to equal release 1.1's.
+read_lef $tech_lef
+foreach lef [kit_cell_lefs] {
+  read_lef $lef
+}
+foreach macro $macros {
+  read_lef [dict get $macro lef]
+}
+read_def $::env(BASE_DIR)/final.def
+write_db $level_dir/final.odb
+
+# Its layout is written again from its final DEF, with the partition's
+# layout from ECO 1 in each of its four places.
 set lefs [concat [list $tech_lef] [kit_cell_lefs]]
 set layouts {}
 foreach vt $vt_list {
