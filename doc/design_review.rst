@@ -348,7 +348,7 @@ The functional change of ECO 1 (``BCTRL`` bit 1, ``CLIP_SKIP``) was reviewed in 
      - The window after a ``CLIP_SKIP`` write was only "the few periods of the access", so a test could not tell whether a clipped sample 20 periods after the OKAY must be skipped.
      - moderate
      - Samples accepted before the write's address phase follow the old setting and samples accepted after its OKAY the new one, with exactly one boundary between.
-     - bench ``test=capture,next=clip`` (clipped samples only outside each write's window)
+     - bench ``test=capture,next=clip``, whose case keeps valid clipped samples from 8 periods before to 40 periods after each ``BCTRL`` write, so it checks the settings on both sides of each write but not where between them the boundary falls
    * - E6
      - Release 1.1 never asked that unlisted bits be written as zero, and ``ID`` and ``PARAM`` are the same in both releases, so a release 1.1 test that writes 0xFFFFFFFF to ``BCTRL`` reads 0xF03 back and turns ``CLIP_SKIP`` on unseen.
      - moderate

@@ -4,6 +4,31 @@ Burlap-PIMC integration notes
 
 The chip places one block, ``pimc_top``, with a die of 315.79 x 212.11 um (66,983 um2) in ASAP7. It contains the four hardened partitions ``pimc_branch`` (244.08 x 52.38 um each) and twelve ``fakeram7_256x32`` SRAMs. The partitions abut north to south on the east side, branch 0 at the north, with a row of receive port buffers in the 1.94 um between them and the core's east edge. The SRAMs stand above the PLL keep-out, a square of 63.18 um at the southwest corner in which the block has no rows, cells, signal wires or supply straps on M1 to M7. The chip's PLL goes there. The block routes on M1 to M7 (the partitions on M1 to M6), so chip wiring may cross it on M8 and above only. Ports, registers and their behaviour are given in the Burlap-PIMC interface specification, and the clocks and resets in the Burlap-PIMC design plan.
 
+Release 1.2
+===========
+
+Release 1.2 is release 1.1 with ECO 1 in the partition: ``BCTRL`` bit 1, ``CLIP_SKIP``, which makes the NLMS skip the update of a received sample that was clipped ahead of the block (interface specification, Clipped receive samples). Its reset value is 0, and with the bit clear the block behaves exactly as release 1.1. Software that wrote 1 to bit 1 in release 1.1, where it read as zero and was ignored, now turns the skip on.
+
+The die, the pins, the power grid, the clocks, the port budgets and the top's netlist, placement, routing and clock tree are release 1.1's, so everything that this document gives from the runs of release 1.1 holds for release 1.2. The partition's outline, pins and abstract (LEF) are unchanged as well. These views change and must be taken again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Change
+   * - the top's GDS
+     - each of the four partition cells holds the ECO's layout; the top's own shapes are release 1.1's
+   * - the partition's GDS, netlist and SPEF
+     - 36 cells added (five scan registers and 31 gates), 106 nets routed again; every release 1.1 cell keeps its name, master and place
+   * - the partition's Liberty at SS, TT and FF
+     - written again from the ECO's database; its arcs differ from release 1.1's by hundredths of a picosecond
+   * - the top's late and early Liberty at SS, TT and FF
+     - only the receive ports' arcs move, by up to 8.2 ps at SS (5.0 at TT, 3.6 at FF), because two of the new registers hang on the clock leaves of the receive port registers; every other arc is unchanged
+   * - the top's LEF, netlist, SPEF and SDC
+     - unchanged (the LEF lists the same pins and shapes, with ``VDD`` and ``VSS`` first)
+   * - the partition's scan chains
+     - 1191, 1191, 1192 and 1192 registers (release 1.1: 1190, 1190, 1190 and 1191), so the sixteen of the top's twenty chains that run through the partitions grow with them, and ATPG patterns must be generated again
+
 Pins
 ====
 
@@ -291,7 +316,7 @@ Neither model carries a derate, because the writer sets the constraints' derates
 
 The partition's models are written from its final database. The top's models are written from the netlists of both levels with their parasitics, each partition copy with the partition's SPEF, because the partition's model states its checks as scalars and its delays by load alone, both at an ideal slew at its pins. In the top the receive inputs reach those pins with up to 67 ps of slew and ``clk_core`` with 27 ps at SS, and a top model written on the partition's model asked up to 26.6 ps less setup at ``rx_in`` than the netlists (run handoff-2).
 
-``make handoff`` reads back both of the top's models against flat timing of the netlists of both levels with their parasitics, the top's with its SPEF and each partition copy with the partition's SPEF, at each corner in a session of its own. Every figure is taken without derates, and again with 5% early and late derates on every cell and net. Each figure without derates and each delay with them must agree within 5 ps. A positive difference means that the model is later than flat timing. The figures are those of run handoff-2, on the views of run top-route-9.
+``make handoff`` reads back both of the top's models against flat timing of the netlists of both levels with their parasitics, the top's with its SPEF and each partition copy with the partition's SPEF, at each corner in a session of its own. Every figure is taken without derates, and again with 5% early and late derates on every cell and net. Each figure without derates and each delay with them must agree within 5 ps. A positive difference means that the model is later than flat timing. The figures are those of release 1.2's views (run eco1-1); on release 1.1's views the margins were up to 0.2 ps smaller and every other figure the same (run handoff-2).
 
 .. list-table:: The top's models against flat timing, worst over the sample ports
    :header-rows: 1
@@ -313,13 +338,13 @@ The partition's models are written from its final database. The top's models are
      - +1.9 / +1.8 ps
      - +1.4 / +1.3 ps
    * - setup to add at the sample inputs for 5% on-chip variation
-     - 54.5 ps
-     - 38.5 ps
-     - 29.6 ps
+     - 54.7 ps
+     - 38.7 ps
+     - 29.7 ps
    * - hold to add at the sample inputs for 5% on-chip variation
-     - 55.2 ps
-     - 39.1 ps
-     - 30.1 ps
+     - 55.3 ps
+     - 39.2 ps
+     - 30.2 ps
 
 The model's delay table of an output takes its load as the whole net, while the netlist adds the port net's own wire, and the early model comes from a late analysis, which keeps the larger slew where the clock select merges its inputs. Each of these is worth up to 4 ps. The margins to add are the worst over the sample inputs. No sample-port path passes through an SRAM, so none of these figures is an estimate.
 
@@ -332,7 +357,7 @@ Both levels of release 1.1 are signed off: SIGNOFF PASS for the partition and fo
 
 - The top's cells fill 45.1% of its rows against 53%, because the keep-out column is a fifth of the die's width at any size and holds more area than the SRAM field and the top's logic need. The die meets its goal (66,983 um2 against at most 67,300 um2).
 - Clock insertion at the top's own flops misses its budgets: its ``clk_core``, ``clk_div2`` and ``clk_div4`` flops are clocked at up to 493, 486 and 478 ps at SS against 350, 420 and 420 ps. The clock select, the replica (or the divider flop and its mux) and the trunk driver stand ahead of every trunk. The four partition ``clk_core`` pins get the clock at 242.6 to 246.8 ps against their 225 ps, within 4.2 ps of each other. Every partition register meets its budget (the latest ``clk_core`` flop at 592.7 ps against 595 ps), and every skew and the crossing skew (75.5 ps at worst, at SS) pass.
-- The timing models carry no on-chip variation in their setup and hold arcs, so the chip must add the margins of Hand-off views at the sample inputs (up to 55.2 ps at SS) or time those ports against the netlists. Release 1.0's views had one late model a level, whose shortest ``rx_out_*`` delay was up to 32.9 ps late at SS (run handoff-1).
+- The timing models carry no on-chip variation in their setup and hold arcs, so the chip must add the margins of Hand-off views at the sample inputs (up to 55.3 ps at SS) or time those ports against the netlists. Release 1.0's views had one late model a level, whose shortest ``rx_out_*`` delay was up to 32.9 ps late at SS (run handoff-1).
 - The partition's hand-off SDC gives ``rx_in*`` the slow corner's minimum input delay (-100 ps against the partition's own mean ``clk_core`` arrival), since one file serves every corner; the partition's flow and sign-off use -75 ps at TT and -65 ps at FF.
 - Partition registers cannot be accessed reliably in test mode (interface specification, Bus responses).
 - The phase assertion runs only in RTL simulation. The netlist divider simulation checks the phase relation from outside.

@@ -367,3 +367,13 @@ Every run that decided something, in order. WNS and TNS are setup at SS with the
      - 0 / 0
      - 7,084 / 2,173
      - `Release 1.1 <release-1.1.rst>`_
+   * - eco1-1
+     - both
+     - ECO 1 on release 1.1's routed partition (36 cells, 92 nets routed again), fill, views, the top's layout merged again, sign-off of both ECO configurations and the project's checks
+     - +12.4 / +25.5
+     - 0 / 0
+     - +7.0 / +0.7
+     - 0 / 0
+     - 0 / 0
+     - 7,089 / 2,173
+     - `ECO 1 on release 1.1's partition <eco1-1.rst>`_

@@ -14,26 +14,30 @@ On release 1.1's databases (run eco1-1), both ECO configurations are signed off:
 
 Release 1.1 (run release-1.1) is rebuilt by `make signoff` at commit 4de6446, with its hand-off views from commit 3d42001; at this commit `make signoff-base` runs the same recipe on release 1.1's frozen sources. Release 1.0 (run release-1.0) is rebuilt by `make signoff` at commit 50922eb.
 
-Release 1.1 against release 1.0:
+Release 1.2 against release 1.1 (run eco1-1):
 
-- The receive registers (port capture, launch, capture and output, 132 a branch) moved from the top's east strip into each partition at its east edge, on `clk_core` registers that load where `clk_div4` rises, so the latency at the top's ports is unchanged. The locked bench passes on the RTL of both levels (15 and 17 runs), with 100% line and branch coverage and mutants caught at 90% / 90% (partition) and 90% / 85% (top). An assertion holds the receive enable to the divider, and its fault is caught.
-- The top lost its east strip and the channel between branches 1 and 2: die 315.79 x 212.11 um, 66,983 um2 against the 67,300 um2 goal (69,885 um2 in release 1.0).
-- The clock group stands at the clock port, and a matched tree feeds the four partition clock pins at 242.6 to 246.8 ps at SS (225 ps budgeted), within 4.2 ps of each other. Every partition register meets its insertion budget (592.7 ps against 595 for `clk_core`); the top's own registers still miss 350 and 420 ps (493, 486 and 478 ps).
-- Setup at sign-off +12.4 ps (partition) and +25.5 ps (top), hold +7.0 ps and +0.7 ps; in test mode the top's ECO hold rounds pad the receive inputs in the port-buffer row.
-- The top's power-grid stage repeats bit for bit from equal inputs (run top-pdn-repeat), and the release rebuilt the closure runs' layouts, DEF files and netlists (run release-1.1).
-- The hand-off views gain an early Liberty view at each corner, and the top's models agree with flat timing of both levels' netlists within 2.3 ps at every corner (runs handoff-1 and handoff-2).
+- `BCTRL` bit 1, `CLIP_SKIP`, reset 0; with it clear the block behaves as release 1.1. The ECO's bench adds the test `clip` as the second test of its twelfth run (`+test=capture +next=clip`), and release 1.1's bench passes unchanged on the ECO's RTL and on both levels' ECO netlists. Coverage stays at 100% of lines and branches at both levels, mutants at 90% / 90% (partition) and 90% / 85% (top), and a fault that misaligns the clip flag fails the new test.
+- The partition gains 36 cells (five scan registers, stitched into the chains beside them, one each in chains 0, 1 and 3 and two in chain 2, and 31 gates), placed in free sites beside the logic that they join, and 92 nets routed again; no base cell moved, changed its master or lost its name, and the outline, pins, power grid and abstract are unchanged. Setup and hold at sign-off are release 1.1's (+12.4 ps and +7.0 ps); the new flag hop from `clk_core` to `clk_div4` holds 7.8 ps at FF.
+- The top's database is release 1.1's, read again with the partition's unchanged abstract, and its layout is merged again with the ECO's partition; its sign-off figures are release 1.1's (setup +25.5 ps, hold +0.7 ps). The top's models move only at the receive ports, by up to 8.2 ps at SS, because two new registers hang on the receive registers' clock leaves.
 
-The pending list holds two rows, each with its figure and cause: `check-clocks` (the top's own insertion budgets and the partition pins' 225 ps) and `check-routed-floorplan` (the top's utilization, 45.1% of its rows against 53%). Every other project check passed on the release's views: `check-flat`, `check-shift`, `crossing-report`, `check-slvt`, `check-scan`, `check-partition-power`, `sim-divider-netlist` and `handoff` (run release-1.1).
+Release 1.1 against release 1.0 is described in its record (run release-1.1).
+
+The pending list holds two rows, each with its figure and cause: `check-clocks` (the top's own insertion budgets and the partition pins' 225 ps) and `check-routed-floorplan` (the top's utilization, 45.1% of its rows against 53%). Every other project check passed on the ECO's views with release 1.1's top: `check-flat`, `check-shift`, `crossing-report`, `check-slvt`, `check-scan`, `check-partition-power`, `sim-divider-netlist` and `handoff` (run eco1-1), and the two rows carry release 1.1's figures unchanged.
 
 Open items:
 
+- ECO 1's detailed routing also rerouted 14 nets that the ECO did not touch, beside its new cells, to clear its violations, so the sign-off counts 106 rerouted nets against the script's 92 (run eco1-1). Every base cell stayed in place with its master.
+- The window in which a `CLIP_SKIP` write takes effect is bounded in the interface specification (old setting for samples before the write's address phase, new after its OKAY) from the pipeline's timing; the clip test keeps clipped samples well outside each write's window and so does not test where the boundary falls (design review E5).
+- Release 1.1's bench reads only bits 7:4 and 31:12 of `BCTRL` as zero; the ECO's bench reads bits 7:2 too.
+- A clipped sample taken just before a write that sets `ADAPT_EN` and `CLIP_SKIP` together can still be applied, because `ADAPT_EN` acts at the tap write; the interface specification asks software to set `CLIP_SKIP` first (design review E7).
+- `make signoff` runs release 1.1's configurations for lock, design and bench only; their full sign-off is release 1.1's record, and the ECO's frozen checks compare the rebuilt databases with the ECO's.
 - The top's own flops get their clock after the clock select, the replica or divider path and the trunk driver, about 290 ps at SS before the trunk, so they miss 350 and 420 ps after five attempts (493, 486 and 478 ps routed, run release-1.1).
 - The partition's early `rx_in` allowance (the lead of the top's `clk_div4` mean over the partition's own `clk_core` mean, plus 20 ps) is derived from the trees as measured, and must be derived again whenever either tree changes. It covers the functional mode only: in test mode the inputs change at the top's `scan_clk` arrival, and the top's ECO hold rounds pad them with hold cells in the port-buffer row.
 - The top's hold at sign-off is thin: +0.7 ps at FF in shift (port `env_2[8]`) and +1.2 ps in `func` (an SRAM write-data pin), where the ECO rounds repaired to a 10 ps margin with the flow's own extraction.
 - The top's flow and sign-off time the partition's receive pins on its Liberty view, whose checks are scalars at an ideal slew; a top model written on that view asked up to 26.6 ps less setup and 20.7 ps less hold at `rx_in` at SS than the netlists (run handoff-2). Flat timing of both levels' netlists (`make check-flat`, both modes, SS and FF) times those paths and passes.
 - From global routing on, the top's databases of the release differ from the closure build's in 1,348 bytes, while their DEF, routing guides, final netlist and GDS are identical; the cause was not traced (run release-1.1). The partition's databases repeat bit for bit.
 - The partition's ECO design round stopped once with RSZ-0074 (a global route that the resizer could not rebuild after the hold round's incremental routing) in a run on the first partition tree; it did not recur with the same scripts since.
-- The hand-off models carry no on-chip variation on the input checks: flat timing with 5% derates asks up to 54.5 ps more setup and 55.2 ps more hold at SS at the sample inputs, which the integration notes give as margin for the chip.
+- The hand-off models carry no on-chip variation on the input checks: flat timing with 5% derates asks up to 54.7 ps more setup and 55.3 ps more hold at SS at the sample inputs, which the integration notes give as margin for the chip.
 - A write to a partition register in test mode ends with OKAY whether or not it lands, and a read may not complete; test mode does not support such accesses (interface specification, Bus responses).
 - The phase and receive-enable assertions live in the RTL, since the bench may not reach inside the design; netlist and mutant runs carry no such check. The divider simulation on the netlists checks the same phase relation from outside.
 
