@@ -487,6 +487,17 @@ eco-checks-views:
 	  $(MAKE) $$check $(ECO_CHECK_VIEWS) || status=1; \
 	done; exit $$status
 
+# the planted faults of the project's checks, on the ECO's views
+ECO_CHECK_FAULTS = check-clocks-fault check-flat-fault check-shift-fault check-slvt-fault check-routed-floorplan-fault \
+  check-partition-power-fault check-scan-fault crossing-report-fault sim-divider-netlist-fault handoff-fault
+
+.PHONY: eco-check-faults
+
+eco-check-faults:
+	@status=0; for fault in $(ECO_CHECK_FAULTS); do $(MAKE) $$fault $(ECO_CHECK_VIEWS) || status=1; done; \
+	$(MAKE) eco-timing-fault || status=1; \
+	exit $$status
+
 # release 1.1's sign-off, as it was run for that release
 signoff-base:
 	$(MAKE) -j2 top-final signoff-branch

@@ -44,7 +44,7 @@ The sign-off's frozen comparison against the start database:
      - placement, ports, pins, pin order, outline
      - netlist, placement, clock tree, ports, pins, pin order, outline
 
-The sign-off counts 106 rerouted nets against the script's 92, since the router also moved wires of untouched nets beside the new cells to clear its violations.
+The sign-off counts 106 rerouted nets against the script's 92: a comparison of the two databases' routed nets shows that the router also moved the wires of 14 nets that the ECO did not touch, beside the new cells, to clear its violations (among them ``net3533``, ``net3573`` and ``net3595``, and the inputs of ``u_cancel.rx[13]`` and ``rx_capture[0]``).
 
 Timing before and after
 =======================
@@ -142,3 +142,15 @@ What failed on the way
 - The partition's first sign-off run failed ``frozen``: its table named the fillers under ``except``, and the comparison found no change that the name matched, because it leaves fillers out by itself. It counted 36 added cells, the ECO's own. The ``except`` was dropped and ``cells_added`` bounded at 36 (design review E2).
 - The top's first run failed ``frozen`` with "frozen.start is the final layout itself", since its database was release 1.1's file. The top's database for ECO 1 is now read again from release 1.1's final DEF with the partition's abstract, which the ECO left byte for byte as it was, and the comparison then finds no change in any kept item.
 - Both first runs failed ``record`` for want of a row in the project's record, and the top's ``levels``, because no passing run of the partition had judged its new layout yet. Both configurations were run again with ``--record``.
+
+The project's checks
+====================
+
+``make eco-checks`` ran every project check on the ECO's partition in release 1.1's top. ``check-flat`` (both modes, SS and FF), ``check-shift``, ``check-slvt`` (12.2% of the partition's cells, 12.1% in all), ``check-scan`` (``SCAN PASS 4 chains, 2392 shifts`` and ``SCAN PASS 20 chains, 2392 shifts``), ``crossing-report`` (75.6 ps at SS and 40.3 ps at FF, 26,562 pairs from the top's port), ``sim-divider-netlist``, ``check-partition-power`` and ``handoff`` (14 of 14 read-backs) pass. ``check-clocks`` and ``check-routed-floorplan`` fail on their pending rows with release 1.1's figures: the top's own flops at 493.4, 485.6 and 478.3 ps, the partition pins at 242.6 to 246.8 ps, and the top's utilization at 45.1%; the partition's registers, now five more, still meet their budgets (592.7, 643.6 and 618.6 ps). ``make eco-check-faults`` then planted each check's faults on the same views, and every one was caught, as was the ECO path report's on release 1.1's partition.
+
+Against release 1.1's hand-off views, the top's models move only at the receive ports, by up to 8.2 ps at SS, 5.0 at TT and 3.6 at FF, since ``rx_launch_clip`` and ``rx_in_clip_q`` hang on the clock leaves of the receive port registers; the top's LEF lists the same pins and shapes in another order, and its netlist, SPEF and SDC are unchanged. Flat timing with 5% derates now asks up to 54.7 ps more setup and 55.3 ps more hold at the sample inputs at SS (54.5 and 55.2 ps in release 1.1).
+
+Not done
+========
+
+Every stage ran from make on a build folder that held release 1.1's databases, and the sign-off runs were started by hand. The router's moves of 14 untouched nets were found by comparing the routed nets of the two databases after the run; no attempt was made to hold them.

@@ -43,36 +43,38 @@ Open items:
 
 ## Targets and results
 
-Release 1.1's figures come from run release-1.1, release 1.0's from run release-1.0 (`runs/`).
+Release 1.2's figures come from run eco1-1, ECO 1 on release 1.1's databases, and release 1.1's from run release-1.1 (`runs/`).
 
-| Target | Required | Release 1.1 | Release 1.0 |
+| Target | Required | Release 1.2 | Release 1.1 |
 |---|---|---|---|
 | Samples per `clk_div4` cycle, each branch | at least 1.0 | 1.0000 (bench `test=workload`, sign-off bench check) | 1.0000 |
 | Tap updates per sample | at least 2.0 | 2.0000 (bench `test=workload`, sign-off bench check) | 2.0000 |
-| Bench runs passing on the RTL | all | 15 of 15 partition, 17 of 17 top | 15 of 15, 17 of 17 |
+| Bench runs passing on the RTL | all | 15 of 15 partition, 17 of 17 top, with the test `clip`; release 1.1's bench 15 and 17 on the ECO's RTL and netlists | 15 of 15, 17 of 17 |
 | Coverage of lines and branches | 90% | 100% and 100%, both levels | 100% and 100% |
-| Mutants caught, partition | 85% and 70% | 90% and 90% | 90% and 75% |
-| Mutants caught, top | 85% and 70% | 90% and 85% | 86.7% and 85% |
-| NLMS update latency | at most 8 `clk_div2` cycles | 6.5 to 8, asserted in every run | the same |
+| Mutants caught, partition | 85% and 70% | 90% and 90% | 90% and 90% |
+| Mutants caught, top | 85% and 70% | 90% and 85% | 90% and 85% |
+| NLMS update latency | at most 8 `clk_div2` cycles | 6.5 to 8, asserted in every run, clipped samples skipped | 6.5 to 8 |
 | Phase counter against the divided clocks | equal | asserted at every level in every RTL run | the same |
-| Divider phase after reset and `sync`, no runt pulse | in phase | in phase on RTL and on the final netlists (`make sim-divider`, `make sim-divider-netlist`), faults caught | in phase |
-| Partition die area | at most 12,900 um2 | 12,785 um2 (244.08 x 52.38 um) | 12,785 um2 |
-| Top die area | at most 67,300 um2 | 66,983 um2 (315.79 x 212.11 um) | 69,885 um2 (320.98 x 217.73 um) |
-| Partition utilization | 58% | 57.1% | 57.2% |
-| Top utilization, cells over rows | 53% | 45.1% (pending) | 37.8% |
-| Partition setup / hold at sign-off | 0 or better | +12.4 ps / +7.0 ps (shift, FF) | +7.9 ps / +4.3 ps |
-| Top setup / hold at sign-off | 0 or better | +25.5 ps / +0.7 ps (shift, FF) | +27.0 ps / +4.3 ps |
-| Clock slew at TT | 60 ps | 31.2 ps partition, 44.7 ps top | 32.0 ps, 49.4 ps |
-| `clk_core` to divided-clock skew at crossings | 100 ps | 75.5 ps at SS, 40.3 ps at FF, worst pair either way, from the top's port, 26,502 pairs (`make crossing-report`) | 68.3 ps, 41.5 ps |
-| Clock insertion at the top's flops, `clk_core` / divided | 350 / 420 ps | 493 / 486 and 478 ps, latest at SS (pending) | 637 / 620 and 649 ps |
-| Clock insertion at the partitions' flops | 595 / 714 ps | 592.7 / 643.6 and 618.6 ps, latest at SS | 727 / 770 and 720 ps |
-| Partition clock pins, from the top's port | 225 ps, within 10 ps | 242.6 to 246.8 ps, within 4.2 ps (pending) | |
-| IR drop | 1.5% each level | 0.43% partition, 1.36% top | 0.43%, 1.37% |
-| Power, workload | | 18.0 mW a partition, 114.9 mW in all | 18.1 mW, 116.4 mW |
-| SLVT share of cells | at most 25% | 12.3% partition, 10.6% top, 12.1% in all (`make check-slvt`) | 14.8%, 8.9%, 14.3% |
+| Divider phase after reset and `sync`, no runt pulse | in phase | in phase on the final netlists (`make sim-divider-netlist`) | in phase |
+| Partition die area | at most 12,900 um2 | 12,785 um2 (244.08 x 52.38 um), unchanged | 12,785 um2 |
+| Top die area | at most 67,300 um2 | 66,983 um2 (315.79 x 212.11 um), unchanged | 66,983 um2 |
+| Partition utilization | 58% | 57.2% (36 cells added) | 57.1% |
+| Top utilization, cells over rows | 53% | 45.1% (pending) | 45.1% |
+| ECO 1: base cells moved, resized, removed | none | none; 36 cells added (bound 36) | |
+| ECO 1: the top's netlist, placement, clock tree, pins and outline | unchanged | unchanged (sign-off `frozen`) | |
+| Partition setup / hold at sign-off | 0 or better | +12.4 ps / +7.0 ps (shift, FF) | +12.4 ps / +7.0 ps |
+| Top setup / hold at sign-off | 0 or better | +25.5 ps / +0.7 ps (shift, FF) | +25.5 ps / +0.7 ps |
+| Clock slew at TT | 60 ps | 31.2 ps partition, 44.7 ps top | 31.2 ps, 44.7 ps |
+| `clk_core` to divided-clock skew at crossings | 100 ps | 75.6 ps at SS, 40.3 ps at FF, worst pair either way, from the top's port, 26,562 pairs (`make crossing-report`) | 75.5 ps, 40.3 ps |
+| Clock insertion at the top's flops, `clk_core` / divided | 350 / 420 ps | 493 / 486 and 478 ps, latest at SS (pending) | 493 / 486 and 478 ps |
+| Clock insertion at the partitions' flops | 595 / 714 ps | 592.7 / 643.6 and 618.6 ps, latest at SS | the same |
+| Partition clock pins, from the top's port | 225 ps, within 10 ps | 242.6 to 246.8 ps, within 4.2 ps (pending) | the same |
+| IR drop | 1.5% each level | 0.43% partition, 1.36% top | 0.43%, 1.36% |
+| Power, workload | | 18.0 mW a partition, 114.9 mW in all | 18.0 mW, 114.9 mW |
+| SLVT share of cells | at most 25% | 12.2% partition, 10.6% top, 12.1% in all (`make check-slvt`) | 12.3%, 10.6%, 12.1% |
 | DRC and LVS | clean | clean at both levels | clean |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS at both levels | SIGNOFF PASS partition, SIGNOFF OPEN top (the die-area goal) |
-| Release bars (`signoff run --release`) | SIGNOFF PASS | SIGNOFF PASS at both levels | SIGNOFF PASS partition, SIGNOFF FAIL top |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS for `pimc_branch_eco1` and `pimc_top_eco1` | SIGNOFF PASS at both levels |
+| Release bars (`signoff run --release`) | SIGNOFF PASS | not yet run (release 1.2's clean run) | SIGNOFF PASS at both levels |
 
 ## Tools
 
