@@ -153,4 +153,4 @@ Against release 1.1's hand-off views, the top's models move only at the receive 
 Not done
 ========
 
-Every stage ran from make on a build folder that held release 1.1's databases, and the sign-off runs were started by hand. The router's moves of 14 untouched nets were found by comparing the routed nets of the two databases after the run; no attempt was made to hold them.
+Every stage ran from make on a build folder that held release 1.1's databases, and the sign-off runs were started by hand. The router's moves of 14 untouched nets were found by comparing the routed nets of the two databases after the run. A trial outside make that marked every untouched net do-not-touch before the detailed router gave the same routes, net for net (the same 345, 25, 29 and 0 violations by iteration), so the router does not honour that mark; no other way of holding them was tried.
