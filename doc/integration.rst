@@ -7,7 +7,7 @@ The chip places one block, ``pimc_top``, with a die of 315.79 x 212.11 um (66,98
 Release 1.2
 ===========
 
-Release 1.2 is release 1.1 with ECO 1 in the partition: ``BCTRL`` bit 1, ``CLIP_SKIP``, which makes the NLMS skip the update of a received sample that was clipped ahead of the block (interface specification, Clipped receive samples). Its reset value is 0, and with the bit clear the block behaves exactly as release 1.1. Software that wrote 1 to bit 1 in release 1.1, where it read as zero and was ignored, now turns the skip on.
+Release 1.2 (run release-1.2) is release 1.1 with ECO 1 in the partition: ``BCTRL`` bit 1, ``CLIP_SKIP``, which makes the NLMS skip the update of a received sample that was clipped ahead of the block (interface specification, Clipped receive samples). Its reset value is 0, and with the bit clear the block behaves exactly as release 1.1. Software that wrote 1 to bit 1 in release 1.1, where it read as zero and was ignored, now turns the skip on.
 
 The die, the pins, the power grid, the clocks, the port budgets and the top's netlist, placement, routing and clock tree are release 1.1's, so everything that this document gives from the runs of release 1.1 holds for release 1.2. The partition's outline, pins and abstract (LEF) are unchanged as well. These views change and must be taken again:
 
@@ -353,11 +353,13 @@ The models are written with ``test_mode`` and ``scan_en`` at 0, so they have no 
 Known limitations
 =================
 
-Both levels of release 1.1 are signed off: SIGNOFF PASS for the partition and for the top, and PASS under the release bars (``signoff run --release``) at both (run release-1.1). The release rebuilt the design of the closure runs branch-route-5 and top-route-9, whose figures this document quotes. The project's own checks leave these items open:
+Both levels of release 1.2 are signed off: SIGNOFF PASS under the release bars (``signoff run --release``) for the partition with ECO 1 and for the top with it (run release-1.2), as both levels of release 1.1 were (run release-1.1). Release 1.1 rebuilt the design of the closure runs branch-route-5 and top-route-9, whose figures this document quotes wherever ECO 1 left them unchanged. The project's own checks leave these items open:
 
 - The top's cells fill 45.1% of its rows against 53%, because the keep-out column is a fifth of the die's width at any size and holds more area than the SRAM field and the top's logic need. The die meets its goal (66,983 um2 against at most 67,300 um2).
 - Clock insertion at the top's own flops misses its budgets: its ``clk_core``, ``clk_div2`` and ``clk_div4`` flops are clocked at up to 493, 486 and 478 ps at SS against 350, 420 and 420 ps. The clock select, the replica (or the divider flop and its mux) and the trunk driver stand ahead of every trunk. The four partition ``clk_core`` pins get the clock at 242.6 to 246.8 ps against their 225 ps, within 4.2 ps of each other. Every partition register meets its budget (the latest ``clk_core`` flop at 592.7 ps against 595 ps), and every skew and the crossing skew (75.5 ps at worst, at SS) pass.
 - The timing models carry no on-chip variation in their setup and hold arcs, so the chip must add the margins of Hand-off views at the sample inputs (up to 55.3 ps at SS) or time those ports against the netlists. Release 1.0's views had one late model a level, whose shortest ``rx_out_*`` delay was up to 32.9 ps late at SS (run handoff-1).
 - The partition's hand-off SDC gives ``rx_in*`` the slow corner's minimum input delay (-100 ps against the partition's own mean ``clk_core`` arrival), since one file serves every corner; the partition's flow and sign-off use -75 ps at TT and -65 ps at FF.
 - Partition registers cannot be accessed reliably in test mode (interface specification, Bus responses).
+- ECO 1's routing also moved the wires of 14 partition nets that the ECO did not touch, beside its new cells (run eco1-1). Every release 1.1 cell kept its place and master.
+- Software that must never apply a clipped sample sets ``CLIP_SKIP`` in a write of its own before it sets ``ADAPT_EN`` (interface specification, Contention outcomes).
 - The phase assertion runs only in RTL simulation. The netlist divider simulation checks the phase relation from outside.

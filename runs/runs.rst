@@ -377,3 +377,13 @@ Every run that decided something, in order. WNS and TNS are setup at SS with the
      - 0 / 0
      - 7,089 / 2,173
      - `ECO 1 on release 1.1's partition <eco1-1.rst>`_
+   * - release-1.2
+     - both
+     - clean rebuild by make signoff of commit c92cba4: release 1.1's databases, ECO 1, signoff run --release on both ECO levels (SIGNOFF PASS), release 1.1's configurations and bench, the project's checks and hand-off views; the design of run eco1-1 again
+     - +12.4 / +25.5
+     - 0 / 0
+     - +7.0 / +0.7
+     - 0 / 0
+     - 0 / 0
+     - 7,089 / 2,173
+     - `Release 1.2 <release-1.2.rst>`_

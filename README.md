@@ -2,7 +2,7 @@
 
 Burlap-PIMC is an envelope-tracking-aware passive-intermodulation canceller for a four-branch FDD radio unit, built in ASAP7 at 1.125 GHz. For each branch it keeps 512 samples of transmit IQ and supply history in SRAM, builds the basis terms x|x|², x·e and x|x|²·e, filters them with adaptive complex taps on time-shared multipliers, subtracts the estimate from the received samples and adapts the taps by NLMS on the cancelled output. The top level `pimc_top` holds the histories (twelve `fakeram7_256x32` macros), the AHB-Lite slave and the clocking; the hardened partition `pimc_branch` is placed four times.
 
-![pimc_top routed with its four partitions, release 1.1](runs/img/release-1.1.png)
+![pimc_branch of release 1.2, routed, with ECO 1's 36 new cells in red (runs eco1-1 and release-1.2)](runs/img/eco1-branch.png)
 
 The specification is in `doc/plan.rst` (function, pipelines, clocks, resets, test, floorplan, the project's own checks) and `doc/interface.rst` (ports, registers, contention outcomes); `doc/divider.rst` describes the divider scheme, `doc/integration.rst` what chip integration needs, and `doc/design_review.rst` holds the review table.
 
@@ -10,11 +10,11 @@ The specification is in `doc/plan.rst` (function, pipelines, clocks, resets, tes
 
 Release 1.2 adds ECO 1 to release 1.1: `BCTRL` bit 1, `CLIP_SKIP`, makes the NLMS skip the update of a received sample whose I or Q half sits at full scale (-32768 or +32767), as it would skip a sample with `rx_in_valid` low (interface specification, Clipped receive samples). It is a functional ECO on release 1.1's routed partition: release 1.1's RTL, constraints, flow scripts and design files are frozen and still rebuild release 1.1's databases, the RTL, model and bench changes are patches in `eco/` applied to a copy in the build folder, and `eco/eco1.tcl` adds 36 cells to the routed partition without moving, resizing or removing a base cell. The top's database is not changed; it is timed, checked and merged again with the ECO's partition views.
 
-On release 1.1's databases (run eco1-1), both ECO configurations are signed off: SIGNOFF PASS for `pimc_branch_eco1` (29 checks, frozen goals met: 36 cells added, none moved, resized or removed) and `pimc_top_eco1` (frozen: netlist, placement, clock tree, ports, pins, pin order and outline unchanged). Release 1.2 is not yet recorded: its `make signoff` from a clean checkout into an empty build folder is the next step, and until then release 1.1 stays the latest release.
+Release 1.2 (run release-1.2) is the latest release. `make signoff THREADS=8 SIGNOFF_FLAGS=--release` from a clean checkout of commit c92cba4 into an empty build folder rebuilt release 1.1's databases, applied ECO 1 and signed off both ECO levels under the release bars in 2 h 25 min: SIGNOFF PASS for `pimc_branch_eco1` (30 checks, frozen goals met: 36 cells added, none moved, resized or removed) and `pimc_top_eco1` (32 checks; netlist, placement, clock tree, ports, pins, pin order and outline unchanged). The ECO's databases, netlists, views and every project check's report are byte for byte those of run eco1-1, where the ECO was first built and signed off on release 1.1's databases. `make signoff` runs release 1.1's configurations for lock, design and bench only (release 1.1's full sign-off is its own record), and release 1.1's bench on the ECO's RTL and netlists.
 
 Release 1.1 (run release-1.1) is rebuilt by `make signoff` at commit 4de6446, with its hand-off views from commit 3d42001; at this commit `make signoff-base` runs the same recipe on release 1.1's frozen sources. Release 1.0 (run release-1.0) is rebuilt by `make signoff` at commit 50922eb.
 
-Release 1.2 against release 1.1 (run eco1-1):
+Release 1.2 against release 1.1 (runs eco1-1 and release-1.2):
 
 - `BCTRL` bit 1, `CLIP_SKIP`, reset 0; with it clear the block behaves as release 1.1. The ECO's bench adds the test `clip` as the second test of its twelfth run (`+test=capture +next=clip`), and release 1.1's bench passes unchanged on the ECO's RTL and on both levels' ECO netlists. Coverage stays at 100% of lines and branches at both levels, mutants at 90% / 90% (partition) and 90% / 85% (top), and a fault that misaligns the clip flag fails the new test.
 - The partition gains 36 cells (five scan registers, stitched into the chains beside them, one each in chains 0, 1 and 3 and two in chain 2, and 31 gates), placed in free sites beside the logic that they join, and 92 nets routed again; no base cell moved, changed its master or lost its name, and the outline, pins, power grid and abstract are unchanged. Setup and hold at sign-off are release 1.1's (+12.4 ps and +7.0 ps); the new flag hop from `clk_core` to `clk_div4` holds 7.8 ps at FF.
@@ -22,7 +22,7 @@ Release 1.2 against release 1.1 (run eco1-1):
 
 Release 1.1 against release 1.0 is described in its record (run release-1.1).
 
-The pending list holds two rows, each with its figure and cause: `check-clocks` (the top's own insertion budgets and the partition pins' 225 ps) and `check-routed-floorplan` (the top's utilization, 45.1% of its rows against 53%). Every other project check passed on the ECO's views with release 1.1's top: `check-flat`, `check-shift`, `crossing-report`, `check-slvt`, `check-scan`, `check-partition-power`, `sim-divider-netlist` and `handoff` (run eco1-1), and the two rows carry release 1.1's figures unchanged.
+The pending list holds two rows, each with its figure and cause: `check-clocks` (the top's own insertion budgets and the partition pins' 225 ps) and `check-routed-floorplan` (the top's utilization, 45.1% of its rows against 53%). Every other project check passed on the ECO's views with release 1.1's top: `check-flat`, `check-shift`, `crossing-report`, `check-slvt`, `check-scan`, `check-partition-power`, `sim-divider-netlist` and `handoff` (run release-1.2), and the two rows carry release 1.1's figures unchanged.
 
 Open items:
 
@@ -43,7 +43,7 @@ Open items:
 
 ## Targets and results
 
-Release 1.2's figures come from run eco1-1, ECO 1 on release 1.1's databases, and release 1.1's from run release-1.1 (`runs/`).
+Release 1.2's figures come from run release-1.2, which repeats run eco1-1's, and release 1.1's from run release-1.1 (`runs/`).
 
 | Target | Required | Release 1.2 | Release 1.1 |
 |---|---|---|---|
@@ -74,7 +74,7 @@ Release 1.2's figures come from run eco1-1, ECO 1 on release 1.1's databases, an
 | SLVT share of cells | at most 25% | 12.2% partition, 10.6% top, 12.1% in all (`make check-slvt`) | 12.3%, 10.6%, 12.1% |
 | DRC and LVS | clean | clean at both levels | clean |
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS for `pimc_branch_eco1` and `pimc_top_eco1` | SIGNOFF PASS at both levels |
-| Release bars (`signoff run --release`) | SIGNOFF PASS | not yet run (release 1.2's clean run) | SIGNOFF PASS at both levels |
+| Release bars (`signoff run --release`) | SIGNOFF PASS | SIGNOFF PASS for `pimc_branch_eco1` and `pimc_top_eco1` | SIGNOFF PASS at both levels |
 
 ## Tools
 
