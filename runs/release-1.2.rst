@@ -110,4 +110,4 @@ The hand-off views are byte for byte those of run eco1-1 apart from the GDS file
 Not done
 ========
 
-Release 1.1's own full sign-off is not part of ``make signoff`` for this release: its configurations ran for lock, design and bench only, and its databases are the start of the ECO's frozen comparisons. The ECO levels were signed off once, under the release bars, rather than once plainly and once under the release bars as in release 1.1. The planted faults of the project's checks ran on run eco1-1's views (``make eco-check-faults``), which this release repeats, and not again on this build.
+Release 1.1's own full sign-off is not part of ``make signoff`` for this release: its configurations ran for lock, design and bench only, and its databases are the start of the ECO's frozen comparisons. The ECO levels were signed off once, under the release bars, rather than once plainly and once under the release bars as in release 1.1. The planted faults of the project's checks ran after the release on its build, with ``make eco-check-faults`` at commit 50de141, which adds that target and changes nothing else that the build reads: each check caught its faults, as did the ECO path report on release 1.1's partition, as on run eco1-1's views.
