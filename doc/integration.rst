@@ -9,6 +9,8 @@ Release 1.2
 
 Release 1.2 (run release-1.2) is release 1.1 with ECO 1 in the partition: ``BCTRL`` bit 1, ``CLIP_SKIP``, which makes the NLMS skip the update of a received sample that was clipped ahead of the block (interface specification, Clipped receive samples). Its reset value is 0, and with the bit clear the block behaves exactly as release 1.1. Software that wrote 1 to bit 1 in release 1.1, where it read as zero and was ignored, now turns the skip on.
 
+The change is a functional ECO on release 1.1's routed partition, made as the Burlap-PIMC design plan describes under ECO 1: clipped receive samples.
+
 The die, the pins, the power grid, the clocks, the port budgets and the top's netlist, placement, routing and clock tree are release 1.1's, so everything that this document gives from the runs of release 1.1 holds for release 1.2. The partition's outline, pins and abstract (LEF) are unchanged as well. These views change and must be taken again:
 
 .. list-table::
@@ -28,6 +30,26 @@ The die, the pins, the power grid, the clocks, the port budgets and the top's ne
      - unchanged (the LEF lists the same pins and shapes, with ``VDD`` and ``VSS`` first)
    * - the partition's scan chains
      - 1191, 1191, 1192 and 1192 registers (release 1.1: 1190, 1190, 1190 and 1191), so the sixteen of the top's twenty chains that run through the partitions grow with them, and ATPG patterns must be generated again
+
+Release 1.1's bench passes unchanged on the ECO's RTL and on the ECO netlists of both levels (15 and 17 runs), and the ECO's bench adds the test ``clip`` as the second test of its twelfth run (``+test=capture +next=clip``). Coverage stays at 100% of lines and branches at both levels. Mutants are caught at 90% and 90% in the partition and 90% and 85% at the top, and a fault that misaligns the clip flag fails the new test.
+
+Setup and hold at sign-off are release 1.1's at both levels (partition +12.4 ps and +7.0 ps, top +25.5 ps and +0.7 ps). The new flag hop from ``clk_core`` to ``clk_div4`` holds 7.8 ps at FF. Of the results against the targets, only these moved from release 1.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Release 1.1
+     - Release 1.2
+   * - partition utilization
+     - 57.1%
+     - 57.2%
+   * - SLVT share of the partition's cells
+     - 12.3%
+     - 12.2%
+   * - ``clk_core`` to divided-clock skew at crossings, SS, worst pair from the top's port
+     - 75.5 ps (26,502 pairs)
+     - 75.6 ps (26,562 pairs)
 
 Pins
 ====
@@ -350,16 +372,88 @@ The model's delay table of an output takes its load as the whole net, while the 
 
 The models are written with ``test_mode`` and ``scan_en`` at 0, so they have no scan arcs, and shift is timed with the netlist and the ``shift`` SDC. The partition's views are needed only to time or simulate the top flat, where each ``u_branch_b`` takes the partition's netlist and its SPEF.
 
-Known limitations
-=================
+Releases
+========
 
-Both levels of release 1.2 are signed off: SIGNOFF PASS under the release bars (``signoff run --release``) for the partition with ECO 1 and for the top with it (run release-1.2), as both levels of release 1.1 were (run release-1.1). Release 1.1 rebuilt the design of the closure runs branch-route-5 and top-route-9, whose figures this document quotes wherever ECO 1 left them unchanged. The project's own checks leave these items open:
+Each release is rebuilt from a clean checkout by ``make signoff``, which takes both levels to GDS, runs the sign-off command at each level and the project's checks, and writes the hand-off views. ``build/`` may be a link to a cache folder, and every stage is redone when the content of its inputs changes.
 
-- The top's cells fill 45.1% of its rows against 53%, because the keep-out column is a fifth of the die's width at any size and holds more area than the SRAM field and the top's logic need. The die meets its goal (66,983 um2 against at most 67,300 um2).
-- Clock insertion at the top's own flops misses its budgets: its ``clk_core``, ``clk_div2`` and ``clk_div4`` flops are clocked at up to 493, 486 and 478 ps at SS against 350, 420 and 420 ps. The clock select, the replica (or the divider flop and its mux) and the trunk driver stand ahead of every trunk. The four partition ``clk_core`` pins get the clock at 242.6 to 246.8 ps against their 225 ps, within 4.2 ps of each other. Every partition register meets its budget (the latest ``clk_core`` flop at 592.7 ps against 595 ps), and every skew and the crossing skew (75.5 ps at worst, at SS) pass.
-- The timing models carry no on-chip variation in their setup and hold arcs, so the chip must add the margins of Hand-off views at the sample inputs (up to 55.3 ps at SS) or time those ports against the netlists. Release 1.0's views had one late model a level, whose shortest ``rx_out_*`` delay was up to 32.9 ps late at SS (run handoff-1).
-- The partition's hand-off SDC gives ``rx_in*`` the slow corner's minimum input delay (-100 ps against the partition's own mean ``clk_core`` arrival), since one file serves every corner; the partition's flow and sign-off use -75 ps at TT and -65 ps at FF.
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Rebuilt by
+     - Record
+   * - 1.2
+     - ``make signoff`` (run at commit c92cba4)
+     - run release-1.2
+   * - 1.1
+     - ``make signoff`` at commit 4de6446, with the hand-off views from commit 3d42001, or ``make signoff-base`` at the current commit, which runs the same recipe on release 1.1's frozen sources
+     - run release-1.1
+   * - 1.0
+     - ``make signoff`` at commit 50922eb
+     - run release-1.0
+
+Release 1.2 was rebuilt by ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` from a clean checkout of commit c92cba4 into an empty build folder, in 2 h 25 min. The run rebuilt release 1.1's databases, applied ECO 1 and signed off both ECO levels under the release bars. ``pimc_branch_eco1`` passed 30 checks with its frozen goals met (36 cells added, none moved, resized or removed). ``pimc_top_eco1`` passed 32 checks with its netlist, placement, clock tree, ports, pins, pin order and outline unchanged. The ECO's databases, netlists, views and the report of every project check are byte for byte those of run eco1-1, where the ECO was first built and signed off on release 1.1's databases.
+
+The same run took release 1.1's configurations through lock, design and bench, and release 1.1's bench through the ECO's RTL and netlists. On the ECO's views with release 1.1's top, ``check-flat``, ``check-shift``, ``crossing-report``, ``check-slvt``, ``check-scan``, ``check-partition-power``, ``sim-divider-netlist`` and ``handoff`` passed. ``check-clocks`` and ``check-routed-floorplan`` failed on their pending rows, whose figures are release 1.1's unchanged. The changes from release 1.0 to release 1.1 are described in run release-1.1.
+
+Make targets
+============
+
+Besides ``make ci``, ``make signoff`` and ``make signoff-base``, these targets build or check parts of the design. The project's checks (``make check-clocks`` to ``make handoff``) are described in the Burlap-PIMC design plan, section Sign-off checks of the project, and each has a ``-fault`` twin that must fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it does
+   * - ``make branch-place``, ``make top-place``
+     - the flow of each level through placement, each stage saved as a database under ``build/flow/<level>/``
+   * - ``make branch-final``, ``make top-final``
+     - each level through clock trees, routing, the ECO rounds, fill, extraction and GDS (the top needs the routed partition's views)
+   * - ``make branch-eco``, ``make top-eco``
+     - the ECO rounds on the routed database: hold at FF, at the top a second hold round with the test constraints, slew, load and setup at SS, and a last hold round
+   * - ``make top-congestion``
+     - the top's placement globally routed without a tree, to judge a floorplan
+   * - ``make branch-abstract``
+     - the partition's LEF and Liberty views for the top from its final stage, one corner a session
+   * - ``make eco-source``
+     - ECO 1's RTL, model and bench, which are release 1.1's sources copied to ``build/eco/src/`` with the patches of ``eco/`` applied
+   * - ``make eco-layout``, ``eco-final``, ``eco-abstract``, ``eco-top``
+     - ECO 1 on release 1.1's routed partition (``eco/eco1.tcl``), then fill, extraction, GDS and the partition's views from the flow's own stages in ``build/eco/flow/pimc_branch/``, and the top's database and layout with them in ``build/eco/flow/pimc_top/``
+   * - ``make eco-checks``
+     - the project's checks (the list of ``make signoff``) on the ECO's partition in release 1.1's top
+   * - ``make eco-check-faults``
+     - the planted faults of those checks on the same views
+   * - ``make eco-timing``
+     - the ECO's own paths at SS and FF in both modes (``eco-timing-fault`` shows it failing on release 1.1's partition)
+   * - ``make sim-scan LEVEL=...``
+     - the scan flush of a level's netlist, and ``sim-scan-fault`` its broken chain
+   * - ``make sim-divider``, ``make sim-xprop``
+     - the divider phase simulation, and the four-state run on both synthesized netlists
+   * - ``make check-pdn-fault``
+     - the top's power-grid stage on two bad floorplans, each of which it must reject
+   * - ``python3 model/gen_cases.py``
+     - rewrites the bench vectors in ``tests/cases/`` from the reference model
+
+Open items and known limitations
+================================
+
+Both levels of release 1.2 give SIGNOFF PASS under the release bars (``signoff run --release``) with ECO 1 in the partition (run release-1.2), as both levels of release 1.1 did (run release-1.1). Two of the project's own checks fail on the rows of the pending list, so the design is not signed off. Release 1.1 rebuilt the design of the closure runs branch-route-5 and top-route-9, whose figures this document quotes wherever ECO 1 left them unchanged. These items are open:
+
+- The top's cells fill 45.1% of its rows against 53% (``make check-routed-floorplan``, pending), because the keep-out column is a fifth of the die's width at any size and holds more area than the SRAM field and the top's logic need. The die meets its goal (66,983 um2 against at most 67,300 um2).
+- Clock insertion at the top's own flops misses its budgets after five attempts (``make check-clocks``, pending). Its ``clk_core``, ``clk_div2`` and ``clk_div4`` flops are clocked at up to 493, 486 and 478 ps at SS, routed, against 350, 420 and 420 ps (run release-1.1). The clock select, the replica (or the divider flop and its mux) and the trunk driver stand ahead of every trunk and take about 290 ps at SS. The four partition ``clk_core`` pins get the clock at 242.6 to 246.8 ps against their 225 ps, within 4.2 ps of each other. Every partition register meets its budget (the latest ``clk_core`` flop at 592.7 ps against 595 ps), and every skew and the crossing skew (75.6 ps at worst, at SS) pass.
+- The top's hold at sign-off is thin. It is +0.7 ps at FF in shift (port ``env_2[8]``) and +1.2 ps in ``func`` (an SRAM write-data pin), where the ECO rounds repaired to a 10 ps margin with the flow's own extraction.
+- The timing models carry no on-chip variation in their setup and hold arcs, so the chip must add the margins of Hand-off views at the sample inputs (54.7 ps of setup and 55.3 ps of hold at SS) or time those ports against the netlists. Release 1.0's views had one late model a level, whose shortest ``rx_out_*`` delay was up to 32.9 ps late at SS (run handoff-1).
+- The top's flow and sign-off time the partition's receive pins on its Liberty view, whose checks are scalars at an ideal slew. A top model written on that view asked up to 26.6 ps less setup and 20.7 ps less hold at ``rx_in`` at SS than the netlists (run handoff-2). Flat timing of both levels' netlists (``make check-flat``, both modes, SS and FF) times those paths and passes.
+- The partition's early ``rx_in`` allowance is the lead of the top's mean ``clk_div4`` arrival over the partition's own mean ``clk_core`` arrival, plus 20 ps. It is derived from the trees as measured and must be derived again whenever either tree changes. It covers the functional mode only. In test mode the inputs change at the top's ``scan_clk`` arrival, and the top's ECO hold rounds pad them with hold cells in the port-buffer row.
+- The partition's hand-off SDC gives ``rx_in*`` the slow corner's minimum input delay (-100 ps against the partition's own mean ``clk_core`` arrival), since one file serves every corner. The partition's flow and sign-off use -75 ps at TT and -65 ps at FF.
 - Partition registers cannot be accessed reliably in test mode (interface specification, Bus responses).
-- ECO 1's routing also moved the wires of 14 partition nets that the ECO did not touch, beside its new cells (run eco1-1). Every release 1.1 cell kept its place and master.
-- Software that must never apply a clipped sample sets ``CLIP_SKIP`` in a write of its own before it sets ``ADAPT_EN`` (interface specification, Contention outcomes).
-- The phase assertion runs only in RTL simulation. The netlist divider simulation checks the phase relation from outside.
+- ECO 1's detailed routing also moved the wires of 14 partition nets that the ECO did not touch, beside its new cells, to clear its violations. The sign-off therefore counts 106 rerouted nets against the script's 92 (run eco1-1). Every release 1.1 cell kept its place and master.
+- A clipped sample taken just before a write that sets ``ADAPT_EN`` and ``CLIP_SKIP`` together can still be applied, because ``ADAPT_EN`` acts at the tap write. Software that must never apply a clipped sample sets ``CLIP_SKIP`` in a write of its own before it sets ``ADAPT_EN`` (interface specification, Contention outcomes, and design review row E7).
+- The interface specification bounds the window in which a ``CLIP_SKIP`` write takes effect from the pipeline's timing (the old setting for samples before the write's address phase, the new one after its OKAY). The clip test keeps clipped samples well outside each write's window, so it does not test where the boundary falls (design review row E5).
+- Release 1.1's bench reads only bits 7:4 and 31:12 of ``BCTRL`` as zero. The ECO's bench reads bits 7:2 as zero too.
+- For release 1.2, ``make signoff`` runs release 1.1's configurations for lock, design and bench only. Their full sign-off is release 1.1's record, and the ECO's frozen checks compare the rebuilt databases with the ECO's.
+- The phase and receive-enable assertions live in the RTL, since the bench may not reach inside the design, so netlist and mutant runs carry no such check. The netlist divider simulation checks the same phase relation from outside.
+- From global routing on, the top's databases of release 1.1 differ from the closure build's in 1,348 bytes, while their DEF, routing guides, final netlist and GDS are identical (run release-1.1). The cause was not traced. The partition's databases repeat bit for bit.
+- The partition's ECO design round stopped once with RSZ-0074, a global route that the resizer could not rebuild after the hold round's incremental routing, in a run on the first partition tree. It has not recurred with the same scripts.
