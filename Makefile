@@ -261,14 +261,17 @@ ci-cases: eco-source
 	$(PYTHON) $(ECO_SRC)/model/gen_cases.py --out $(CI_DIR)/eco_cases
 	diff -r --exclude=partition_power tests/cases $(CI_DIR)/eco_cases
 
-# release 1.1's configurations on their sources, and ECO 1's in full
+# releases 1.1 and 1.2's configurations on their sources, ECO 2's in full,
+# and release 1.1's bench on the RTL of release 1.2, which ECO 2 keeps
 ci-signoff: eco-source
 	signoff run signoff/pimc_branch.toml --only $(CI_BASE_CHECKS) -j $(THREADS) --out $(CI_DIR)/signoff_branch
 	signoff run signoff/pimc_top.toml --only $(CI_BASE_CHECKS) -j $(THREADS) --out $(CI_DIR)/signoff_top
-	signoff run signoff/pimc_branch_eco1.toml --only $(CI_CHECKS) -j $(THREADS) --out $(CI_DIR)/signoff_branch_eco1
-	signoff run signoff/pimc_top_eco1.toml --only $(CI_CHECKS) -j $(THREADS) --out $(CI_DIR)/signoff_top_eco1
-	signoff run signoff/pimc_branch_eco1.toml -D bench=locked --only bench -j $(THREADS) --out $(CI_DIR)/signoff_branch_locked
-	signoff run signoff/pimc_top_eco1.toml -D bench=locked --only bench -j $(THREADS) --out $(CI_DIR)/signoff_top_locked
+	signoff run signoff/pimc_branch_eco1.toml --only $(CI_BASE_CHECKS) -j $(THREADS) --out $(CI_DIR)/signoff_branch_eco1
+	signoff run signoff/pimc_top_eco1.toml --only $(CI_BASE_CHECKS) -j $(THREADS) --out $(CI_DIR)/signoff_top_eco1
+	signoff run signoff/pimc_branch_eco2.toml --only $(CI_CHECKS) -j $(THREADS) --out $(CI_DIR)/signoff_branch_eco2
+	signoff run signoff/pimc_top_eco2.toml --only $(CI_CHECKS) -j $(THREADS) --out $(CI_DIR)/signoff_top_eco2
+	signoff run signoff/pimc_branch_eco2.toml -D bench=locked --only bench -j $(THREADS) --out $(CI_DIR)/signoff_branch_locked
+	signoff run signoff/pimc_top_eco2.toml -D bench=locked --only bench -j $(THREADS) --out $(CI_DIR)/signoff_top_locked
 
 ci-early: ci-flow top-synth
 	signoff run signoff/pimc_branch.toml --early $(BRANCH_DIR)/4_place.odb -j $(THREADS) --out $(CI_DIR)/early_branch
@@ -419,10 +422,11 @@ check-scan-fault:
 	$(MAKE) sim-scan-fault LEVEL=pimc_top NETLIST=$(TOP_NETLIST) PARTITION_NETLIST=$(BRANCH_NETLIST) \
 	  PARTITION_CHAINS=$(BRANCH_CHAINS)
 
-# Release 1.2: every level to GDS from release 1.1's sources, ECO 1 on the
-# partition, the sign-off command on both ECO levels, the base levels' own
-# sources, then the project's checks on the ECO's design and its hand-off
-# views; each runs even if an earlier one fails
+# Release 1.3: every level to GDS from release 1.1's sources, ECO 1 on the
+# partition, ECO 2 on both levels, the sign-off command on both ECO 2
+# levels, the earlier configurations' lock, design and bench, then the
+# project's checks on ECO 2's design and its hand-off views; each runs even
+# if an earlier one fails. Release 1.2's recipe is make signoff-1.2.
 
 SIGNOFF_DIR = $(BUILD)/signoff
 PROJECT_CHECKS = check-clocks check-flat check-shift check-slvt check-routed-floorplan check-partition-power check-scan \
@@ -438,17 +442,78 @@ ECO_CHECK_VIEWS = BRANCH_NETLIST=$(ECO_BRANCH_DIR)/final.v BRANCH_SPEF=$(ECO_BRA
   CHECK_DIR=$(ECO_DIR)/checks CROSSING_DIR=$(ECO_DIR)/crossing DIVIDER_NETLIST_DIR=$(ECO_DIR)/divider-netlist \
   TOP_DATABASE=$(ECO_TOP_DIR)/final.odb HANDOFF_DIR=$(ECO_DIR)/handoff SCAN_DIR=$(ECO_DIR)/scan
 
-.PHONY: signoff signoff-eco-branch signoff-eco-top signoff-sources signoff-base signoff-branch eco-checks eco-checks-views
+.PHONY: signoff signoff-1.2 signoff-eco-branch signoff-eco-top signoff-sources signoff-base signoff-branch eco-checks \
+  eco-checks-views signoff-eco2-branch signoff-eco2-top signoff-earlier eco2-checks eco2-checks-views
 
 # SIGNOFF_FLAGS=--release runs the ECO levels' sign-off under the release
 # bars.
 SIGNOFF_FLAGS ?=
 
-# The partition's ECO and its sign-off run beside the top's flow, which
-# needs only release 1.1's partition views. The top's sign-off then runs
-# beside the project's checks, except the partition-power check, which
-# reads its report.
+ECO2_CHECK_VIEWS = BRANCH_NETLIST=$(ECO2_BRANCH_DIR)/final.v BRANCH_SPEF=$(ECO2_BRANCH_DIR)/final_{corner}.spef \
+  BRANCH_DATABASE=$(ECO2_BRANCH_DIR)/final.odb BRANCH_GDS=$(ECO2_BRANCH_DIR)/final.gds \
+  BRANCH_CHAINS=$(ECO_BRANCH_DIR)/reports/scan_chains.rpt \
+  TOP_NETLIST=$(ECO2_TOP_DIR)/final.v TOP_SPEF=$(ECO2_TOP_DIR)/final_{corner}.spef \
+  TOP_DATABASE=$(ECO2_TOP_DIR)/final.odb TOP_GDS=$(ECO2_TOP_DIR)/final.gds \
+  BRANCH_SIGNOFF=$(SIGNOFF_DIR)/pimc_branch_eco2 TOP_SIGNOFF=$(SIGNOFF_DIR)/pimc_top_eco2 \
+  CHECK_DIR=$(ECO2_DIR)/checks CROSSING_DIR=$(ECO2_DIR)/crossing DIVIDER_NETLIST_DIR=$(ECO2_DIR)/divider-netlist \
+  HANDOFF_DIR=$(ECO2_DIR)/handoff SCAN_DIR=$(ECO2_DIR)/scan
+
+# The partition's ECO 2 and its sign-off run beside the top's flow, which
+# needs only release 1.1's partition views; the top's ECO 2 then needs the
+# partition's new views. The top's sign-off runs beside the project's
+# checks, except the partition-power check, which reads its report.
 signoff:
+	$(MAKE) -j2 top-final signoff-eco2-branch
+	@status=0; \
+	test "$$(cat $(SIGNOFF_DIR)/pimc_branch_eco2.status)" = 0 || status=1; \
+	$(MAKE) eco2-top-final || status=1; \
+	$(MAKE) -k -j3 signoff-eco2-top eco2-checks-views signoff-earlier || status=1; \
+	test "$$(cat $(SIGNOFF_DIR)/pimc_top_eco2.status)" = 0 || status=1; \
+	$(MAKE) check-partition-power $(ECO2_CHECK_VIEWS) || status=1; \
+	exit $$status
+
+signoff-eco2-branch: eco2-branch-abstract eco-synth
+	@mkdir -p $(SIGNOFF_DIR); status=0; \
+	signoff run signoff/pimc_branch_eco2.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(SIGNOFF_DIR)/pimc_branch_eco2 || status=$$?; \
+	echo $$status > $(SIGNOFF_DIR)/pimc_branch_eco2.status
+
+signoff-eco2-top: eco2-top-final
+	@mkdir -p $(SIGNOFF_DIR); status=0; \
+	signoff run signoff/pimc_top_eco2.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(SIGNOFF_DIR)/pimc_top_eco2 || status=$$?; \
+	echo $$status > $(SIGNOFF_DIR)/pimc_top_eco2.status
+
+# releases 1.1 and 1.2's configurations on their own sources (lock, design
+# and bench), and release 1.1's bench on ECO 2's RTL and netlists
+signoff-earlier: eco-source
+	@status=0; \
+	for config in pimc_branch pimc_top pimc_branch_eco1 pimc_top_eco1; do \
+	  signoff run signoff/$$config.toml --only $(CI_BASE_CHECKS) -j $(THREADS) --out $(SIGNOFF_DIR)/$$config || status=1; \
+	done; \
+	for level in branch top; do \
+	  signoff run signoff/pimc_$${level}_eco2.toml -D bench=locked --only $(LOCKED_BENCH_CHECKS) -j $(THREADS) \
+	    --out $(SIGNOFF_DIR)/pimc_$${level}_eco2_locked || status=1; \
+	done; exit $$status
+
+# the project's checks on ECO 2's views of both levels
+eco2-checks: eco2-checks-views
+	$(MAKE) check-partition-power $(ECO2_CHECK_VIEWS)
+
+eco2-checks-views:
+	@status=0; for check in $(filter-out check-partition-power,$(PROJECT_CHECKS)); do \
+	  $(MAKE) $$check $(ECO2_CHECK_VIEWS) || status=1; \
+	done; exit $$status
+
+# the planted faults of the project's checks, on ECO 2's views
+.PHONY: eco2-check-faults
+
+eco2-check-faults:
+	@status=0; for fault in $(ECO_CHECK_FAULTS); do $(MAKE) $$fault $(ECO2_CHECK_VIEWS) || status=1; done; \
+	exit $$status
+
+# Release 1.2, as it was run for that release: every level to GDS, ECO 1 on
+# the partition, the sign-off command on both ECO 1 levels, release 1.1's
+# configurations on their sources, the project's checks on ECO 1's views
+signoff-1.2:
 	$(MAKE) -j2 top-final signoff-eco-branch
 	@status=0; \
 	test "$$(cat $(SIGNOFF_DIR)/pimc_branch_eco1.status)" = 0 || status=1; \

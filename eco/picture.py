@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Placement picture of a DEF with the ECO's new cells marked."""
+"""Placement picture of a DEF with the ECO's new or changed cells marked."""
 
 import argparse
 import re
@@ -55,8 +55,10 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--changes", required=True, help="the ECO's change report, one new cell a line")
+    parser.add_argument("--changes", required=True,
+                        help="the ECO's change report: after its first blank line, one changed cell a line")
     parser.add_argument("--scale", type=float, default=6.0, help="pixels per um")
+    parser.add_argument("--margin", type=float, default=1.2, help="outline around each mark, um")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -94,7 +96,7 @@ def main():
             box(x, y, x + w, y + h, FILL)
         else:
             box(x + 0.02, y + 0.02, x + w - 0.02, y + h - 0.02, CELL)
-    margin = 1.2
+    margin = args.margin
     for x0, y0, x1, y1 in marks:
         box(x0 - margin, y0 - margin, x1 + margin, y1 + margin, OUTLINE)
     for x0, y0, x1, y1 in marks:
