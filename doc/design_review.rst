@@ -364,3 +364,43 @@ The functional change of ECO 1 (``BCTRL`` bit 1, ``CLIP_SKIP``) was reviewed in 
      - minor
      - The plan counts the samples that the NLMS takes, and the interface says that the skipped taps move to the next sample taken, which updates them only if its own update is applied.
      - bench ``test=capture,next=clip`` against the model
+
+Release 1.3: ECO 2, power recovery
+==================================
+
+The plan for ECO 2 was reviewed against the requirements and the plan's section on the revision before the scripts were written (rows P1 to P5). Each fix is in the ECO's scripts (``eco/eco2_vt.tcl``, ``eco/eco2_leaves.tcl``, ``eco/eco2_hold.tcl``, ``eco/eco2_route.tcl``, settings in ``eco/eco2.cfg.tcl``) or in the plan's section ECO 2: power recovery.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A clock gate added by the ECO with its test enable on ``test_mode`` passes no edge in OpenSTA while the shift check holds ``test_mode`` at 1, so its bank goes untimed there, and in capture the bank loads where release 1.2 held. A gate driven by the mux select alone also stops a synchronous reset while the enable is low.
+     - serious
+     - A gate's test enable is ``scan_en`` and its enable the register's whole load condition, reset included. ECO 2 as built adds no clock gate: the method was judged on its what-if (about 0.17 mW a partition, run eco2-power) and not applied, so the row has no cell to apply to.
+     - sign-off ``frozen`` (``logic`` kept, no cell added) and ``equiv`` of ``pimc_branch_eco2`` (run eco2-branch-1) and ``pimc_top_eco2`` (run eco2-top-1); ``make check-shift`` and ``check-flat`` in ``shift`` on ECO 2's views
+   * - P2
+     - A new gate's delay taken out higher up its leaf moves every other register under that leaf earlier, against the top's +0.7 ps of boundary hold and the partition's 2.3 ps of insertion budget; a gate and a buffer scale differently from SS to FF.
+     - serious
+     - No gate was added (P1). The clock method that was applied, smaller leaf buffers, keeps every leaf that clocks a boundary register and every leaf that shares a tap with one, and takes back a leaf whose registers lose setup below the floor, pass the slew bound, or lie on a thin hold path at FF in either set of constraints.
+     - ``make check-clocks`` and ``crossing-report`` on ECO 2's views at SS and FF (the latest partition ``clk_core`` register unchanged at 592.7 ps, crossing skew 72.8 and 37.6 ps); sign-off hold at both levels (run eco2-branch-1)
+   * - P3
+     - Both outlines are frozen, so recovered area lowers utilization: the top's pending row gets worse with the first smaller cell, and a partition saving beyond its headroom fails the floorplan check.
+     - moderate
+     - Threshold-voltage swaps keep the footprint. A smaller leaf stands at its old origin inside its old footprint, so the partition's area falls by the leaves' saving only (12.3 um2). The top's cells are only swapped, so its area and its utilization row do not change.
+     - ``make check-routed-floorplan`` on ECO 2's databases; the sign-off's cell area at both levels
+   * - P4
+     - Some margins span both levels: a partition ECO that moves its boundary capture registers eats the top's +0.7 ps of hold; a top ECO that changes the spine or the ``clk_div4`` tree moves the reference of the partition's ``rx_in`` allowance.
+     - serious
+     - Neither level changes the spine and partition feed, the top's ``clk_div4`` tree or any clock-network cell of the top. In the partition the cells between the data ports and the first and last registers, those registers included, keep their cells, and so do the leaves of the boundary registers and every leaf on a tap with one. The partition's dry run was judged by flat timing of both levels' netlists in both modes at SS and FF: the boundary paths moved by at most 0.6 ps, hold into the partitions by 0.2 to 0.3 ps (run eco2-branch-1).
+     - ``make check-flat`` in both modes at SS and FF with ECO 2's partition in release 1.2's top (the dry run) and with both levels' ECO 2 views
+   * - P5
+     - A divider flop has a full period of D slack, so a swap by slack picks it, and every divided clock of its level then arrives later against ``clk_core``, spending crossing skew and hold.
+     - moderate
+     - The clock-generation group of each level (``u_core_root``, ``u_divider`` and ``u_phase`` in the partition, ``u_clock.u_clk_sel``, ``u_core_root``, ``u_divider`` and ``u_phase`` at the top) and every cell on one of its nets, every cell named ``clock_*``, every cell whose output carries a clock and every clock gate are left out of the swaps. A first dry run, which left out only the named group, swapped an inverter that synthesis named without a module between a divider flop and its clock mux.
+     - ``make crossing-report`` and ``check-clocks`` on ECO 2's views at SS and FF; the swap lists (``reports/eco2_changes.rpt`` of each level)

@@ -4,6 +4,55 @@ Burlap-PIMC integration notes
 
 The chip places one block, ``pimc_top``, with a die of 315.79 x 212.11 um (66,983 um2) in ASAP7. It contains the four hardened partitions ``pimc_branch`` (244.08 x 52.38 um each) and twelve ``fakeram7_256x32`` SRAMs. The partitions abut north to south on the east side, branch 0 at the north, with a row of receive port buffers in the 1.94 um between them and the core's east edge. The SRAMs stand above the PLL keep-out, a square of 63.18 um at the southwest corner in which the block has no rows, cells, signal wires or supply straps on M1 to M7. The chip's PLL goes there. The block routes on M1 to M7 (the partitions on M1 to M6), so chip wiring may cross it on M8 and above only. Ports, registers and their behaviour are given in the Burlap-PIMC interface specification, and the clocks and resets in the Burlap-PIMC design plan.
 
+ECO 2: power recovery (release 1.3, not yet released)
+======================================================
+
+ECO 2 lowers the power of release 1.2 without a change of function, on release 1.2's routed databases of both levels, as the Burlap-PIMC design plan describes under ECO 2: power recovery. It is built and run through the sign-off command at both levels (runs eco2-branch-1 and eco2-top-1, SIGNOFF OPEN on the power goals) but not yet rebuilt and recorded as release 1.3 from a clean checkout; release 1.2 is the current release.
+
+Cells change only their threshold voltage (11,070 in each partition, 2,447 at the top, each to RVT with the same footprint and pins) or, for 140 of each partition's 282 clock leaves, their drive (``BUFx12`` to ``BUFx6f`` at the same origin). No cell is added, removed or moved, the logic is release 1.2's (``equiv`` proves both final netlists against the synthesis of release 1.2's RTL), and the top's clock network, spine, ports and pins are untouched. The die, the outlines, the pins, the partition's abstract (LEF, compared byte for byte), the power grid, the port budgets and the scan chains are release 1.2's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Change
+   * - the partition's netlist, SPEF and GDS
+     - 11,210 cells of new master; the 163 nets of the changed leaves and 13 nets beside them routed again
+   * - the partition's Liberty at SS, TT and FF
+     - written again from ECO 2's database. The boundary cells and registers keep their masters, so the data arcs move by 0.7 ps at most at SS (through the clock tree and the loads beside them). The ``scan_en`` checks move more, since the registers that it reaches are now RVT: hold up by 12.2 ps and setup by 3.9 ps at SS
+   * - the top's netlist, SPEF and GDS
+     - 2,447 cells of new master, no wire changed; the GDS holds ECO 2's partitions
+   * - the hand-off views
+     - written again by ``make handoff`` on ECO 2's views; they were not compared with release 1.2's in this run
+   * - the top's and the partition's LEF, SDC and scan chains
+     - unchanged
+
+Power on the workload at TT, from the sign-off's own analysis (runs eco2-power, eco2-branch-1, eco2-top-1). ``VDD`` supplies it all and ``VSS`` returns it, so each rail carries the figure of its level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Release 1.2
+     - ECO 2
+   * - each partition
+     - 18.04 mW
+     - 17.37 mW
+   * - the top's own cells
+     - 4.90 mW
+     - 4.85 mW
+   * - the twelve SRAMs, Liberty power
+     - 19.88 mW
+     - 19.88 mW
+   * - the twelve SRAMs, 1.5 mW each added by the sign-off
+     - 18.0 mW
+     - 18.0 mW
+   * - the block
+     - 114.94 mW
+     - 112.21 mW
+
+The saving is 2.7 mW (2.4%), short of the 5% that the plan asks (at most 109.1 mW); the pending list holds the figures and what limits them. The IR figures of the Power section below are release 1.2's; ECO 2's are in its runs (the partition 0.43%).
+
 Release 1.2
 ===========
 

@@ -646,6 +646,39 @@ Checks
 
 Each level has its own sign-off configuration for ECO 1 (``pimc_branch_eco1``, ``pimc_top_eco1``) with the same limits as the base level. The partition's ``[frozen]`` table starts from release 1.1's routed database and keeps placement, ports, pins, pin order and outline. Fill is placed again after the ECO, and the comparison leaves fillers out of its counts, so ``cells_added`` counts the ECO's own cells. Its goals bound the cells added at 36 and allow no base cell to be moved, resized or removed. The top's table starts from release 1.1's final database and keeps its netlist, placement, clock tree, ports, pins, pin order and outline. ``equiv`` compares the ECO's final netlist with a synthesis of the patched RTL, and ``rtl`` with the patched RTL. Release 1.1's bench runs unchanged on the ECO's RTL and netlists as the configurations' ``locked`` bench variant, and the ECO's bench adds the test ``clip`` as the second test of its twelfth run.
 
+ECO 2: power recovery
+=====================
+
+Release 1.3 recovers power on release 1.2's routed databases of both levels, without a functional change. Release 1.2's sources (release 1.1's RTL, constraints, flow scripts and design files, ECO 1's patches, layout scripts and design files) stay as they are and still build release 1.2's databases. ECO 2 is new scripts beside them in ``eco/`` (``eco2_vt.tcl``, ``eco2_leaves.tcl``, ``eco2_hold.tcl``, ``eco2_route.tcl``, with each level's settings in ``eco2.cfg.tcl``), run by make as stages of their own (``make eco2-branch-layout`` to ``eco2-top-final``, ``mk/eco2.mk``).
+
+Where the power goes
+--------------------
+
+The sign-off's own power analysis of release 1.2 (final netlists, extracted parasitics, the workload at TT) was broken down by group at each level (run eco2-power). A partition draws 18.04 mW: 6.08 mW of combinational logic, 3.92 mW at the registers' clock pins, 3.15 mW in the clock network (2.44 mW of it in the 282 leaf buffers), 2.69 mW in data buffers and inverters, 2.06 mW of register data and output power, and 0.09 mW of leakage in all. The top's instance table holds 24.78 mW, of which 19.88 mW is the twelve SRAMs' Liberty power (their clock pin is charged on every ``clk_div2`` edge) and 4.90 mW the top's own 16,135 cells, 0.30 uW a cell against the partition's 0.35. The sign-off adds the SRAMs' assumed 1.5 mW each to their Liberty power. Of release 1.2's 114.94 mW, the partitions and the top's cells are 77.06 mW, so the 5% (5.84 mW) is 7.6% of what the ECO may change.
+
+Target and bounds
+-----------------
+
+The total at the workload falls to at most 109.1 mW, each level's figure a goal of its ECO 2 configuration (a partition 17.14 mW, the top 109.1 mW with its partitions). Every target and margin that release 1.2 meets stays met: worst setup and hold at each level, mode and corner no worse than release 1.2's (partition +12.4 and +7.0 ps, top +25.5 and +0.7 ps), the clock budgets at the partitions' registers (``clk_core`` 2.3 ps below its 595 ps), every skew, the crossing skew, clock slew, IR drop, the SLVT share and every project check that passes on release 1.2. The ceilings of the methods, by what-if on the partition's sign-off inputs (run eco2-power), are 0.61 mW for every LVT and SLVT cell to RVT, 0.54 mW for every leaf to ``BUFx6f`` and about 0.17 mW for clock gates on banks with a leaf of their own: about 1.3 mW a partition before timing, 5.2 mW for four, short of the target before the top's few tenths.
+
+Methods
+-------
+
+- Threshold voltage by setup slack (``eco2_vt.tcl``, both levels, at SS with the flow's extraction of release 1.2): cells with a regular-threshold twin go to RVT in batches from 200 ps of slack down to 35 ps. A batch is taken back cell by cell wherever a path falls below the floor (release 1.2's worst setup plus the flow's 10 ps margin and 3 ps for the extraction's difference from sign-off: 25.4 ps in the partition, 38.5 ps at the top) or loses more than 0.5 ps where it was already below. The swap keeps the footprint and the pins, so nothing moves and no wire changes. Left out (P4, P5): the clock network (every cell named ``clock_*`` and every cell whose output carries a clock), the clock gates, the clock-generation group with every cell on one of its nets (the divider's inverters ahead of the clock muxes have no module in their names), and the cells between the data ports and the first and last registers, those registers included.
+- Smaller clock leaves (``eco2_leaves.tcl``, partition): a leaf ``BUFx12`` goes to ``BUFx6f``, which clocks its registers a few ps earlier and loads its tap less, at a higher slew. Left out (P4): every leaf that clocks a boundary register and every leaf that shares a tap with one. A leaf is taken back where a path below the setup floor lost slack or its registers' clock slew at SS passes 45 ps. The smaller leaf stands at its old origin inside its old footprint, and its two nets are routed again (``eco2_route.tcl``).
+- Hold (``eco2_hold.tcl``, each level, at FF, once with the flow's constraints and once with the test constraints): a swap on a path whose hold slack is under 10 ps, on a net of it, or on the leaf of either register, is taken back.
+- Clock gates on banks of enable registers (P1, P2) were judged on the what-if alone: only the NLMS stores and one counter have leaves of their own, for about 0.17 mW a partition, against a gate, its enable logic and the muxes' removal in a routed partition. They were not applied.
+
+Result
+------
+
+The partition fell from 18.04 to 17.37 mW (-3.7%, run eco2-branch-1): 11,070 cells to RVT and 140 of its 282 leaves to ``BUFx6f``, with setup and hold at or above release 1.2's at both corners in both modes and every clock budget kept. The top's result is in run eco2-top-1. The 5% is not reached: the best figure and what limits it stand in the pending list.
+
+Checks
+------
+
+Each level has its own sign-off configuration for ECO 2 (``pimc_branch_eco2``, ``pimc_top_eco2``) with the same limits as its base level. The ECO works on release 1.2's routed databases before fill (the partition's from ECO 1, the top's from release 1.1, which ECO 1 did not change), and fill goes in again. The ``[frozen]`` tables compare with release 1.2's final databases, since the partition's database before fill holds a net and a cell of the same name (ECO 1's ``eco1_capture_n``), which the comparison's netlist reader rejects, and the comparison leaves fillers out. They keep the logic, placement, ports, pins, pin order and outline; the top's keeps its clock tree as well. Their bounds come from the dry run: the partition's 11,210 resized cells and up to 200 rerouted nets, the top's 2,447 resized cells and no rerouted net. ``equiv`` compares each final netlist with the synthesis of release 1.2's patched RTL, and ``rtl`` with that RTL. The benches are release 1.2's. The partition's ECO is judged by flat timing of both levels' netlists (``make check-flat``, both modes, SS and FF) before the top's ECO, and every project check runs on ECO 2's views.
+
 Sign-off checks of the project
 ==============================
 

@@ -28,3 +28,11 @@ set eco2_keep {
 set eco2_leaf {
   pimc_branch {clock_leaf_* BUFx12_ASAP7_75t_L BUFx6f_ASAP7_75t_L 45.0}
 }
+
+# Whether a level's registers keep their masters. A register's swap lowers
+# its clock pin's load, and with it its leaf's delay, and the port budgets
+# count from the clocks' mean arrival at the level's registers. At the top,
+# whose port paths hold +0.7 ps in shift at FF, a first dry run that swapped
+# registers moved that reference and left 0.678 ps against release 1.2's
+# 0.716 ps; the top's registers therefore keep their masters.
+set eco2_keep_registers {pimc_branch 0 pimc_top 1}

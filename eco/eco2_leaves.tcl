@@ -43,9 +43,13 @@ foreach port [all_inputs] {
     lappend data_inputs $port
   }
 }
+set registers {}
+foreach cell [all_registers -cells] {
+  dict set registers [get_full_name $cell] 1
+}
 set boundary {}
 foreach cell [concat [get_fanout -from $data_inputs -flat -only_cells] [get_fanin -to [all_outputs] -flat -only_cells]] {
-  if {[get_property [get_lib_cells -of_objects $cell] is_sequential]} {
+  if {[dict exists $registers [get_full_name $cell]]} {
     dict set boundary [get_full_name $cell] 1
   }
 }

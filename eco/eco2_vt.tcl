@@ -96,12 +96,30 @@ foreach port [all_inputs] {
 foreach cell [concat [get_fanout -from $data_inputs -flat -only_cells] [get_fanin -to [all_outputs] -flat -only_cells]] {
   dict set excluded [get_full_name $cell] boundary
 }
-set counts {clock 0 boundary 0}
+# The scan enable's and test mode's buffer trees keep their delays too: the
+# shift paths and the flow's view of them were closed on them. (A first dry
+# run swapped the scan enable's tree, and sta::worst_slack_cmd then read
+# -5335 ps, which no reported path showed.)
+set registers {}
+foreach cell [all_registers -cells] {
+  dict set registers [get_full_name $cell] 1
+}
+foreach cell [get_fanout -from [get_ports {scan_en test_mode}] -flat -only_cells] {
+  if {![dict exists $registers [get_full_name $cell]]} {
+    dict set excluded [get_full_name $cell] boundary
+  }
+}
+if {[dict get $eco2_keep_registers $top]} {
+  foreach cell [all_registers -cells] {
+    dict set excluded [get_full_name $cell] register
+  }
+}
+set counts {clock 0 boundary 0 register 0}
 dict for {name kind} $excluded {
   dict incr counts $kind
 }
-utl::info FLW 201 "ECO 2: [dict get $counts clock] clock-network, clock-generation and gate cells and\
-  [dict get $counts boundary] boundary cells left out"
+utl::info FLW 201 "ECO 2: [dict get $counts clock] clock-network, clock-generation and gate cells,\
+  [dict get $counts boundary] boundary cells and [dict get $counts register] other registers left out"
 
 # Times are in ps, the kit's unit, as get_property and find_timing_paths
 # give them. The worst slack is read from the paths themselves: after a
@@ -287,6 +305,54 @@ foreach threshold {200 120 80 60 45 35} {
     (sta::worst_slack_cmd %.1f ps)" $threshold [dict size $batch] $reverted [worst_ps max] \
     [expr {[sta::worst_slack_cmd max] * 1e12}]]
 }
+
+# A pin over its slew limit takes back the swap of its net's driver, or
+# else the swaps of the cells that drive that driver's inputs.
+proc slew_violators {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -violators
+  set text [utl::teeStringEnd]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[string match *VIOLATED* $line]} {
+      lappend pins [lindex $line 0]
+    }
+  }
+  return $pins
+}
+set slew_reverted 0
+for {set round 0} {$round < 10 && [sta::max_slew_violation_count] > $start_slew} {incr round} {
+  set undo {}
+  foreach name [slew_violators] {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+      utl::error FLW 211 "ECO 2: slew report names $name, which is not a pin"
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter {direction == output}] {
+      set driver_name [get_full_name [$driver instance]]
+      if {[dict exists $swapped $driver_name]} {
+        dict set undo $driver_name 1
+      } else {
+        foreach input [get_pins -quiet -of_objects [$driver instance] -filter {direction == input}] {
+          foreach up [get_pins -quiet -of_objects [get_nets -quiet -of_objects $input] -filter {direction == output}] {
+            if {[dict exists $swapped [get_full_name [$up instance]]]} {
+              dict set undo [get_full_name [$up instance]] 1
+            }
+          }
+        }
+      }
+    }
+  }
+  if {[dict size $undo] == 0} {
+    break
+  }
+  foreach name [dict keys $undo] {
+    replace_cell [sta::find_instance $name] [get_lib_cells [dict get $swapped $name]]
+    dict unset swapped $name
+    incr slew_reverted
+  }
+}
+utl::info FLW 210 "ECO 2: $slew_reverted swaps taken back for slew"
 
 set end_slew [sta::max_slew_violation_count]
 set end_cap [sta::max_capacitance_violation_count]

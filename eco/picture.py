@@ -106,7 +106,7 @@ def main():
     if missing:
         raise SystemExit(f"new cells not in {args.def_file}: {sorted(missing)[:5]}")
     write_png(args.out, width, height, pixels)
-    print(f"{len(found)} new cells marked among {len(cells)} in {args.out}")
+    print(f"{len(found)} cells marked among {len(cells)} in {args.out}")
 
 
 if __name__ == "__main__":

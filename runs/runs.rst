@@ -387,3 +387,34 @@ Every run that decided something, in order. WNS and TNS are setup at SS with the
      - 0 / 0
      - 7,089 / 2,173
      - `Release 1.2 <release-1.2.rst>`_
+   * - eco2-power
+     - both
+     - release 1.2 rebuilt by make, the sign-off's power analysis of both ECO 1 levels broken down by group and instance, and the ECO 2 methods' ceilings by what-if
+     -
+     -
+     -
+     -
+     -
+     - 7,089 / 2,173
+     - `ECO 2, measurement <eco2-power.rst>`_
+   * - eco2-branch-1
+     - pimc_branch
+     - ECO 2 on release 1.2's partition: 11,070 cells to RVT by setup slack, 140 clock leaves to BUFx6f, hold step at FF, 163 nets routed again, sign-off (SIGNOFF OPEN on the power goal: 17.37 mW against 17.14 mW)
+     - +13.0
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 7,077
+     - `ECO 2 on release 1.2's partition <eco2-branch-1.rst>`_
+   * - eco2-top-1
+     - pimc_top
+     - ECO 2 on release 1.2's top with ECO 2's partitions: data cells to RVT by setup slack, the registers kept, hold step at FF, sign-off (SIGNOFF OPEN on the power goal and on the partitions' open goal)
+     - +25.5
+     - 0
+     - +0.7
+     - 0
+     - 0
+     - 2,173
+     - `ECO 2 on release 1.2's top <eco2-top-1.rst>`_
+

@@ -31,6 +31,22 @@ pimc_branch_eco1,setup_slack_ns,0.012442
 pimc_branch_eco1,synth_cells,49806
 pimc_branch_eco1,timed_endpoints,19212
 pimc_branch_eco1,wire_length_um,259773
+pimc_branch_eco2,bench_samples_per_div4_cycle,1
+pimc_branch_eco2,bench_tap_updates_per_sample,2
+pimc_branch_eco2,cell_area_um2,7076.94
+pimc_branch_eco2,core_area_um2,12465.9
+pimc_branch_eco2,die_area_um2,12784.9
+pimc_branch_eco2,excepted_endpoints,893
+pimc_branch_eco2,exceptions,13
+pimc_branch_eco2,hold_slack_ns,0.007189
+pimc_branch_eco2,max_delays_ns,10.8889
+pimc_branch_eco2,multicycles,7
+pimc_branch_eco2,period_ns,0.8889
+pimc_branch_eco2,power_mw,17.3683
+pimc_branch_eco2,setup_slack_ns,0.013001
+pimc_branch_eco2,synth_cells,49806
+pimc_branch_eco2,timed_endpoints,19212
+pimc_branch_eco2,wire_length_um,259810
 pimc_top,bench_samples_per_div4_cycle,1
 pimc_top,bench_tap_updates_per_sample,2
 pimc_top,cell_area_um2,2173.32
@@ -63,3 +79,19 @@ pimc_top_eco1,setup_slack_ns,0.025454
 pimc_top_eco1,synth_cells,13109
 pimc_top_eco1,timed_endpoints,10641
 pimc_top_eco1,wire_length_um,130706
+pimc_top_eco2,bench_samples_per_div4_cycle,1
+pimc_top_eco2,bench_tap_updates_per_sample,2
+pimc_top_eco2,cell_area_um2,2173.32
+pimc_top_eco2,core_area_um2,65796.9
+pimc_top_eco2,die_area_um2,66983.3
+pimc_top_eco2,excepted_endpoints,1954
+pimc_top_eco2,exceptions,19
+pimc_top_eco2,hold_slack_ns,0.000716
+pimc_top_eco2,max_delays_ns,14.4445
+pimc_top_eco2,multicycles,7
+pimc_top_eco2,period_ns,0.8889
+pimc_top_eco2,power_mw,112.208
+pimc_top_eco2,setup_slack_ns,0.025454
+pimc_top_eco2,synth_cells,13109
+pimc_top_eco2,timed_endpoints,10641
+pimc_top_eco2,wire_length_um,130706

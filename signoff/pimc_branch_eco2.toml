@@ -14,12 +14,16 @@ odb = "build/eco2/flow/pimc_branch/final.odb"
 gds = "build/eco2/flow/pimc_branch/final.gds"
 
 # ECO 2 starts from release 1.2's routed partition before fill, and fill is
-# placed again after it. Only threshold voltages change, each swap keeping
-# the cell's footprint and pins, so the logic, placement, clock tree and
-# wires are release 1.2's.
+# placed again after it. The comparison starts from release 1.2's final
+# database, whose nets named like instances are renamed as ECO 2's are (the
+# database before fill has ECO 1's net and cell eco1_capture_n, which the
+# comparison's netlist reader rejects); it leaves fillers out. Cells change only their threshold voltage or, for
+# clock leaves, their drive, each at its old origin, so the logic and the
+# placement are release 1.2's. The clock tree is not kept, since leaf
+# buffers are made smaller; its buffers and registers stay where they are.
 [frozen]
-start = "build/eco/flow/pimc_branch/7_eco.odb"
-keep = ["logic", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+start = "build/eco/flow/pimc_branch/final.odb"
+keep = ["logic", "placement", "ports", "pins", "pin_order", "outline"]
 
 [[goal]]
 figure = "cells_added"
@@ -33,13 +37,16 @@ max = 0
 figure = "cells_moved"
 max = 0
 
+# Bounds from the dry run: 11,070 threshold-voltage swaps and 140 smaller
+# clock leaves; the leaves' 163 nets are routed again, with room for nets
+# that the detailed router moves beside them (ECO 1: 14)
 [[goal]]
 figure = "cells_resized"
-max = 20000
+max = 11210
 
 [[goal]]
 figure = "nets_rerouted"
-max = 0
+max = 200
 
 # a partition's share of the 5% saving (release 1.2: 18.04 mW)
 [[goal]]

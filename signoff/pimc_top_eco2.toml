@@ -13,10 +13,12 @@ odb = "build/eco2/flow/pimc_top/final.odb"
 gds = "build/eco2/flow/pimc_top/final.gds"
 
 # ECO 2 starts from release 1.2's routed top before fill (release 1.1's, which
-# ECO 1 left as it was), and fill is placed again after it. Only threshold
-# voltages change, each swap keeping the cell's footprint and pins.
+# ECO 1 left as it was), and fill is placed again after it. The comparison
+# starts from release 1.2's final database, whose nets are named as ECO 2's
+# final ones; it leaves fillers out. Only threshold voltages change, each
+# swap keeping the cell's footprint and pins.
 [frozen]
-start = "build/flow/pimc_top/7_eco.odb"
+start = "build/flow/pimc_top/final.odb"
 keep = ["logic", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
 
 [[goal]]
@@ -31,9 +33,10 @@ max = 0
 figure = "cells_moved"
 max = 0
 
+# bound from the dry run: 2,447 threshold-voltage swaps
 [[goal]]
 figure = "cells_resized"
-max = 20000
+max = 2447
 
 [[goal]]
 figure = "nets_rerouted"
