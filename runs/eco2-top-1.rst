@@ -91,4 +91,14 @@ The top's clock figures on ECO 2's views (``make check-clocks``, SS): the top's 
 Project checks
 ==============
 
-``make eco2-checks-views`` on ECO 2's views of both levels, at the time of this record: ``check-clocks`` fails only on its pending rows, ``check-flat`` passed in ``func`` at SS and FF and in ``shift`` at SS. The other checks (``check-flat`` in ``shift`` at FF, ``check-shift``, ``check-slvt``, ``check-routed-floorplan``, ``check-scan``, ``crossing-report``, ``sim-divider-netlist``, ``handoff``) and ``check-partition-power`` had not finished when this record was written; a check that fails on these views will be listed here and in the pending list.
+``make eco2-checks-views`` on ECO 2's views of both levels:
+
+- ``check-clocks`` fails only on the rows of its pending entry (the top's own registers at 493.4, 485.6 and 478.3 ps at SS, the partition pins at 242.6 to 246.8 ps, as release 1.2); every partition budget, every skew and the crossing skew pass.
+- ``check-flat``: both modes at SS and FF pass (``func`` hold +1.2 ps at FF at an SRAM write-data pin, ``shift`` hold +0.9 ps at FF, as release 1.2).
+- ``check-shift``: every register clocked and no violation at SS and FF (worst hold +1.0 ps, port ``env_2[8]``).
+- ``check-slvt``: the SLVT share falls to 2.2% of the partition's cells (release 1.2: 12.2%), 1.2% of the top's own (10.6%) and 2.2% in all (12.1%).
+- ``check-routed-floorplan`` fails only on the top's utilization (45.1%, pending, as release 1.2); the partition is at 57.1%.
+- ``check-scan``: the scan flush passes on both levels' netlists (4 and 20 chains, 2,392 shifts).
+- ``crossing-report``: every clock pair within 100 ps at SS and FF at both levels.
+- ``sim-divider-netlist``: every divider in phase, no runt.
+- ``handoff`` and ``check-partition-power`` were still running when this record was written.
