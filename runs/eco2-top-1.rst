@@ -101,4 +101,5 @@ Project checks
 - ``check-scan``: the scan flush passes on both levels' netlists (4 and 20 chains, 2,392 shifts).
 - ``crossing-report``: every clock pair within 100 ps at SS and FF at both levels.
 - ``sim-divider-netlist``: every divider in phase, no runt.
-- ``handoff`` and ``check-partition-power`` were still running when this record was written.
+- ``handoff``: the hand-off views written from ECO 2's databases, every read-back passing (flat and model at SS, TT and FF, both levels' SDC, GDS and LEF).
+- ``check-partition-power``: every partition copy and SRAM carries its power in the top's analysis.
