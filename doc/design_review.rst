@@ -352,7 +352,7 @@ The functional change of ECO 1 (``BCTRL`` bit 1, ``CLIP_SKIP``) was reviewed in 
    * - E6
      - Release 1.1 never asked that unlisted bits be written as zero, and ``ID`` and ``PARAM`` are the same in both releases, so a release 1.1 test that writes 0xFFFFFFFF to ``BCTRL`` reads 0xF03 back and turns ``CLIP_SKIP`` on unseen.
      - moderate
-     - No capability bit, since the top's RTL does not change in an ECO of the partition. The interface states what release 1.1 software sees, asks unlisted bits to be written as zero from release 1.2 on, and gives a probe (write bit 1 and read it back before the stream starts).
+     - No capability bit, since the top's RTL does not change in an ECO of the partition. The interface states what release 1.1 software sees, asks software to write unlisted bits as zero, and gives a probe (write bit 1 and read it back before the stream starts).
      - the patched bench's register test (bit 1 reads back, bits 7:2 and 31:12 read zero)
    * - E7
      - ``ADAPT_EN`` and ``CLIP_SKIP`` set in one write act at different points of the NLMS, so a clipped sample taken just before the write can still be applied after it.

@@ -46,7 +46,7 @@ Alignment by sync
 
 The top registers ``sync`` on ``clk_core`` and detects its rising edge. The one-cycle ``align`` pulse that follows reaches the five levels through pipelines of the same depth as the reset's, so every count acts on one edge: when ``sync`` is sampled high at edge ``E`` after being low, edge ``E + 3`` starts a sample period at every level.
 
-``align`` restarts a free-running reference count. A phase count that would not reach phase 0 on that edge holds its current phase until it agrees with the reference. The period that contains the align therefore lengthens by 0 to 3 core cycles, and no high or low phase of either divided clock is ever shortened. When the dividers are already in phase, ``sync`` changes nothing. ``sample_phase`` marks the new edges, the core cycles held in a stretched period add no product to the FIR's accumulator, and no sample is lost or repeated.
+``align`` restarts a free-running reference count. A phase count that would not reach phase 0 on that edge holds its current phase until it agrees with the reference. The period that contains the align therefore lengthens by 0 to 3 core cycles for one ``sync`` edge, and no high or low phase of either divided clock is ever shortened. When the dividers are already in phase, ``sync`` changes nothing. ``sample_phase`` marks the new edges, the core cycles held in a stretched period add no product to the FIR's accumulator, and no sample is lost or repeated.
 
 Phase counter on the tree
 =========================

@@ -199,7 +199,7 @@ Sync and sample phase
 
 The divided clocks exist only inside the block. ``clk_div4`` rises with the ``clk_core`` edge that follows each cycle in which ``sample_phase`` is high, and the sample ports are sampled, and change, at that edge. A chip source of the sample ports therefore finds the sample period from ``sample_phase``.
 
-A rising edge of ``sync`` aligns the five dividers three core cycles after the edge at which it is sampled. If they are out of phase, one sample period is lengthened by up to three core cycles at every divider together. No sample is lost or repeated, and ``sample_phase`` marks the new edges. ``sync`` is needed after test mode, which leaves the dividers' counts arbitrary, unless a core reset follows. After a core reset the first ``clk_div4`` rising edge marked by ``sample_phase`` comes seven core cycles after the reset synchronizer releases.
+A rising edge of ``sync`` aligns the five dividers three core cycles after the edge at which it is sampled. If they are out of phase, one sample period is lengthened by up to three core cycles for one ``sync`` edge, at every divider together. No sample is lost or repeated, and ``sample_phase`` marks the new edges. ``sync`` is needed after test mode, which leaves the dividers' counts arbitrary, unless a core reset follows. After a core reset the first ``clk_div4`` rising edge marked by ``sample_phase`` comes seven core cycles after the reset synchronizer releases. A ``sync`` sampled at or before the synchronizer's release edge has no effect after the reset. A later one aligns the counts as usual, and the core cycles that it adds before the logic reset ends delay that end.
 
 Resets
 ======
@@ -220,7 +220,7 @@ Resets
      - at the next ``hclk`` edge
      - the AHB slave's state, the global registers and the ``hclk`` half of the handshake; the core runs on with its configuration
 
-While the core logic is in reset, the sample inputs are ignored, ``rx_out_valid_<b>`` is low, and an AHB access to a branch register ends with ERROR. The first such access after either reset can take up to 22 ``hclk`` cycles. In test mode ``rst_core_n`` bypasses the synchronizer, and the tester drives it in step with ``scan_clk``. The partitions' ``rst_n`` comes from the top's own distribution pipeline and is not a chip signal.
+While the core logic is in reset, the sample inputs are ignored, ``rx_out_valid_<b>`` is low from the first ``clk_div4`` edge after the logic reset begins, and an AHB access to a branch register ends with ERROR. The first such access after either reset can take up to 22 ``hclk`` cycles. In test mode ``rst_core_n`` bypasses the synchronizer, and the tester drives it in step with ``scan_clk``. The partitions' ``rst_n`` comes from the top's own distribution pipeline and is not a chip signal.
 
 Port budgets
 ============

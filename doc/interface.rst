@@ -196,7 +196,7 @@ The receive ports are the top's own ports, passed through one port buffer each. 
 Register map
 ============
 
-Byte addresses on ``haddr[11:0]``; every register is 32 bits and word-aligned. ``haddr[11:8]`` selects the region: 0 global, 1 to 4 branch 0 to 3. Bits not listed read as zero and ignore writes.
+Byte addresses on ``haddr[11:0]``; every register is 32 bits and word-aligned. ``haddr[11:8]`` selects the region: 0 global, 1 to 4 branch 0 to 3. Bits that the maps do not list read as zero, apart from a tap's sign extension. Writes ignore them, and software should write them as zero, since a later release can define them.
 
 .. list-table:: Global registers (``hclk`` side, cleared by ``hresetn``)
    :header-rows: 1
@@ -220,7 +220,7 @@ Byte addresses on ``haddr[11:0]``; every register is 32 bits and word-aligned. `
      - ``STATUS``
      - RO
      -
-     - 0: the core logic is in reset (synchronized to ``hclk``)
+     - 0: the core logic is in reset, seen through a two-stage ``hclk`` synchronizer, two to three ``hclk`` cycles late
    * - 0x00C
      - ``SCRATCH``
      - RW
@@ -252,7 +252,7 @@ Byte addresses on ``haddr[11:0]``; every register is 32 bits and word-aligned. `
      - ``DELAY_ENV``
      - RW
      - 0
-     - 16:8 integer and 7:0 fractional supply delay, in periods
+     - 16:8 integer and 7:0 fractional supply delay, in periods, 0 to 511.0
      - top, ``pimc_cfg``
    * - 0x0C
      - ``UPDATES``
@@ -273,7 +273,7 @@ Byte addresses on ``haddr[11:0]``; every register is 32 bits and word-aligned. `
      - 27:0 Q of tap ``k``, likewise
      - partition
 
-Tap ``k = t*TAPS + d`` for term ``t`` (0 x|x|^2, 1 x.e, 2 x|x|^2.e) and delay ``d``, ``k`` from 0 to ``3*TAPS - 1``. A supply delay whose older sample, at ``DE + 1`` periods, is beyond 511 reads that sample as zero.
+Tap ``k = t*TAPS + d`` for term ``t`` (0 x|x|^2, 1 x.e, 2 x|x|^2.e) and delay ``d``, ``k`` from 0 to ``3*TAPS - 1``. A supply delay above 511.0 is not supported, because its older sample reads as zero while the result is still marked valid.
 
 Clipped receive samples
 -----------------------
@@ -284,15 +284,15 @@ With ``CLIP_SKIP`` set, the NLMS treats a clipped sample exactly as one whose ``
 
 The NLMS samples ``CLIP_SKIP`` once for each error sample, together with the sample's valid bit and clip flag, when it takes the error (``clk_div2`` edge 0 of the NLMS latency table in the design plan). One decision therefore covers both tap updates of the sample, its count in ``UPDATES`` and the advance of both ``ia`` and ``ib``.
 
-``CLIP_SKIP`` is defined from release 1.2. In release 1.1 bit 1 of ``BCTRL`` read as zero and ignored writes. Software for release 1.1 that wrote 0 to bit 1 sees no change, and software that wrote 1 there turns ``CLIP_SKIP`` on. From release 1.2 on, bits that the maps do not list must be written as zero. ``ID`` and ``PARAM`` are the same in both releases. Software can tell release 1.2 by writing bit 1 and reading it back while no valid clipped sample arrives, for example before the stream starts. Bits 7:2 and 31:12 of ``BCTRL`` still read as zero and ignore writes.
+``CLIP_SKIP`` is defined from release 1.2. In release 1.1 bit 1 of ``BCTRL`` read as zero and ignored writes. Software for release 1.1 that wrote 0 to bit 1 sees no change, and software that wrote 1 there turns ``CLIP_SKIP`` on. ``ID`` and ``PARAM`` are the same in both releases. Software can tell release 1.2 by writing bit 1 and reading it back while no valid clipped sample arrives, for example before the stream starts.
 
 Bus responses
 -------------
 
 - Transfers with ``hsel`` low, or ``htrans`` IDLE or BUSY, get a zero-wait OKAY and do nothing.
 - An access to the global region completes with no wait state.
-- An access to a branch register waits, with ``hreadyout`` low, for the handshake to ``clk_div4`` and, on a read, for the data. It takes 8 to 14 ``hclk`` cycles, and up to 22 for the first access after ``hresetn`` or after a core reset, which waits out the 12-cycle hold-off before its round trip. Test mode does not support it: a write ends with OKAY but reaches the partition only if its one-cycle select meets the edge on which the partition samples it, and a read may never complete.
-- ERROR, with the usual two-cycle response, ends: an access with ``hsize`` other than word or with ``haddr[1:0]`` not zero; an address in regions 5 to 15, or at an offset that the maps above do not list; any access to a branch register while the core logic is in reset, and one in flight when the reset starts that the core side has not yet performed. The core logic reset begins at most four core cycles after ``rst_core_n`` falls. An access that the core side performed before that point ends with OKAY, on the bus at most four ``hclk`` cycles later, and its effect is then cleared by the reset. A write that ends with ERROR changes nothing.
+- An access to a branch register waits, with ``hreadyout`` low, for the handshake to ``clk_div4`` and, on a read, for the data. It takes 8 to 14 ``hclk`` cycles from its address phase to the end of its data phase, and up to 22 for the first access after ``hresetn`` or after a core reset, which waits out the 12-cycle hold-off before its round trip. Core cycles by which ``sync`` lengthens periods during the access add to it, rounded up to whole ``hclk`` cycles. Test mode does not support it: a write ends with OKAY but reaches the partition only if its one-cycle select meets the edge on which the partition samples it, and a read may never complete.
+- ERROR, with the usual two-cycle response, ends: an access with ``hsize`` other than word or with ``haddr[1:0]`` not zero; an address in regions 5 to 15, or at an offset that the maps above do not list; any access to a branch register while the core logic is in reset, or whose address phase ends while ``STATUS`` still shows the reset, and one in flight when the reset starts that the core side has not yet performed. The core logic reset begins at most four core cycles after ``rst_core_n`` falls. An access that the core side performed more than two ``hclk`` cycles before that point ends with OKAY, on the bus at most four ``hclk`` cycles after that point, and one performed later ends with OKAY or ERROR. The reset clears its effect either way. Any other write that ends with ERROR changes nothing.
 - A write to a read-only register is ignored and ends with OKAY.
 
 Contention outcomes
@@ -320,8 +320,8 @@ Contention outcomes
    * - ``hresetn`` during a core-side access
      - The access is abandoned on the bus side. If the request had reached the core, it completes there once; no access is repeated, and the first access after the reset waits until the old acknowledge has fallen.
    * - ``sync`` while streaming
-     - One period is lengthened by up to three core cycles at every divider together. No sample is lost or repeated, ``sample_phase`` marks the new edges, and ``rx_out`` carries the same values as without the ``sync``.
+     - One period is lengthened by up to three core cycles at every divider together, or, when ``sync`` rises again within that period, until the counts agree with the later edge. No sample is lost or repeated, ``sample_phase`` marks the new edges, and ``rx_out`` carries the same values as without the ``sync``.
    * - Gaps in the valid strobes
      - Every stream advances every period. A missing transmit or supply sample is stored as zero and keeps ``hist_valid`` low for as long as a delayed read can reach it. ``rx_out_valid`` follows ``rx_in_valid`` three periods later, and ``rx_out`` always carries ``sat16(rx_in - est)``. An error sample with ``rx_in_valid`` low updates no tap and does not advance the update schedule, and neither does a clipped one while ``CLIP_SKIP`` is set.
    * - Sample inputs during a core reset
-     - Ignored: the histories write nothing, and ``rx_out_valid`` is low.
+     - Ignored: the histories write nothing, and ``rx_out_valid`` is low from the first ``clk_div4`` edge after the core logic reset begins, at most seven core cycles after ``rst_core_n`` falls.

@@ -33,7 +33,7 @@ A valid flag goes with each output. ``clean(n)`` is the number of consecutive pe
 
    hist_valid(n) = clean(n) > max(DI, DE + 1)
 
-so a result is marked valid only when no sample that it uses was missing. Every write to ``DELAY_IQ`` or ``DELAY_ENV``, even of the value already held, takes effect at the start of one period ``n1``. For periods ``n1`` to ``n1 + 3`` the history outputs ``xh = 0``, ``eh = 0`` and ``hist_valid = 0`` while the supply window refills, and from ``n1 + 4`` on it outputs the values above with the new delays.
+so a result is marked valid only when no sample that it uses was missing, for supply delays up to 511.0. Every write to ``DELAY_IQ`` or ``DELAY_ENV``, even of the value already held, takes effect at the start of one period ``n1``. For periods ``n1`` to ``n1 + 3`` the history outputs ``xh = 0``, ``eh = 0`` and ``hist_valid = 0`` while the supply window refills, and from ``n1 + 4`` on it outputs the values above with the new delays.
 
 Basis terms
 -----------
@@ -303,7 +303,7 @@ No register on a tree reads a flop of the group. The group's count and divided-c
 Two pulses control the counts, each one core cycle long and brought to the top and the four partitions through pipelines of equal depth, so that every count acts on the same ``clk_core`` edge:
 
 - ``load``, on the first cycle in which the distributed core reset is asserted and on the first cycle in which it is released. The count goes to phase 0 at that edge. A phase can be cut short this way, but only inside the reset. Between these two pulses the count runs, so every domain keeps receiving clock edges during reset.
-- ``align``, one cycle after each rising edge of ``sync``. It marks the next edge as the start of a sample period. A count that would not reach phase 0 on that edge holds (stretches its current phase) until the free-running reference count, which ``align`` restarts, and the phase count agree. A period therefore lengthens by 0 to 3 core cycles, and no high or low phase is ever shortened. When the divided clocks are already in phase, ``sync`` changes nothing.
+- ``align``, one cycle after each rising edge of ``sync``. It marks the next edge as the start of a sample period. A count that would not reach phase 0 on that edge holds (stretches its current phase) until the free-running reference count, which ``align`` restarts, and the phase count agree. A period therefore lengthens by 0 to 3 core cycles for one ``sync`` edge, and no high or low phase is ever shortened. When the divided clocks are already in phase, ``sync`` changes nothing.
 
 The reset and ``sync`` pass through the same number of ``clk_core`` registers on their way to the top's counts and to each partition's:
 
@@ -394,7 +394,7 @@ Resets
 
 ``rst_core_n`` resets the core family. It is asserted asynchronously and released through a two-stage synchronizer on ``clk_core`` (``pimc_reset_sync``), whose output is replaced by the port in test mode. The synchronized reset runs through the distribution pipeline to the top and each partition, where ``pimc_reset_ctrl`` sends ``load`` on its assertion and its release to both phase counts. Each level asserts its logic reset one core cycle after the assertion load, because that edge can be a divided-clock edge, holds it while its distributed reset is asserted, and releases it one core cycle after the second ``clk_div4`` rising edge that follows the release load, counted on the tree count. It therefore changes on no divided-clock edge, and every divided-clock register samples it asserted on at least two edges. Every register but the synchronizer's has a synchronous reset or none.
 
-A core reset alone clears the datapath, the histories' fill counts and valid counts, the delay line, the taps, the update counters and the partition's configuration, and leaves the AHB registers. While the core logic is in reset the sample ports ignore their valid inputs, ``rx_out_valid`` is low, and an AHB access to a core-side register ends with an ERROR response.
+A core reset alone clears the datapath, the histories' fill counts and valid counts, the delay line, the taps, the update counters and the partition's configuration, and leaves the AHB registers. While the core logic is in reset the sample ports ignore their valid inputs, ``rx_out_valid`` is low from the first ``clk_div4`` edge after the logic reset begins, and an AHB access to a core-side register ends with an ERROR response.
 
 ``hresetn`` is released synchronously to ``hclk`` by the AHB system and is used directly as the synchronous reset of the ``hclk`` side. It clears the slave's state, the global registers and the ``hclk`` half of the handshake, and leaves the core running on its configuration.
 
@@ -416,7 +416,7 @@ The core logic reset lasts 12 core cycles after the release of the synchronizer 
 Handshake
 ---------
 
-A core-side access is passed from ``hclk`` to the top's ``clk_div4`` by a four-phase request and acknowledge. The ``hclk`` side raises the request only while the synchronized acknowledge is low, and its acknowledge synchronizer has no reset. After ``hresetn``, and after it sees the core logic reset end, it waits 12 ``hclk`` cycles before it raises a request, so that an acknowledge left over from before the reset is seen and has fallen first. The core side performs an access once for each rising request and raises the acknowledge. After its own reset it ignores the request for eight ``clk_div4`` cycles and then waits for it to be low before it accepts one, because a request that the ``hclk`` side raised before it saw the reset can still arrive in that time. An access in flight when the core enters reset completes on the bus with ERROR, unless the core side performed it before its logic reset began.
+A core-side access is passed from ``hclk`` to the top's ``clk_div4`` by a four-phase request and acknowledge. The ``hclk`` side raises the request only while the synchronized acknowledge is low, and its acknowledge synchronizer has no reset. After ``hresetn``, and after it sees the core logic reset end, it waits 12 ``hclk`` cycles before it raises a request, so that an acknowledge left over from before the reset is seen and has fallen first. The core side performs an access once for each rising request and raises the acknowledge. After its own reset it ignores the request for eight ``clk_div4`` cycles and then waits for it to be low before it accepts one, because a request that the ``hclk`` side raised before it saw the reset can still arrive in that time. An access in flight when the core enters reset completes on the bus with ERROR, unless the core side performed it more than two ``hclk`` cycles before its logic reset began. One performed later can end with either response, because the reset clears the acknowledge at its first ``clk_div4`` edge, the acknowledge and the reset reach ``hclk`` through separate synchronizers, and the slave tests the reset first.
 
 At 250 MHz a stale request is seen low at the core side at most about 30 ns after the logic reset begins, with both synchronizers' first stages metastable, and the core side starts looking at least 43 ns after it. The first new request reaches the core side at least about 63 ns after the reset ends, and the core side looks from 31 ns after it.
 
