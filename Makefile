@@ -7,13 +7,15 @@ sim-divider:
 sim-divider-fault:
 	tests/divider/run.sh fault
 
-# four-state simulation of both synthesized levels: no control output
+# four-state simulation of both levels' netlists: no control output
 # unknown after reset, and the fault that it must catch
+XPROP_VIEWS = XPROP_OUT=$(CHECK_DIR)/xprop TOP_NETLIST=$(TOP_NETLIST) BRANCH_NETLIST=$(BRANCH_NETLIST)
+
 sim-xprop:
-	tests/xprop/run.sh
+	$(XPROP_VIEWS) tests/xprop/run.sh
 
 sim-xprop-fault:
-	tests/xprop/run.sh fault
+	$(XPROP_VIEWS) tests/xprop/run.sh fault
 
 # physical design flow
 
@@ -261,17 +263,19 @@ ci-cases: eco-source
 	$(PYTHON) $(ECO_SRC)/model/gen_cases.py --out $(CI_DIR)/eco_cases
 	diff -r --exclude=partition_power tests/cases $(CI_DIR)/eco_cases
 
-# releases 1.1 and 1.2's configurations on their sources, ECO 2's in full,
-# and release 1.1's bench on the RTL of release 1.2, which ECO 2 keeps
-ci-signoff: eco-source
+# releases 1.1 and 1.2's configurations and ECO 2's on their sources,
+# ECO 3's in full, and release 1.2's bench on ECO 3's RTL
+ci-signoff: eco-source eco3-source
 	signoff run signoff/pimc_branch.toml --only $(CI_BASE_CHECKS) -j $(THREADS) --out $(CI_DIR)/signoff_branch
 	signoff run signoff/pimc_top.toml --only $(CI_BASE_CHECKS) -j $(THREADS) --out $(CI_DIR)/signoff_top
 	signoff run signoff/pimc_branch_eco1.toml --only $(CI_BASE_CHECKS) -j $(THREADS) --out $(CI_DIR)/signoff_branch_eco1
 	signoff run signoff/pimc_top_eco1.toml --only $(CI_BASE_CHECKS) -j $(THREADS) --out $(CI_DIR)/signoff_top_eco1
-	signoff run signoff/pimc_branch_eco2.toml --only $(CI_CHECKS) -j $(THREADS) --out $(CI_DIR)/signoff_branch_eco2
-	signoff run signoff/pimc_top_eco2.toml --only $(CI_CHECKS) -j $(THREADS) --out $(CI_DIR)/signoff_top_eco2
-	signoff run signoff/pimc_branch_eco2.toml -D bench=locked --only bench -j $(THREADS) --out $(CI_DIR)/signoff_branch_locked
-	signoff run signoff/pimc_top_eco2.toml -D bench=locked --only bench -j $(THREADS) --out $(CI_DIR)/signoff_top_locked
+	signoff run signoff/pimc_branch_eco2.toml --only $(CI_BASE_CHECKS) -j $(THREADS) --out $(CI_DIR)/signoff_branch_eco2
+	signoff run signoff/pimc_top_eco2.toml --only $(CI_BASE_CHECKS) -j $(THREADS) --out $(CI_DIR)/signoff_top_eco2
+	signoff run signoff/pimc_branch_eco3.toml --only $(CI_CHECKS) -j $(THREADS) --out $(CI_DIR)/signoff_branch_eco3
+	signoff run signoff/pimc_top_eco3.toml --only $(CI_CHECKS) -j $(THREADS) --out $(CI_DIR)/signoff_top_eco3
+	signoff run signoff/pimc_branch_eco3.toml -D bench=eco3_locked --only bench -j $(THREADS) --out $(CI_DIR)/signoff_branch_locked
+	signoff run signoff/pimc_top_eco3.toml -D bench=eco3_locked --only bench -j $(THREADS) --out $(CI_DIR)/signoff_top_locked
 
 ci-early: ci-flow top-synth
 	signoff run signoff/pimc_branch.toml --early $(BRANCH_DIR)/4_place.odb -j $(THREADS) --out $(CI_DIR)/early_branch
@@ -422,17 +426,17 @@ check-scan-fault:
 	$(MAKE) sim-scan-fault LEVEL=pimc_top NETLIST=$(TOP_NETLIST) PARTITION_NETLIST=$(BRANCH_NETLIST) \
 	  PARTITION_CHAINS=$(BRANCH_CHAINS)
 
-# Release 1.3: every level to GDS from release 1.1's sources, ECO 1 on the
-# partition, ECO 2 on both levels, the sign-off command on both ECO 2
-# levels, the earlier configurations' lock, design and bench, then the
-# project's checks on ECO 2's design and its hand-off views; each runs even
-# if an earlier one fails. Release 1.2's recipe is make signoff-1.2.
+# Release 1.3: every level to GDS from release 1.1's sources, ECO 1 and
+# ECO 3 on the partition, the sign-off command on both ECO 3 levels, the
+# earlier configurations' lock, design and bench, then the project's checks
+# on ECO 3's design and its hand-off views; each runs even if an earlier one
+# fails. Release 1.2's recipe is make signoff-1.2.
 
 SIGNOFF_DIR = $(BUILD)/signoff
 PROJECT_CHECKS = check-clocks check-flat check-shift check-slvt check-routed-floorplan check-partition-power check-scan \
-  crossing-report sim-divider-netlist handoff
+  crossing-report sim-divider-netlist sim-xprop handoff
 
-# release 1.1's bench, unchanged, on the ECO's RTL and netlists
+# an earlier release's bench, unchanged, on an ECO's RTL and netlists
 LOCKED_BENCH_CHECKS = bench,gatesim
 
 ECO_CHECK_VIEWS = BRANCH_NETLIST=$(ECO_BRANCH_DIR)/final.v BRANCH_SPEF=$(ECO_BRANCH_DIR)/final_{corner}.spef \
@@ -443,7 +447,8 @@ ECO_CHECK_VIEWS = BRANCH_NETLIST=$(ECO_BRANCH_DIR)/final.v BRANCH_SPEF=$(ECO_BRA
   TOP_DATABASE=$(ECO_TOP_DIR)/final.odb HANDOFF_DIR=$(ECO_DIR)/handoff SCAN_DIR=$(ECO_DIR)/scan
 
 .PHONY: signoff signoff-1.2 signoff-eco-branch signoff-eco-top signoff-sources signoff-base signoff-branch eco-checks \
-  eco-checks-views signoff-eco2-branch signoff-eco2-top signoff-earlier eco2-checks eco2-checks-views
+  eco-checks-views signoff-eco3-branch signoff-eco3-top signoff-earlier eco3-checks eco3-checks-views signoff-eco2 \
+  signoff-eco2-branch signoff-eco2-top eco2-checks eco2-checks-views
 
 # SIGNOFF_FLAGS=--release runs the ECO levels' sign-off under the release
 # bars.
@@ -458,16 +463,74 @@ ECO2_CHECK_VIEWS = BRANCH_NETLIST=$(ECO2_BRANCH_DIR)/final.v BRANCH_SPEF=$(ECO2_
   CHECK_DIR=$(ECO2_DIR)/checks CROSSING_DIR=$(ECO2_DIR)/crossing DIVIDER_NETLIST_DIR=$(ECO2_DIR)/divider-netlist \
   HANDOFF_DIR=$(ECO2_DIR)/handoff SCAN_DIR=$(ECO2_DIR)/scan
 
-# The partition's ECO 2 and its sign-off run beside the top's flow, which
-# needs only release 1.1's partition views; the top's ECO 2 then needs the
-# partition's new views. The top's sign-off runs beside the project's
-# checks, except the partition-power check, which reads its report.
+ECO3_CHECK_VIEWS = BRANCH_NETLIST=$(ECO3_BRANCH_DIR)/final.v BRANCH_SPEF=$(ECO3_BRANCH_DIR)/final_{corner}.spef \
+  BRANCH_DATABASE=$(ECO3_BRANCH_DIR)/final.odb BRANCH_GDS=$(ECO3_BRANCH_DIR)/final.gds \
+  BRANCH_CHAINS=$(ECO3_BRANCH_DIR)/reports/scan_chains.rpt TOP_GDS=$(ECO3_TOP_DIR)/final.gds \
+  BRANCH_SIGNOFF=$(SIGNOFF_DIR)/pimc_branch_eco3 TOP_SIGNOFF=$(SIGNOFF_DIR)/pimc_top_eco3 \
+  CHECK_DIR=$(ECO3_DIR)/checks CROSSING_DIR=$(ECO3_DIR)/crossing DIVIDER_NETLIST_DIR=$(ECO3_DIR)/divider-netlist \
+  TOP_DATABASE=$(ECO3_TOP_DIR)/final.odb HANDOFF_DIR=$(ECO3_DIR)/handoff SCAN_DIR=$(ECO3_DIR)/scan
+
+# The partition's ECO 3 and its sign-off run beside the top's flow, which
+# needs only release 1.1's partition views. The top's sign-off runs beside
+# the project's checks, except the partition-power check, which reads its
+# report.
 signoff:
+	$(MAKE) -j2 top-final signoff-eco3-branch
+	@status=0; \
+	test "$$(cat $(SIGNOFF_DIR)/pimc_branch_eco3.status)" = 0 || status=1; \
+	$(MAKE) eco3-top || status=1; \
+	$(MAKE) -k -j3 signoff-eco3-top eco3-checks-views signoff-earlier || status=1; \
+	test "$$(cat $(SIGNOFF_DIR)/pimc_top_eco3.status)" = 0 || status=1; \
+	$(MAKE) check-partition-power $(ECO3_CHECK_VIEWS) || status=1; \
+	exit $$status
+
+signoff-eco3-branch: eco3-abstract eco3-synth
+	@mkdir -p $(SIGNOFF_DIR); status=0; \
+	signoff run signoff/pimc_branch_eco3.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(SIGNOFF_DIR)/pimc_branch_eco3 || status=$$?; \
+	echo $$status > $(SIGNOFF_DIR)/pimc_branch_eco3.status
+
+signoff-eco3-top: eco3-top
+	@mkdir -p $(SIGNOFF_DIR); status=0; \
+	signoff run signoff/pimc_top_eco3.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(SIGNOFF_DIR)/pimc_top_eco3 || status=$$?; \
+	echo $$status > $(SIGNOFF_DIR)/pimc_top_eco3.status
+
+# releases 1.1 and 1.2's configurations on their own sources (lock, design
+# and bench), and release 1.2's bench on ECO 3's RTL and netlists
+signoff-earlier: eco-source eco3-source
+	@status=0; \
+	for config in pimc_branch pimc_top pimc_branch_eco1 pimc_top_eco1; do \
+	  signoff run signoff/$$config.toml --only $(CI_BASE_CHECKS) -j $(THREADS) --out $(SIGNOFF_DIR)/$$config || status=1; \
+	done; \
+	for level in branch top; do \
+	  signoff run signoff/pimc_$${level}_eco3.toml -D bench=eco3_locked --only $(LOCKED_BENCH_CHECKS) -j $(THREADS) \
+	    --out $(SIGNOFF_DIR)/pimc_$${level}_eco3_locked || status=1; \
+	done; exit $$status
+
+# the project's checks on ECO 3's views of both levels
+eco3-checks: eco3-checks-views
+	$(MAKE) check-partition-power $(ECO3_CHECK_VIEWS)
+
+eco3-checks-views:
+	@status=0; for check in $(filter-out check-partition-power,$(PROJECT_CHECKS)); do \
+	  $(MAKE) $$check $(ECO3_CHECK_VIEWS) || status=1; \
+	done; exit $$status
+
+# the planted faults of the project's checks, on ECO 3's views
+.PHONY: eco3-check-faults
+
+eco3-check-faults:
+	@status=0; for fault in $(ECO_CHECK_FAULTS); do $(MAKE) $$fault $(ECO3_CHECK_VIEWS) || status=1; done; \
+	exit $$status
+
+# ECO 2, the power recovery on release 1.2's databases, which no release
+# holds yet: its sign-off on both levels and the project's checks on its
+# views
+signoff-eco2:
 	$(MAKE) -j2 top-final signoff-eco2-branch
 	@status=0; \
 	test "$$(cat $(SIGNOFF_DIR)/pimc_branch_eco2.status)" = 0 || status=1; \
 	$(MAKE) eco2-top-final || status=1; \
-	$(MAKE) -k -j3 signoff-eco2-top eco2-checks-views signoff-earlier || status=1; \
+	$(MAKE) -k -j2 signoff-eco2-top eco2-checks-views || status=1; \
 	test "$$(cat $(SIGNOFF_DIR)/pimc_top_eco2.status)" = 0 || status=1; \
 	$(MAKE) check-partition-power $(ECO2_CHECK_VIEWS) || status=1; \
 	exit $$status
@@ -481,18 +544,6 @@ signoff-eco2-top: eco2-top-final
 	@mkdir -p $(SIGNOFF_DIR); status=0; \
 	signoff run signoff/pimc_top_eco2.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(SIGNOFF_DIR)/pimc_top_eco2 || status=$$?; \
 	echo $$status > $(SIGNOFF_DIR)/pimc_top_eco2.status
-
-# releases 1.1 and 1.2's configurations on their own sources (lock, design
-# and bench), and release 1.1's bench on ECO 2's RTL and netlists
-signoff-earlier: eco-source
-	@status=0; \
-	for config in pimc_branch pimc_top pimc_branch_eco1 pimc_top_eco1; do \
-	  signoff run signoff/$$config.toml --only $(CI_BASE_CHECKS) -j $(THREADS) --out $(SIGNOFF_DIR)/$$config || status=1; \
-	done; \
-	for level in branch top; do \
-	  signoff run signoff/pimc_$${level}_eco2.toml -D bench=locked --only $(LOCKED_BENCH_CHECKS) -j $(THREADS) \
-	    --out $(SIGNOFF_DIR)/pimc_$${level}_eco2_locked || status=1; \
-	done; exit $$status
 
 # the project's checks on ECO 2's views of both levels
 eco2-checks: eco2-checks-views
@@ -554,7 +605,8 @@ eco-checks-views:
 
 # the planted faults of the project's checks, on the ECO's views
 ECO_CHECK_FAULTS = check-clocks-fault check-flat-fault check-shift-fault check-slvt-fault check-routed-floorplan-fault \
-  check-partition-power-fault check-scan-fault crossing-report-fault sim-divider-netlist-fault handoff-fault
+  check-partition-power-fault check-scan-fault crossing-report-fault sim-divider-netlist-fault sim-xprop-fault \
+  handoff-fault
 
 .PHONY: eco-check-faults
 

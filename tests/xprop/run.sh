@@ -1,13 +1,15 @@
 #!/usr/bin/env bash
 # usage: tests/xprop/run.sh [fault]
-# Four-state simulation of the synthesized netlists of both levels with the
-# kit's cell models, since Icarus cannot elaborate the RTL's array ports.
+# Four-state simulation of the netlists of both levels with the kit's cell
+# models, since Icarus cannot elaborate the RTL's array ports.
 set -euo pipefail
 
 top_netlist=${TOP_NETLIST:-build/flow/pimc_top/1_synth.v}
 branch_netlist=${BRANCH_NETLIST:-build/flow/pimc_branch/1_synth.v}
-out=build/clk/xprop
+out=${XPROP_OUT:-build/clk/xprop}
+rm -rf $out
 mkdir -p $out
+echo "netlists $top_netlist $branch_netlist"
 
 for netlist in $top_netlist $branch_netlist; do
   if [ ! -f $netlist ]; then
@@ -32,7 +34,7 @@ done
 # The fault cuts the partitions off the distributed reset: their dividers then
 # never load and must stay unknown.
 if [ "${1:-}" = fault ]; then
-  sed 's/\.D(rst_n),/.D(1'"'"'b1),/' $branch_netlist >$out/branch_fault.v
+  python3 tests/xprop/cut_reset.py $branch_netlist $out/branch_fault.v
   if cmp -s $branch_netlist $out/branch_fault.v; then
     echo "the fault did not apply to $branch_netlist"
     exit 1
