@@ -263,15 +263,13 @@ ci-cases: eco-source
 	$(PYTHON) $(ECO_SRC)/model/gen_cases.py --out $(CI_DIR)/eco_cases
 	diff -r --exclude=partition_power tests/cases $(CI_DIR)/eco_cases
 
-# releases 1.1 and 1.2's configurations and ECO 2's on their sources,
-# ECO 3's in full, and release 1.2's bench on ECO 3's RTL
+# releases 1.1 and 1.2's configurations on their sources, ECO 3's in full,
+# and release 1.2's bench on ECO 3's RTL
 ci-signoff: eco-source eco3-source
 	signoff run signoff/pimc_branch.toml --only $(CI_BASE_CHECKS) -j $(THREADS) --out $(CI_DIR)/signoff_branch
 	signoff run signoff/pimc_top.toml --only $(CI_BASE_CHECKS) -j $(THREADS) --out $(CI_DIR)/signoff_top
 	signoff run signoff/pimc_branch_eco1.toml --only $(CI_BASE_CHECKS) -j $(THREADS) --out $(CI_DIR)/signoff_branch_eco1
 	signoff run signoff/pimc_top_eco1.toml --only $(CI_BASE_CHECKS) -j $(THREADS) --out $(CI_DIR)/signoff_top_eco1
-	signoff run signoff/pimc_branch_eco2.toml --only $(CI_BASE_CHECKS) -j $(THREADS) --out $(CI_DIR)/signoff_branch_eco2
-	signoff run signoff/pimc_top_eco2.toml --only $(CI_BASE_CHECKS) -j $(THREADS) --out $(CI_DIR)/signoff_top_eco2
 	signoff run signoff/pimc_branch_eco3.toml --only $(CI_CHECKS) -j $(THREADS) --out $(CI_DIR)/signoff_branch_eco3
 	signoff run signoff/pimc_top_eco3.toml --only $(CI_CHECKS) -j $(THREADS) --out $(CI_DIR)/signoff_top_eco3
 	signoff run signoff/pimc_branch_eco3.toml -D bench=eco3_locked --only bench -j $(THREADS) --out $(CI_DIR)/signoff_branch_locked
@@ -447,21 +445,11 @@ ECO_CHECK_VIEWS = BRANCH_NETLIST=$(ECO_BRANCH_DIR)/final.v BRANCH_SPEF=$(ECO_BRA
   TOP_DATABASE=$(ECO_TOP_DIR)/final.odb HANDOFF_DIR=$(ECO_DIR)/handoff SCAN_DIR=$(ECO_DIR)/scan
 
 .PHONY: signoff signoff-1.2 signoff-eco-branch signoff-eco-top signoff-sources signoff-base signoff-branch eco-checks \
-  eco-checks-views signoff-eco3-branch signoff-eco3-top signoff-earlier eco3-checks eco3-checks-views signoff-eco2 \
-  signoff-eco2-branch signoff-eco2-top eco2-checks eco2-checks-views
+  eco-checks-views signoff-eco3-branch signoff-eco3-top signoff-earlier eco3-checks eco3-checks-views
 
 # SIGNOFF_FLAGS=--release runs the ECO levels' sign-off under the release
 # bars.
 SIGNOFF_FLAGS ?=
-
-ECO2_CHECK_VIEWS = BRANCH_NETLIST=$(ECO2_BRANCH_DIR)/final.v BRANCH_SPEF=$(ECO2_BRANCH_DIR)/final_{corner}.spef \
-  BRANCH_DATABASE=$(ECO2_BRANCH_DIR)/final.odb BRANCH_GDS=$(ECO2_BRANCH_DIR)/final.gds \
-  BRANCH_CHAINS=$(ECO_BRANCH_DIR)/reports/scan_chains.rpt \
-  TOP_NETLIST=$(ECO2_TOP_DIR)/final.v TOP_SPEF=$(ECO2_TOP_DIR)/final_{corner}.spef \
-  TOP_DATABASE=$(ECO2_TOP_DIR)/final.odb TOP_GDS=$(ECO2_TOP_DIR)/final.gds \
-  BRANCH_SIGNOFF=$(SIGNOFF_DIR)/pimc_branch_eco2 TOP_SIGNOFF=$(SIGNOFF_DIR)/pimc_top_eco2 \
-  CHECK_DIR=$(ECO2_DIR)/checks CROSSING_DIR=$(ECO2_DIR)/crossing DIVIDER_NETLIST_DIR=$(ECO2_DIR)/divider-netlist \
-  HANDOFF_DIR=$(ECO2_DIR)/handoff SCAN_DIR=$(ECO2_DIR)/scan
 
 ECO3_CHECK_VIEWS = BRANCH_NETLIST=$(ECO3_BRANCH_DIR)/final.v BRANCH_SPEF=$(ECO3_BRANCH_DIR)/final_{corner}.spef \
   BRANCH_DATABASE=$(ECO3_BRANCH_DIR)/final.odb BRANCH_GDS=$(ECO3_BRANCH_DIR)/final.gds \
@@ -520,45 +508,6 @@ eco3-checks-views:
 
 eco3-check-faults:
 	@status=0; for fault in $(ECO_CHECK_FAULTS); do $(MAKE) $$fault $(ECO3_CHECK_VIEWS) || status=1; done; \
-	exit $$status
-
-# ECO 2, the power recovery on release 1.2's databases, which no release
-# holds yet: its sign-off on both levels and the project's checks on its
-# views
-signoff-eco2:
-	$(MAKE) -j2 top-final signoff-eco2-branch
-	@status=0; \
-	test "$$(cat $(SIGNOFF_DIR)/pimc_branch_eco2.status)" = 0 || status=1; \
-	$(MAKE) eco2-top-final || status=1; \
-	$(MAKE) -k -j2 signoff-eco2-top eco2-checks-views || status=1; \
-	test "$$(cat $(SIGNOFF_DIR)/pimc_top_eco2.status)" = 0 || status=1; \
-	$(MAKE) check-partition-power $(ECO2_CHECK_VIEWS) || status=1; \
-	exit $$status
-
-signoff-eco2-branch: eco2-branch-abstract eco-synth
-	@mkdir -p $(SIGNOFF_DIR); status=0; \
-	signoff run signoff/pimc_branch_eco2.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(SIGNOFF_DIR)/pimc_branch_eco2 || status=$$?; \
-	echo $$status > $(SIGNOFF_DIR)/pimc_branch_eco2.status
-
-signoff-eco2-top: eco2-top-final
-	@mkdir -p $(SIGNOFF_DIR); status=0; \
-	signoff run signoff/pimc_top_eco2.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(SIGNOFF_DIR)/pimc_top_eco2 || status=$$?; \
-	echo $$status > $(SIGNOFF_DIR)/pimc_top_eco2.status
-
-# the project's checks on ECO 2's views of both levels
-eco2-checks: eco2-checks-views
-	$(MAKE) check-partition-power $(ECO2_CHECK_VIEWS)
-
-eco2-checks-views:
-	@status=0; for check in $(filter-out check-partition-power,$(PROJECT_CHECKS)); do \
-	  $(MAKE) $$check $(ECO2_CHECK_VIEWS) || status=1; \
-	done; exit $$status
-
-# the planted faults of the project's checks, on ECO 2's views
-.PHONY: eco2-check-faults
-
-eco2-check-faults:
-	@status=0; for fault in $(ECO_CHECK_FAULTS); do $(MAKE) $$fault $(ECO2_CHECK_VIEWS) || status=1; done; \
 	exit $$status
 
 # Release 1.2, as it was run for that release: every level to GDS, ECO 1 on

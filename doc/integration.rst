@@ -313,7 +313,7 @@ The top's figures are estimates, because the SRAM has a typical timing and power
 Test
 ====
 
-The block has full scan, with twenty chains at the top's ports shifted at 100 MHz on ``scan_clk``. ``test_mode`` high replaces ``clk_core`` with ``scan_clk`` at every clock root, bypasses every divider and the reset synchronizer, and disables the SRAMs, whose histories then read as zero. ``scan_en`` high shifts, and ``scan_en`` low with ``test_mode`` high captures. Both must be low in functional operation. There are no lockup latches, and no chain changes clock.
+The block has full scan, with twenty chains at the top's ports shifted at 100 MHz on ``scan_clk``. ``test_mode`` high replaces ``clk_core`` with ``scan_clk`` at every clock root, bypasses every divider and the reset synchronizer, and disables the SRAMs. The histories then hold ``hist_valid`` low after a core reset, and their samples are not defined. ``scan_en`` high shifts, and ``scan_en`` low with ``test_mode`` high captures. Both must be low in functional operation. There are no lockup latches, and no chain changes clock.
 
 .. list-table:: Scan chains
    :header-rows: 1

@@ -324,7 +324,7 @@ When the synchronizer's output rises at edge ``S``, every phase count loads phas
 
 ``sample_phase`` is a ``clk_core`` register in the top, loaded from the tree count's ``roll_next``. It is high in the core cycle that ends at a ``clk_div4`` rising edge of the top, stretches included. The edges made by ``load`` inside the reset are not marked, except that after a short reset the release load's edge is marked when the count that ran through the reset reaches phase 0 on that same edge. After the release the first marked ``clk_div4`` edge comes seven core cycles after the synchronizer's output rises.
 
-In a zero-delay netlist simulation a divided clock rises one evaluation step after ``clk_core``, so a divided-clock register would see the new value of a ``clk_core`` register that changed on the same edge. No ``clk_core`` register that reaches a divided-clock register therefore changes on a divided-clock edge, in stretched periods and on ``load`` edges too: such registers load on counted edges of the phase (the basis output register at 4k + 7, the canceller's stages at 4j + 5 to 4j + 7 before the error register at 4j + 8, the boundary captures on phase 1, which feed only ``clk_div4`` logic), and the logic reset moves one core cycle off the load edge. The RTL of the divider also raises its outputs in the same simulation step as ``clk_core``.
+In a zero-delay netlist simulation a divided clock rises one evaluation step after ``clk_core``, so a divided-clock register would see the new value of a ``clk_core`` register that changed on the same edge. No ``clk_core`` register that reaches a divided-clock register therefore changes on a divided-clock edge, in stretched periods and on ``load`` edges too: such registers load on counted edges of the phase (the canceller's stages at 4j + 5 to 4j + 7 before the error register at 4j + 8, the boundary captures on phase 1, which feed only ``clk_div4`` logic) or, as the basis output register does, on the core edge after a capture edge (4k + 7 in a period that is not stretched), which is never a divided-clock edge. The logic reset moves one core cycle off the load edge. The RTL of the divider also raises its outputs in the same simulation step as ``clk_core``.
 
 A held cycle of a stretched period adds no product to the FIR's accumulator.
 
@@ -474,7 +474,7 @@ Test
 
 Full scan, with shift at ``scan_clk`` through the clock muxes: ``test_mode`` high bypasses every divider and the reset synchronizer. Each partition has four chains and the top four of its own, twenty at the top's ports. Clock gates are ICG cells behind ``pimc_clock_gate`` with the test enable on ``scan_en``. The sign-off modes hold ``test_mode`` and ``scan_en`` by case analysis (0 in ``func``, 1 in ``shift``); the flow's own constraints leave both free so that registers behind the gates get hold repair on their shift paths. The tester drives ``hclk`` with the shift clock too, so that the AHB registers shift with the rest.
 
-With ``test_mode`` high and ``scan_en`` low (capture), every register runs on ``scan_clk``, the reset synchronizer is bypassed, the SRAMs are disabled and their histories read as zero, so with the taps at their reset value ``rx_out`` equals ``rx_in`` three sample periods later, and the global registers and the history delays can be written and read. An access to a partition's register is not supported in test mode, because the partition samples the configuration bus's one-cycle select on every fourth ``scan_clk`` edge only. A write is acknowledged by ``pimc_cfg`` without the partition and ends with OKAY whether or not it lands, and a read completes only when the select meets that edge.
+With ``test_mode`` high and ``scan_en`` low (capture), every register runs on ``scan_clk``, the reset synchronizer is bypassed and the SRAMs are disabled. The histories' read registers load only on read edges, which test mode does not have, so ``hist_valid`` stays low after a core reset and ``hist_x`` and ``hist_e`` are not defined. With the taps at their reset value ``rx_out`` equals ``rx_in`` three sample periods later, and ``rx_out_valid`` equals that sample's ``rx_in_valid``, and the global registers and the history delays can be written and read. An access to a partition's register is not supported in test mode, because the partition samples the configuration bus's one-cycle select on every fourth ``scan_clk`` edge only. A write is acknowledged by ``pimc_cfg`` without the partition and ends with OKAY whether or not it lands, and a read completes only when the select meets that edge.
 
 Scan chains
 -----------
@@ -649,7 +649,7 @@ Each level has its own sign-off configuration for ECO 1 (``pimc_branch_eco1``, `
 ECO 2: power recovery
 =====================
 
-Release 1.3 recovers power on release 1.2's routed databases of both levels, without a functional change. Release 1.2's sources (release 1.1's RTL, constraints, flow scripts and design files, ECO 1's patches, layout scripts and design files) stay as they are and still build release 1.2's databases. ECO 2 is new scripts beside them in ``eco/`` (``eco2_vt.tcl``, ``eco2_leaves.tcl``, ``eco2_hold.tcl``, ``eco2_route.tcl``, with each level's settings in ``eco2.cfg.tcl``), run by make as stages of their own (``make eco2-branch-layout`` to ``eco2-top-final``, ``mk/eco2.mk``).
+ECO 2 recovers power on release 1.2's routed databases of both levels, without a functional change. It is held back from release 1.3, which is release 1.2 with ECO 3. Release 1.2's sources (release 1.1's RTL, constraints, flow scripts and design files, ECO 1's patches, layout scripts and design files) stay as they are and still build release 1.2's databases. ECO 2 is new scripts beside them in ``eco/`` (``eco2_vt.tcl``, ``eco2_leaves.tcl``, ``eco2_hold.tcl``, ``eco2_route.tcl``, with each level's settings in ``eco2.cfg.tcl``), run as stages of their own by the make file ``eco/eco2.mk``. They are outside the build and CI of release 1.3, and ``make signoff`` at commit cf95e23 runs them.
 
 Where the power goes
 --------------------
@@ -678,6 +678,39 @@ Checks
 ------
 
 Each level has its own sign-off configuration for ECO 2 (``pimc_branch_eco2``, ``pimc_top_eco2``) with the same limits as its base level. The ECO works on release 1.2's routed databases before fill (the partition's from ECO 1, the top's from release 1.1, which ECO 1 did not change), and fill goes in again. The ``[frozen]`` tables compare with release 1.2's final databases, since the partition's database before fill holds a net and a cell of the same name (ECO 1's ``eco1_capture_n``), which the comparison's netlist reader rejects, and the comparison leaves fillers out. They keep the logic, placement, ports, pins, pin order and outline; the top's keeps its clock tree as well. Their bounds come from the dry run: the partition's 11,210 resized cells and up to 200 rerouted nets, the top's 2,447 resized cells and no rerouted net. ``equiv`` compares each final netlist with the synthesis of release 1.2's patched RTL, and ``rtl`` with that RTL. The benches are release 1.2's. The partition's ECO is judged by flat timing of both levels' netlists (``make check-flat``, both modes, SS and FF) before the top's ECO, and every project check runs on ECO 2's views.
+
+ECO 3: sync edges close together and test-mode capture
+=======================================================
+
+Release 1.3 is release 1.2 with ECO 3, two mends of the partition's RTL made as a functional ECO on its routed database in the same way as ECO 1. Release 1.2's sources stay as they are and still build its databases. ECO 3 is a patch of the RTL and one of the bench in ``eco/`` (``eco3_rtl.patch``, ``eco3_bench.patch``), which make applies after ECO 1's to a copy in the build folder (``make eco3-source``), and the layout script ``eco/eco3.tcl``.
+
+Function
+--------
+
+- The basis generator's five stages run on every core edge, and its output register (terms and ``term_valid``) loads on the core edge after each capture edge, but not on a divider load. Stage 4 then holds the terms of the sample captured one period before, however long ``sync`` holds a phase, because consecutive capture edges are at least four core edges apart. Two ``sync`` edges two core cycles apart can hold phase 2 for five core cycles, so the counted edge into phase 3 can come too late for that pipeline. Without a stretch both edges are 4k + 7.
+- The canceller's valid bit and clip flag load with its result, on the counted edge into phase 3, into ``result_valid`` and ``result_clip``, which feed ``err_valid`` and ``err_clip``. In test mode, where ``clk_div4`` is ``scan_clk`` and ``rx_valid`` moves on every edge, each error thus keeps the valid bit and clip flag of its own sample, as ``rx_out_valid`` and the NLMS's clip test need.
+- The other ``clk_core`` stages do not depend on the length of a held phase. The FIR's products carry a tag of the counted edge that read them, the canceller's stages and the boundary registers load on counted edges from sources that hold for the whole period, and phase 0 is never held, because a count that reaches phase 0 on a counted edge agrees with its reference there. In test mode the FIR's delay line and ``head_valid`` shift on every edge together, and the NLMS takes each error twice a period, which matters only with adaptation, which test mode does not support.
+
+The NLMS latency, the throughput and the top's RTL do not change.
+
+Layout
+------
+
+The script starts from release 1.2's routed partition before fill and works on it as follows:
+
+- The three new registers (``captured``, ``u_cancel.result_valid``, ``u_cancel.result_clip``) take the names that synthesis of the patched RTL gives them. Each is an ``SDFHx1`` on the clock leaf net and scan enable of a register beside it (``u_basis.term_valid``, ``u_cancel.result[0][0]``) and is stitched into the scan chain just ahead of it.
+- ``captured`` takes phase 1 and ``step`` from the phase and step registers, and ``basis_load`` and its inverse are made from it and the inverse of ``load``, which also reaches the clock-generation group and so gets no new load.
+- The late-load term (phase 2, ``step`` and no ``load``) is found ahead of the 97 output registers by its gate, whose inputs are exactly the term's literals, and its buffer tree is followed with each net's polarity. Branches of the tree that serve only output registers move whole to ``basis_load`` or its inverse, and the output registers' pins on shared nets move one by one. The script checks that every gate between the term and an output register's D serves that register alone, and that each moved pin reads ``basis_load`` with its old polarity.
+- ``result_valid`` and ``result_clip`` take the late-load term from its nets nearest to the result register, and ``err_valid``'s gate and ECO 1's inverter ahead of ``err_clip`` move to them.
+- New cells start at the middle of the cells that they connect and are legalized with every base cell locked. The global router follows the edits incrementally, and the nets on new cells and the nets that lost a pin are routed again.
+- Fill, extraction, the layout and the partition's views for the top then come from the flow's own final and view stages, each corner's view in a session of its own.
+
+The top's database is release 1.1's, as in ECO 1. Its layout is written again with the ECO's partition layout, and it is timed and checked with the ECO's partition views.
+
+Checks
+------
+
+Each level has its own sign-off configuration for ECO 3 (``pimc_branch_eco3``, ``pimc_top_eco3``) with the same limits as the base level. The partition's ``[frozen]`` table compares with release 1.2's final partition (the database before fill has a net and a cell of one name, which the comparison rejects) and keeps placement, ports, pins, pin order and outline. Its goals bound the cells added at the ECO's eleven and allow no base cell to be moved, resized or removed. The top's table is ECO 1's. ``equiv`` compares the ECO's final netlist with a synthesis of the patched RTL, and ``rtl`` with the patched RTL. The ECO's bench adds the tests ``sync_close`` and ``test_capture``, and release 1.2's bench runs unchanged on the ECO's RTL and netlists as the configurations' ``eco3_locked`` bench variant. The four-state simulation runs on the release's final netlists of both levels.
 
 Sign-off checks of the project
 ==============================
