@@ -355,7 +355,7 @@ set output_flop [instance_matching {^u_basis\.term_valid\$}]
 add_flop {captured$_DFF_P_} $output_flop eco3_capture captured_n
 add_cell eco3_captured INVx1_ASAP7_75t_R {A captured_n Y captured}
 add_cell eco3_basis_load AND2x2_ASAP7_75t_R [list A captured B $load_n Y basis_load]
-add_cell eco3_basis_load_n NAND2xp5_ASAP7_75t_R [list A captured B $load_n Y basis_load_n]
+add_cell eco3_basis_load_n NAND2x2_ASAP7_75t_R [list A captured B $load_n Y basis_load_n]
 
 # the late load term's nets of each polarity nearest to a cell
 proc nearest_term {inst polarity} {

@@ -1,5 +1,6 @@
-# ECO 3: basis stage 2 on counted edges, the canceller's low half on the
-# edge after each clk_div4 edge, and the result's valid and clip flag
+# ECO 3: the basis generator's output loads on the core edge after each
+# capture edge, and the canceller's valid bit and clip flag load with its
+# result
 #
 # Release 1.2's sources stay as they are. ECO 3's RTL and bench are patches
 # applied after ECO 1's to a copy in the build folder, and its layout is a

@@ -47,6 +47,22 @@ pimc_branch_eco2,setup_slack_ns,0.013001
 pimc_branch_eco2,synth_cells,49806
 pimc_branch_eco2,timed_endpoints,19212
 pimc_branch_eco2,wire_length_um,259810
+pimc_branch_eco3,bench_samples_per_div4_cycle,1
+pimc_branch_eco3,bench_tap_updates_per_sample,2
+pimc_branch_eco3,cell_area_um2,7090.98
+pimc_branch_eco3,core_area_um2,12465.9
+pimc_branch_eco3,die_area_um2,12784.9
+pimc_branch_eco3,excepted_endpoints,893
+pimc_branch_eco3,exceptions,13
+pimc_branch_eco3,hold_slack_ns,0.006847
+pimc_branch_eco3,max_delays_ns,10.8889
+pimc_branch_eco3,multicycles,7
+pimc_branch_eco3,period_ns,0.8889
+pimc_branch_eco3,power_mw,18.0566
+pimc_branch_eco3,setup_slack_ns,0.012443
+pimc_branch_eco3,synth_cells,48434
+pimc_branch_eco3,timed_endpoints,19224
+pimc_branch_eco3,wire_length_um,260165
 pimc_top,bench_samples_per_div4_cycle,1
 pimc_top,bench_tap_updates_per_sample,2
 pimc_top,cell_area_um2,2173.32
