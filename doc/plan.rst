@@ -710,7 +710,7 @@ The top's database is release 1.1's, as in ECO 1. Its layout is written again wi
 Checks
 ------
 
-Each level has its own sign-off configuration for ECO 3 (``pimc_branch_eco3``, ``pimc_top_eco3``) with the same limits as the base level. The partition's ``[frozen]`` table compares with release 1.2's final partition (the database before fill has a net and a cell of one name, which the comparison rejects) and keeps placement, ports, pins, pin order and outline. Its goals bound the cells added at the ECO's eleven and allow no base cell to be moved, resized or removed. The top's table is ECO 1's. ``equiv`` compares the ECO's final netlist with a synthesis of the patched RTL, and ``rtl`` with the patched RTL. The ECO's bench adds the tests ``sync_close`` and ``test_capture``, and release 1.2's bench runs unchanged on the ECO's RTL and netlists as the configurations' ``eco3_locked`` bench variant. The four-state simulation runs on the release's final netlists of both levels.
+Each level has its own sign-off configuration for ECO 3 (``pimc_branch_eco3``, ``pimc_top_eco3``) with the same limits as the base level. The partition's ``[frozen]`` table compares with release 1.2's final partition (the database before fill has a net and a cell of one name, which the comparison rejects) and keeps placement, ports, pins, pin order and outline. Its goals bound the cells added at the ECO's eleven and allow no base cell to be moved, resized or removed. The top's table is ECO 1's. ``equiv`` compares the ECO's final netlist with a synthesis of the patched RTL, and ``rtl`` with the patched RTL. The ECO's bench adds the tests ``sync_close`` and ``capture_stream``, and release 1.2's bench runs unchanged on the ECO's RTL and netlists as the configurations' ``eco3_locked`` bench variant. The four-state simulation runs on the release's final netlists of both levels.
 
 Sign-off checks of the project
 ==============================

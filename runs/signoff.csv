@@ -111,3 +111,19 @@ pimc_top_eco2,setup_slack_ns,0.025454
 pimc_top_eco2,synth_cells,13109
 pimc_top_eco2,timed_endpoints,10641
 pimc_top_eco2,wire_length_um,130706
+pimc_top_eco3,bench_samples_per_div4_cycle,1
+pimc_top_eco3,bench_tap_updates_per_sample,2
+pimc_top_eco3,cell_area_um2,2173.32
+pimc_top_eco3,core_area_um2,65796.9
+pimc_top_eco3,die_area_um2,66983.3
+pimc_top_eco3,excepted_endpoints,1954
+pimc_top_eco3,exceptions,19
+pimc_top_eco3,hold_slack_ns,0.000716
+pimc_top_eco3,max_delays_ns,14.4445
+pimc_top_eco3,multicycles,7
+pimc_top_eco3,period_ns,0.8889
+pimc_top_eco3,power_mw,115.011
+pimc_top_eco3,setup_slack_ns,0.025454
+pimc_top_eco3,synth_cells,13109
+pimc_top_eco3,timed_endpoints,10641
+pimc_top_eco3,wire_length_um,130706
