@@ -418,3 +418,13 @@ Every run that decided something, in order. WNS and TNS are setup at SS with the
      - 2,173
      - `ECO 2 on release 1.2's top <eco2-top-1.rst>`_
 
+   * - eco3-1
+     - both
+     - ECO 3 on release 1.2's routed partition (11 cells, 29 nets routed again), fill, views, the top's layout merged again, sign-off of both ECO 3 configurations (SIGNOFF PASS) and the project's checks with the four-state simulation on the final netlists
+     - +12.4 / +25.5
+     - 0 / 0
+     - +6.8 / +0.7
+     - 0 / 0
+     - 0 / 0
+     - 7,091 / 2,173
+     - `ECO 3 on release 1.2's partition <eco3-1.rst>`_
