@@ -227,4 +227,14 @@ The project's checks
 
 The four-state simulation on routed netlists was tried first on release 1.2's final netlists, where it passes, and its fault (the partitions cut from the reset) was seen to fail there with ``control output unknown: ... rx_out_valid xxxx``.
 
-The planted faults of the project's checks on ECO 3's views (``make eco3-check-faults``) were still running when this record was written.
+``make eco3-check-faults`` then planted each check's faults on ECO 3's views, and every one was caught (22 faults), among them::
+
+   fault caught: u_phase.phase[0]$_DFF_P_/CLK late on its clock pin
+   fault caught: scan_en held at 1
+   fault caught: 76966 RVT cells of the partition swapped to SLVT
+   fault caught: u_history_2.u_sram_iq1.u_cell without current on VDD
+   broken chain: detected in 124 s
+   fault caught: truncated parasitics
+   branch_sync_cut: detected in every start
+   reset cut from the partitions: detected
+   fault caught: top model without sample-port arcs
