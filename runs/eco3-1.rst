@@ -179,7 +179,7 @@ Mutants: 28 of 30 (93%) and control 16 of 20 (80%; release 1.2: 90% and 85%). Th
 - ``pimc_branch.sv`` line 175 (control): ``u_branch_1.capture`` inverted as the condition of the ``cfg_addr_q`` load.
 - ``pimc_history.sv`` line 283 (control): ``u_history_2.read_edge`` stuck at 1, in ``u_history_2.fraction_window``.
 
-The survivor on ``result_valid``'s load is on one of ECO 3's own lines, so the top's bench does not see that line's load condition; why was not analysed in this run. It is listed as a weakness, not mended.
+The survivor on ``result_valid``'s load is on one of ECO 3's own lines. It passed all 17 of the top's runs, ``capture_stream`` among them (``BENCH PASS``, 120 marks checked). By reasoning only: in functional mode ``rx_valid`` changes on ``clk_div4`` edges alone, and at least two core edges that are not load edges follow each of them within the period, so a ``result_valid`` that copies ``rx_valid`` on every edge but the load edge holds the same sample's valid at each ``clk_div4`` edge, where ``err_valid`` reads it. If that holds, no functional-mode test at the ports can catch the mutant; for test mode no reasoning was done beyond the passing ``capture_stream`` run. Neither a proof nor a simulation beyond the sign-off's own runs has checked it, so it stays a listed weakness with no better test written in this ECO.
 
 The project's checks
 ====================
