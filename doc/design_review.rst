@@ -365,8 +365,8 @@ The functional change of ECO 1 (``BCTRL`` bit 1, ``CLIP_SKIP``) was reviewed in 
      - The plan counts the samples that the NLMS takes, and the interface says that the skipped taps move to the next sample taken, which updates them only if its own update is applied.
      - bench ``test=capture,next=clip`` against the model
 
-Release 1.3: ECO 2, power recovery
-==================================
+ECO 2: power recovery (not released)
+====================================
 
 The plan for ECO 2 was reviewed against the requirements and the plan's section on the revision before the scripts were written (rows P1 to P5). Each fix is in the ECO's scripts (``eco/eco2_vt.tcl``, ``eco/eco2_leaves.tcl``, ``eco/eco2_hold.tcl``, ``eco/eco2_route.tcl``, settings in ``eco/eco2.cfg.tcl``) or in the plan's section ECO 2: power recovery.
 

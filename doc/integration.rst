@@ -4,54 +4,39 @@ Burlap-PIMC integration notes
 
 The chip places one block, ``pimc_top``, with a die of 315.79 x 212.11 um (66,983 um2) in ASAP7. It contains the four hardened partitions ``pimc_branch`` (244.08 x 52.38 um each) and twelve ``fakeram7_256x32`` SRAMs. The partitions abut north to south on the east side, branch 0 at the north, with a row of receive port buffers in the 1.94 um between them and the core's east edge. The SRAMs stand above the PLL keep-out, a square of 63.18 um at the southwest corner in which the block has no rows, cells, signal wires or supply straps on M1 to M7. The chip's PLL goes there. The block routes on M1 to M7 (the partitions on M1 to M6), so chip wiring may cross it on M8 and above only. Ports, registers and their behaviour are given in the Burlap-PIMC interface specification, and the clocks and resets in the Burlap-PIMC design plan.
 
-ECO 2: power recovery (release 1.3, not yet released)
-======================================================
+Release 1.3
+===========
 
-ECO 2 lowers the power of release 1.2 without a change of function, on release 1.2's routed databases of both levels, as the Burlap-PIMC design plan describes under ECO 2: power recovery. It is built and run through the sign-off command at both levels (runs eco2-branch-1 and eco2-top-1, SIGNOFF OPEN on the power goals) but not yet rebuilt and recorded as release 1.3 from a clean checkout; release 1.2 is the current release.
+Release 1.3 (run release-1.3) is release 1.2 with ECO 3 in the partition, two mends of its function:
 
-Cells change only their threshold voltage (11,070 in each partition, 2,447 at the top, each to RVT with the same footprint and pins) or, for 140 of each partition's 282 clock leaves, their drive (``BUFx12`` to ``BUFx6f`` at the same origin). No cell is added, removed or moved, the logic is release 1.2's (``equiv`` proves both final netlists against the synthesis of release 1.2's RTL), and the top's clock network, spine, ports and pins are untouched. The die, the outlines, the pins, the partition's abstract (LEF, compared byte for byte), the power grid, the port budgets and the scan chains are release 1.2's.
+- ``sync`` edges close together. With two ``sync`` edges sampled two core cycles apart, or any sequence that holds a phase for four core cycles or more, release 1.2 gave TAPS wrong ``rx_out`` samples on every branch two periods later. Release 1.3 gives the same ``rx_out`` as without the ``sync`` edges, as the interface specification asks, however close the edges are. ``sample_phase`` and the alignment rule (edge E + 3 of each ``sync`` edge starts a sample period) are unchanged.
+- Test-mode capture. With ``test_mode`` high and ``scan_en`` low, ``rx_out_valid_<b>`` now belongs to the same sample as ``rx_out_<b>``; release 1.2 gave the valid bit of the next sample. In functional mode the two already agreed, and they do as before.
+
+No register, port, reset value, latency or budget changes, so software sees no difference. The change is a functional ECO on release 1.2's routed partition, made as the Burlap-PIMC design plan describes under ECO 3: sync edges close together and test-mode capture.
+
+The die, the pins, the power grid, the clocks, the port budgets and the top's netlist, placement, routing and clock tree are release 1.1's, and the partition's outline, pins and abstract (LEF) are release 1.2's, so everything that this document gives from the runs of release 1.1 and 1.2 holds for release 1.3. These views change and must be taken again:
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - Change
-   * - the partition's netlist, SPEF and GDS
-     - 11,210 cells of new master; the 163 nets of the changed leaves and 13 nets beside them routed again
+   * - the top's GDS
+     - each of the four partition cells holds ECO 3's layout; the top's own shapes are release 1.1's
+   * - the partition's GDS, netlist and SPEF
+     - 11 cells added (three scan registers and eight gates), 42 nets routed again by the sign-off's count; every release 1.2 cell keeps its name, master and place
    * - the partition's Liberty at SS, TT and FF
-     - written again from ECO 2's database. The boundary cells and registers keep their masters, so the data arcs move by 0.7 ps at most at SS (through the clock tree and the loads beside them). The ``scan_en`` checks move more, since the registers that it reaches are now RVT: hold up by 12.2 ps and setup by 3.9 ps at SS
-   * - the top's netlist, SPEF and GDS
-     - 2,447 cells of new master, no wire changed; the GDS holds ECO 2's partitions
-   * - the hand-off views
-     - written again by ``make handoff`` on ECO 2's views; they were not compared with release 1.2's in this run
-   * - the top's and the partition's LEF, SDC and scan chains
+     - written again from ECO 3's database. Two of the new registers hang on a clock leaf that also clocks receive port registers, so the ``rx_in`` checks move by up to 6.3 ps and the ``rx_out`` delays by up to 5.9 ps at SS (5.3 and 4.2 ps at TT, 4.5 and 3.4 ps at FF); every other arc moves by 1.6 ps or less
+   * - the top's late and early Liberty at SS, TT and FF
+     - only the receive ports' arcs move: the ``rx_in_<b>`` checks by up to 6.3 ps and the ``rx_out_<b>`` delays by up to 5.9 ps at SS (5.3 and 4.2 ps at TT, 4.5 and 3.4 ps at FF), ``rx_in_valid_<b>`` and ``rx_out_valid_<b>`` by less than 1 ps; the area grows by 7.2 um2 (four times the new cells); every other arc is unchanged (run eco3-1, ``make handoff`` on the views of both releases)
+   * - the top's LEF, netlist, SPEF and SDC, the partition's LEF and SDC
      - unchanged
+   * - the partition's scan chains
+     - 1193, 1192, 1192 and 1192 registers (release 1.2: 1191, 1191, 1192 and 1192), so the top's chains through the partitions grow with them, and ATPG patterns must be generated again; capture in test mode changes too, since ``rx_out_valid`` now follows its sample
 
-Power on the workload at TT, from the sign-off's own analysis (runs eco2-power, eco2-branch-1, eco2-top-1). ``VDD`` supplies it all and ``VSS`` returns it, so each rail carries the figure of its level:
+Release 1.2's bench passes unchanged on ECO 3's RTL and on ECO 3's netlists of both levels (15 and 17 runs). ECO 3's bench adds the tests ``sync_close`` and ``capture_stream``, each the second test of a run (``+test=reset_core +next=sync_close``, ``+test=reset_ahb +next=capture_stream``); both fail on release 1.2's RTL. Coverage stays at 100% of lines and branches at both levels, and mutants are caught at 90% and 90% in the partition and 93% and 80% at the top.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Part
-     - Release 1.2
-     - ECO 2
-   * - each partition
-     - 18.04 mW
-     - 17.37 mW
-   * - the top's own cells
-     - 4.90 mW
-     - 4.85 mW
-   * - the twelve SRAMs, Liberty power
-     - 19.88 mW
-     - 19.88 mW
-   * - the twelve SRAMs, 1.5 mW each added by the sign-off
-     - 18.0 mW
-     - 18.0 mW
-   * - the block
-     - 114.94 mW
-     - 112.21 mW
-
-The saving is 2.7 mW (2.4%), short of the 5% that the plan asks (at most 109.1 mW); the pending list holds the figures and what limits them. The IR figures of the Power section below are release 1.2's; ECO 2's are in its runs (the partition 0.43%).
+Setup and hold at sign-off: the partition +12.4 ps and +6.8 ps (release 1.2: +12.4 ps and +7.0 ps), the worst hold now on the scan input of the new clip flag register at FF in ``shift``; the top +25.5 ps and +0.7 ps, as in release 1.2. Power at the workload is 18.06 mW a partition and 115.01 mW in all (release 1.2: 18.04 and 114.94 mW).
 
 Release 1.2
 ===========
@@ -99,6 +84,55 @@ Setup and hold at sign-off are release 1.1's at both levels (partition +12.4 ps 
    * - ``clk_core`` to divided-clock skew at crossings, SS, worst pair from the top's port
      - 75.5 ps (26,502 pairs)
      - 75.6 ps (26,562 pairs)
+
+ECO 2: power recovery (not released)
+====================================
+
+ECO 2 lowers the power of release 1.2 without a change of function, on release 1.2's routed databases of both levels, as the Burlap-PIMC design plan describes under ECO 2: power recovery. It was built and run through the sign-off command at both levels (runs eco2-branch-1 and eco2-top-1, SIGNOFF OPEN on the power goals) and is held back: release 1.3 is release 1.2 with ECO 3 and without ECO 2. ECO 2's scripts stay in ``eco/`` with the make file ``eco/eco2.mk``, outside the build and CI, and ``make signoff`` at commit cf95e23 runs them on release 1.2.
+
+Cells change only their threshold voltage (11,070 in each partition, 2,447 at the top, each to RVT with the same footprint and pins) or, for 140 of each partition's 282 clock leaves, their drive (``BUFx12`` to ``BUFx6f`` at the same origin). No cell is added, removed or moved, the logic is release 1.2's (``equiv`` proves both final netlists against the synthesis of release 1.2's RTL), and the top's clock network, spine, ports and pins are untouched. The die, the outlines, the pins, the partition's abstract (LEF, compared byte for byte), the power grid, the port budgets and the scan chains are release 1.2's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Change
+   * - the partition's netlist, SPEF and GDS
+     - 11,210 cells of new master; the 163 nets of the changed leaves and 13 nets beside them routed again
+   * - the partition's Liberty at SS, TT and FF
+     - written again from ECO 2's database. The boundary cells and registers keep their masters, so the data arcs move by 0.7 ps at most at SS (through the clock tree and the loads beside them). The ``scan_en`` checks move more, since the registers that it reaches are now RVT: hold up by 12.2 ps and setup by 3.9 ps at SS
+   * - the top's netlist, SPEF and GDS
+     - 2,447 cells of new master, no wire changed; the GDS holds ECO 2's partitions
+   * - the hand-off views
+     - written again by ``make handoff`` on ECO 2's views; they were not compared with release 1.2's in this run
+   * - the top's and the partition's LEF, SDC and scan chains
+     - unchanged
+
+Power on the workload at TT, from the sign-off's own analysis (runs eco2-power, eco2-branch-1, eco2-top-1). ``VDD`` supplies it all and ``VSS`` returns it, so each rail carries the figure of its level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Release 1.2
+     - ECO 2
+   * - each partition
+     - 18.04 mW
+     - 17.37 mW
+   * - the top's own cells
+     - 4.90 mW
+     - 4.85 mW
+   * - the twelve SRAMs, Liberty power
+     - 19.88 mW
+     - 19.88 mW
+   * - the twelve SRAMs, 1.5 mW each added by the sign-off
+     - 18.0 mW
+     - 18.0 mW
+   * - the block
+     - 114.94 mW
+     - 112.21 mW
+
+The saving is 2.7 mW (2.4%), short of the 5% that the plan asks (at most 109.1 mW); the pending list holds the figures and what limits them. ECO 2's IR figures are in its runs (the partition 0.43%).
 
 Pins
 ====
@@ -308,28 +342,28 @@ The specification's static IR limit of 3% per rail is shared between the levels,
      - 114.9 mW in all, each partition at its 18.03 mW
      - sign-off of run top-route-9
 
-The top's figures are estimates, because the SRAM has a typical timing and power model only and is counted at 1.5 mW a macro for IR.
+The top's figures are estimates, because the SRAM has a typical timing and power model only and is counted at 1.5 mW a macro for IR. Release 1.3's sign-off gives 0.43% in the partition at 18.06 mW and 1.36% at the top at 115.0 mW in all (run release-1.3).
 
 Test
 ====
 
 The block has full scan, with twenty chains at the top's ports shifted at 100 MHz on ``scan_clk``. ``test_mode`` high replaces ``clk_core`` with ``scan_clk`` at every clock root, bypasses every divider and the reset synchronizer, and disables the SRAMs. The histories then hold ``hist_valid`` low after a core reset, and their samples are not defined. ``scan_en`` high shifts, and ``scan_en`` low with ``test_mode`` high captures. Both must be low in functional operation. There are no lockup latches, and no chain changes clock.
 
-.. list-table:: Scan chains
+.. list-table:: Scan chains, release 1.3
    :header-rows: 1
 
    * - Chains
      - Ports
      - Flip-flops a chain
      - Delivered
-   * - ``4b`` to ``4b + 2``, the first three chains of branch ``b``
-     - ``scan_in[4b+2:4b]``, ``scan_out[4b+2:4b]``
-     - 1,190
-     - as shifted in
-   * - ``4b + 3``, the last chain of branch ``b``
-     - ``scan_in[4b+3]``, ``scan_out[4b+3]``
-     - 1,191
+   * - ``4b``, the first chain of branch ``b``
+     - ``scan_in[4b]``, ``scan_out[4b]``
+     - 1,193
      - inverted
+   * - ``4b + 1`` to ``4b + 3``, the other chains of branch ``b``
+     - ``scan_in[4b+3:4b+1]``, ``scan_out[4b+3:4b+1]``
+     - 1,192
+     - as shifted in
    * - 16, 18 and 19
      - ``scan_in[16]``, ``scan_in[19:18]``, ``scan_out[16]``, ``scan_out[19:18]``
      - 523
@@ -339,7 +373,7 @@ The block has full scan, with twenty chains at the top's ports shifted at 100 MH
      - 524
      - as shifted in
 
-The scan flip-flop has only an inverted output, so a chain of odd length delivers the inverse of what entered it. The two flops of the reset synchronizer are outside the chains. Each routed netlist's chains flush without error (``make check-scan`` on the views of run top-route-9), and the placement stage writes every chain's order to ``reports/scan_chains.rpt`` in the level's flow folder. A write to a partition register in test mode ends with OKAY whether or not it lands, and a read may not complete, so ATPG must not rely on such accesses.
+The scan flip-flop has only an inverted output, so a chain of odd length delivers the inverse of what entered it. The two flops of the reset synchronizer are outside the chains. Each routed netlist's chains flush without error (``make check-scan`` on the views of run release-1.3), and the placement stage writes every chain's order to ``reports/scan_chains.rpt`` in the level's flow folder. A write to a partition register in test mode ends with OKAY whether or not it lands, and a read may not complete, so ATPG must not rely on such accesses.
 
 Hand-off views
 ==============
@@ -432,8 +466,11 @@ Each release is rebuilt from a clean checkout by ``make signoff``, which takes b
    * - Release
      - Rebuilt by
      - Record
+   * - 1.3
+     - ``make signoff`` (run at commit de41fac)
+     - run release-1.3
    * - 1.2
-     - ``make signoff`` (run at commit c92cba4)
+     - ``make signoff-1.2``, or ``make signoff`` at commit c92cba4
      - run release-1.2
    * - 1.1
      - ``make signoff`` at commit 4de6446, with the hand-off views from commit 3d42001, or ``make signoff-base`` at the current commit, which runs the same recipe on release 1.1's frozen sources
@@ -442,6 +479,10 @@ Each release is rebuilt from a clean checkout by ``make signoff``, which takes b
      - ``make signoff`` at commit 50922eb
      - run release-1.0
 
+Release 1.3 was rebuilt by ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` from a clean checkout of commit de41fac into an empty build folder, in 3 h 36 min. The run rebuilt release 1.1's databases, applied ECO 1 and ECO 3 and signed off both ECO 3 levels under the release bars. ``pimc_branch_eco3`` passed 29 checks with its frozen goals met (11 cells added, none moved, resized or removed). ``pimc_top_eco3`` passed 31 checks with its netlist, placement, clock tree, ports, pins, pin order and outline unchanged. The command found no locked files beside that checkout, so ``lock`` was not applicable there; it passed in run eco3-1, run from the project's own checkout. ECO 3's databases, netlists, views and scan-chain report are byte for byte those of run eco3-1, where the ECO was first built and signed off on release 1.2's databases.
+
+The same run took the configurations of releases 1.1 and 1.2 through lock, design and bench, and release 1.2's bench through ECO 3's RTL and netlists. On ECO 3's views with release 1.1's top, ``check-flat``, ``check-shift``, ``crossing-report``, ``check-slvt``, ``check-scan``, ``check-partition-power``, ``sim-divider-netlist``, ``sim-xprop`` (the four-state simulation, on both levels' final netlists) and ``handoff`` passed. ``check-clocks`` and ``check-routed-floorplan`` failed on their pending rows, whose figures are release 1.2's unchanged.
+
 Release 1.2 was rebuilt by ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` from a clean checkout of commit c92cba4 into an empty build folder, in 2 h 25 min. The run rebuilt release 1.1's databases, applied ECO 1 and signed off both ECO levels under the release bars. ``pimc_branch_eco1`` passed 30 checks with its frozen goals met (36 cells added, none moved, resized or removed). ``pimc_top_eco1`` passed 32 checks with its netlist, placement, clock tree, ports, pins, pin order and outline unchanged. The ECO's databases, netlists, views and the report of every project check are byte for byte those of run eco1-1, where the ECO was first built and signed off on release 1.1's databases.
 
 The same run took release 1.1's configurations through lock, design and bench, and release 1.1's bench through the ECO's RTL and netlists. On the ECO's views with release 1.1's top, ``check-flat``, ``check-shift``, ``crossing-report``, ``check-slvt``, ``check-scan``, ``check-partition-power``, ``sim-divider-netlist`` and ``handoff`` passed. ``check-clocks`` and ``check-routed-floorplan`` failed on their pending rows, whose figures are release 1.1's unchanged. The changes from release 1.0 to release 1.1 are described in run release-1.1.
@@ -449,7 +490,7 @@ The same run took release 1.1's configurations through lock, design and bench, a
 Make targets
 ============
 
-Besides ``make ci``, ``make signoff`` and ``make signoff-base``, these targets build or check parts of the design. The project's checks (``make check-clocks`` to ``make handoff``) are described in the Burlap-PIMC design plan, section Sign-off checks of the project, and each has a ``-fault`` twin that must fail.
+Besides ``make ci``, ``make signoff``, ``make signoff-1.2`` and ``make signoff-base``, these targets build or check parts of the design. The project's checks (``make check-clocks`` to ``make handoff``) are described in the Burlap-PIMC design plan, section Sign-off checks of the project, and each has a ``-fault`` twin that must fail.
 
 .. list-table::
    :header-rows: 1
@@ -476,10 +517,18 @@ Besides ``make ci``, ``make signoff`` and ``make signoff-base``, these targets b
      - the planted faults of those checks on the same views
    * - ``make eco-timing``
      - the ECO's own paths at SS and FF in both modes (``eco-timing-fault`` shows it failing on release 1.1's partition)
+   * - ``make eco3-source``
+     - ECO 3's RTL, model and bench: release 1.1's sources copied to ``build/eco3/src/`` with ECO 1's patches and then ECO 3's applied
+   * - ``make eco3-layout``, ``eco3-final``, ``eco3-abstract``, ``eco3-top``
+     - ECO 3 on release 1.2's routed partition (``eco/eco3.tcl``), then fill, extraction, GDS and the partition's views in ``build/eco3/flow/pimc_branch/``, and the top's database and layout with them in ``build/eco3/flow/pimc_top/``
+   * - ``make signoff-eco3-branch``, ``make signoff-eco3-top``
+     - the sign-off command on ECO 3's configurations (``SIGNOFF_FLAGS`` passes ``--release`` or ``--record``)
+   * - ``make eco3-checks``, ``make eco3-check-faults``
+     - the project's checks on ECO 3's views of both levels, and their planted faults on the same views
    * - ``make sim-scan LEVEL=...``
      - the scan flush of a level's netlist, and ``sim-scan-fault`` its broken chain
    * - ``make sim-divider``, ``make sim-xprop``
-     - the divider phase simulation, and the four-state run on both synthesized netlists
+     - the divider phase simulation, and the four-state run on the final netlists of both levels (release 1.1's unless ``TOP_NETLIST`` and ``BRANCH_NETLIST`` name others, as ``make signoff`` and the ECO check targets do); ``sim-xprop-fault`` cuts the partitions from the reset and must fail
    * - ``make check-pdn-fault``
      - the top's power-grid stage on two bad floorplans, each of which it must reject
    * - ``python3 model/gen_cases.py``
@@ -488,7 +537,9 @@ Besides ``make ci``, ``make signoff`` and ``make signoff-base``, these targets b
 Open items and known limitations
 ================================
 
-Both levels of release 1.2 give SIGNOFF PASS under the release bars (``signoff run --release``) with ECO 1 in the partition (run release-1.2), as both levels of release 1.1 did (run release-1.1). Two of the project's own checks fail on the rows of the pending list, so the design is not signed off. Release 1.1 rebuilt the design of the closure runs branch-route-5 and top-route-9, whose figures this document quotes wherever ECO 1 left them unchanged. These items are open:
+Both levels of release 1.3 give SIGNOFF PASS under the release bars (``signoff run --release``) with ECO 1 and ECO 3 in the partition (run release-1.3), as both levels of release 1.2 (run release-1.2) and release 1.1 (run release-1.1) did. Two of the project's own checks fail on the rows of the pending list, so the design is not signed off. Release 1.1 rebuilt the design of the closure runs branch-route-5 and top-route-9, whose figures this document quotes wherever ECO 1 and ECO 3 left them unchanged. These items are open:
+
+- Power is 115.0 mW in all at the workload (18.06 mW a partition). ECO 2, which is not in release 1.3, brought release 1.2 to 112.21 mW against the plan's 5% saving (at most 109.1 mW), and its configurations end SIGNOFF OPEN on that goal (runs eco2-branch-1, eco2-top-1). Its scripts run at commit cf95e23.
 
 - The top's cells fill 45.1% of its rows against 53% (``make check-routed-floorplan``, pending), because the keep-out column is a fifth of the die's width at any size and holds more area than the SRAM field and the top's logic need. The die meets its goal (66,983 um2 against at most 67,300 um2).
 - Clock insertion at the top's own flops misses its budgets after five attempts (``make check-clocks``, pending). Its ``clk_core``, ``clk_div2`` and ``clk_div4`` flops are clocked at up to 493, 486 and 478 ps at SS, routed, against 350, 420 and 420 ps (run release-1.1). The clock select, the replica (or the divider flop and its mux) and the trunk driver stand ahead of every trunk and take about 290 ps at SS. The four partition ``clk_core`` pins get the clock at 242.6 to 246.8 ps against their 225 ps, within 4.2 ps of each other. Every partition register meets its budget (the latest ``clk_core`` flop at 592.7 ps against 595 ps), and every skew and the crossing skew (75.6 ps at worst, at SS) pass.
@@ -502,7 +553,10 @@ Both levels of release 1.2 give SIGNOFF PASS under the release bars (``signoff r
 - A clipped sample taken just before a write that sets ``ADAPT_EN`` and ``CLIP_SKIP`` together can still be applied, because ``ADAPT_EN`` acts at the tap write. Software that must never apply a clipped sample sets ``CLIP_SKIP`` in a write of its own before it sets ``ADAPT_EN`` (interface specification, Contention outcomes, and design review row E7).
 - The interface specification bounds the window in which a ``CLIP_SKIP`` write takes effect from the pipeline's timing (the old setting for samples before the write's address phase, the new one after its OKAY). The clip test keeps clipped samples well outside each write's window, so it does not test where the boundary falls (design review row E5).
 - Release 1.1's bench reads only bits 7:4 and 31:12 of ``BCTRL`` as zero. The ECO's bench reads bits 7:2 as zero too.
-- For release 1.2, ``make signoff`` runs release 1.1's configurations for lock, design and bench only. Their full sign-off is release 1.1's record, and the ECO's frozen checks compare the rebuilt databases with the ECO's.
+- For release 1.3, ``make signoff`` runs the configurations of releases 1.1 and 1.2 for lock, design and bench only. Their full sign-off is those releases' record, and ECO 3's frozen checks compare the rebuilt databases with release 1.2's.
+- ECO 3's detailed routing also moved the wires of 14 partition nets that the ECO did not touch, beside its new cells (run eco3-1). Every release 1.2 cell kept its place and master.
+- In test mode the FIR's delay line and ``head_valid`` shift on every ``scan_clk`` edge, and the NLMS takes each error twice a period. Test mode does not support adaptation, and capture with the taps at their reset value gives ``rx_in`` three marks later on ``rx_out`` with its own valid bit.
+- The bench test ``sync_close`` compares each stream with close ``sync`` edges against the same stream without them, not against the reference model, and covers 28 listed and 40 random sequences. At the top, a mutant that inverts the load of ``result_valid`` in one partition is not caught (mutants still 93% and 80%, above their limits).
 - The phase and receive-enable assertions live in the RTL, since the bench may not reach inside the design, so netlist and mutant runs carry no such check. The netlist divider simulation checks the same phase relation from outside.
 - From global routing on, the top's databases of release 1.1 differ from the closure build's in 1,348 bytes, while their DEF, routing guides, final netlist and GDS are identical (run release-1.1). The cause was not traced. The partition's databases repeat bit for bit.
 - The partition's ECO design round stopped once with RSZ-0074, a global route that the resizer could not rebuild after the hold round's incremental routing, in a run on the first partition tree. It has not recurred with the same scripts.

@@ -428,3 +428,13 @@ Every run that decided something, in order. WNS and TNS are setup at SS with the
      - 0 / 0
      - 7,091 / 2,173
      - `ECO 3 on release 1.2's partition <eco3-1.rst>`_
+   * - release-1.3
+     - both
+     - clean rebuild by make signoff of commit de41fac: release 1.1's databases, ECO 1, ECO 3, signoff run --release on both ECO 3 levels (SIGNOFF PASS), the earlier configurations and release 1.2's bench, the project's checks with the four-state simulation and hand-off views; the design of run eco3-1 again
+     - +12.4 / +25.5
+     - 0 / 0
+     - +6.8 / +0.7
+     - 0 / 0
+     - 0 / 0
+     - 7,091 / 2,173
+     - `Release 1.3 <release-1.3.rst>`_
