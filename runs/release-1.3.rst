@@ -52,7 +52,7 @@ Verdicts
      - ``--only bench,gatesim``
      - SIGNOFF PARTIAL, every check run passed: release 1.2's bench passes on ECO 3's RTL and on both levels' final netlists
 
-Every run of this release reported ``lock`` not applicable ("there is no ../shared/lock, so nothing was compared"): the command looks for the locked files beside the checkout, and this checkout was made in the cache folder. The lock was compared in the sign-off runs of run eco3-1 (``PASS lock 3 of 3`` at both levels), made from the project's own checkout on the same files; a test-command run in a cache folder reports it not applicable for the same reason. Under the release bars a run also needs its figures to match the project's record: ``record`` passed 18 of 18 items at each level against the record written by run eco3-1. The frozen goals were met: 11 cells added to the partition (bound 11) with none moved, resized or removed, and at the top no change at all.
+Every run of this release reported ``lock`` not applicable, with nothing compared: the command looks for the locked files beside the checkout, and this checkout was made in the cache folder, where there are none. The lock was compared in the sign-off runs of run eco3-1 (``PASS lock 3 of 3`` at both levels), made from the project's own checkout on the same files; a test-command run in a cache folder reports it not applicable for the same reason. Under the release bars a run also needs its figures to match the project's record: ``record`` passed 18 of 18 items at each level against the record written by run eco3-1. The frozen goals were met: 11 cells added to the partition (bound 11) with none moved, resized or removed, and at the top no change at all.
 
 The planted faults of the partition's configuration were all caught, the two new ones by ECO 3's tests::
 
